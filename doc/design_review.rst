@@ -1,0 +1,173 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ============================================================================
+
+===========================
+Design review of the plan
+===========================
+
+1. Result
+=========
+
+The plan was reviewed against the requirements by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries
+and corners, clock and power plans, and the design's own hazards. Each finding
+below has the failing case, its severity, the fix now in the specification (or
+the reason for none) and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+The first round's findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1
+     - Residual last column with L = 15: one credit stall makes an even row's
+       read meet an even row's write-back on one single-port macro, and the
+       clash repeats. Any odd gap shorter than L collides.
+     - serious
+     - The last column writes nothing back. After any gap, issue resumes only
+       once the lane pipeline has drained.
+     - ``backpressure``: ``res_ready`` dropped for 1, 3 and about L-2 cycles in a
+       last column, odd ``pnl_valid`` gaps between FP64 panels. RTL assertion:
+       no macro sees a read and a write in one cycle.
+   * - O2, L3, B4
+     - x words 0 to 511 in one 256x128 macro: a 4-word beat needs two writes to
+       one single-port macro in a cycle, and an update two reads and two writes.
+     - serious
+     - x and b rows alternate between their two macros by row bit 0. Two FP64
+       adders with odd latency. The b copy is paced at 4 words every 2 cycles.
+     - ``vectors``: back-to-back loads and updates over all 1,024 indices, with
+       the measured beats per cycle printed. RTL assertion on macro port
+       conflicts in the store.
+   * - O4
+     - Products 2^20, -2^20 and 2^-40: an aligned 48-bit window loses the small
+       term, and an exact 8-term sum needs about 560 bits.
+     - moderate
+     - The reduction is defined as a fixed window with three guard bits and a
+       jammed sticky bit, rounded once (interface, section 3.3). The model
+       follows it bit for bit.
+     - ``specials``: full cancellation and wide exponent spreads against the
+       model. Unit test of the reduction against an independent implementation.
+   * - O5
+     - A solve vector loaded into b also overwrote the tiles' b copies, so the
+       next residual used the wrong b.
+     - moderate
+     - LOAD has a target field, and only target 2 writes the b copies.
+     - ``resid``: residual, load into the b store alone, residual again, both
+       against the model.
+   * - L1
+     - ``res_ready`` low for 400 cycles in tile 0's last column: tile 1 then fills
+       entries that tile 0's credits also counted, and rows are lost.
+     - serious
+     - Credits count FIFO entries and never add up to more than the depth: 32 per
+       lane in PANEL32, 8 per tile in RESID.
+     - ``backpressure``: ``res_ready`` low 400 cycles in PANEL32 and across two
+       tiles' last columns. Every result checked, none lost or repeated.
+   * - L2
+     - Without a frame marker, a ring reset mid-frame makes the next node parse
+       data as a header. A toggle request that a reset clears repeats the last
+       write.
+     - serious
+     - ``sof`` marks frame starts. A node drops a cut frame and ignores flits
+       until the next ``sof`` after its reset. Core requests use a four-phase
+       level handshake.
+     - ``reset``: ``ring_rst_n`` asserted and released mid-frame, an access in
+       the first ring cycle after the reset, ``rst_n`` alone during a ring write,
+       each against the model's register state.
+   * - L4
+     - The macro model drives X after a cycle without enable, so a frozen read
+       stage that drops ``ce_in`` writes back a corrupted residual.
+     - moderate
+     - A stalled read stage keeps its address and the macro enabled. The
+       project's macro models drive X after a cycle without enable.
+     - The stall runs of O1 and L1 with the project's macro models, and the
+       four-state reset simulation.
+   * - L5
+     - A divergent solve gives NaN rows, a floating-point maximum ignores NaN,
+       and the converged flag is set.
+     - moderate
+     - ``|r|`` is compared as a 63-bit integer, so NaN ranks above infinity.
+       Converged is never set when the maximum's exponent is all ones.
+     - ``specials``: infinity and NaN in A and x, max-norm and converged against
+       the model.
+   * - B1
+     - The SRAM views ask 50 ps of hold at every corner. With macros late in the
+       skew window each input is about 80 ps short at FF, which needs about
+       7,300 buffers a tile.
+     - serious
+     - Macro clock pins at the early end of the tile's skew window. Hold padding
+       before the fork of the write bus and outside the pin channels.
+     - Routed tile runs with the hold-buffer count and channel density in runs/,
+       the skew script's macro offset, and sign-off hold at FF.
+   * - B2
+     - A top register at each tile feeding the tile's port register, with
+       120 ps of cluster skew, needs 134 ps of hold delay at FF.
+     - moderate
+     - No per-tile top register on the spine. Top registers that drive tile pins
+       stay within 40 ps of the tile's port registers. The tile's SDC has a
+       40 ps minimum input delay.
+     - Flat timing across the hierarchy at FF and SS on the spine, ``pw_`` and
+       ``cmd_`` paths, and the skew script.
+   * - B3
+     - Tile 3's clock pin is about 548 um from the south-west corner. An RVT
+       trunk on M5 gives 687 ps of insertion against the 650 ps limit.
+     - moderate
+     - LVT trunk buffers on M6 and M7 with a non-default rule. Budget 260 ps in
+       the top and 340 ps in the tile.
+     - The insertion-delay script on the routed cluster, flat, per tile and for
+       the top's sinks at SS with derates.
+
+2. Second round
+===============
+
+A second reading of the plan found four more cases. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With L = 9, a credit stall early in the last column makes row 3's read
+       fall on the same macro as row 123's write-back of the previous column.
+     - serious
+     - The last column starts only once the previous column's write-backs have
+       drained. This costs about L cycles once per residual pass.
+     - ``backpressure``: ``res_ready`` dropped early in a last column. RTL
+       assertion on read and write in one cycle.
+   * - R2
+     - Two tiles' residual beats interleave on the result stream after a long
+       backpressure, and nothing identifies their rows.
+     - serious
+     - Each tile's quarter of the FIFO is its own queue. All 128 beats of tile 0
+       go first, then tiles 1, 2 and 3 (interface, section 4.2).
+     - ``backpressure``: ``res_ready`` low across two tiles' last columns, order
+       checked against the model.
+   * - R3
+     - A gap in the update stream lets a beat start in an odd cycle, so an x read
+       meets a write-back on one macro.
+     - serious
+     - A free-running two-cycle phase. Beats start only in phase 0, reads are in
+       phase 0 and write-backs in phase 1.
+     - ``vectors``: updates with ``pnl_valid`` gaps of odd and even length. RTL
+       assertion on macro conflicts in the update.
+   * - R4
+     - A short core reset clears the acknowledge before the ring side sees it.
+       The core then takes the still-high request as new and repeats it.
+     - serious
+     - After a core reset, the core waits for its request synchronizer to fill,
+       answers a request that is still high with ERR and no effect, and takes a
+       new request only after seeing it low.
+     - ``reset``: a core reset of a few cycles while an ``OP`` write is pending;
+       the access ends with ERR or takes effect once, never twice.

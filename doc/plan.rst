@@ -1,0 +1,278 @@
+.. ============================================================================
+.. plan.rst : architecture, floorplan and clocking of the cluster
+.. ============================================================================
+
+==========================
+Rayong-IRC cluster plan
+==========================
+
+1. Design
+=========
+
+Rayong-IRC is an FP64 iterative-refinement cluster for an HPC accelerator, which
+carries 64 of them beside its tensor arrays. Each cluster runs the refinement
+loop of a dense solve, after the mixed-precision method of the reference
+document (Lower-Precision FPGA Floating Point Units, sections 2 and 3):
+factorization updates and triangular-solve blocks run in FP32, while the residual
+``r = b - Ax`` and the update ``x += d`` run in FP64 with one rounding per FMA.
+
+The cluster holds four identical tiles (``irc_tile``) and a top
+(``irc_cluster``), about 340,000 cells and 84 SRAM macros, on ASAP7 at 1.15 GHz.
+The ports, registers, operations and results are specified in the interface
+document. This document gives the architecture, the floorplan, the clocking and
+the derivation of the main sizes and margins.
+
+1.1 Memory release
+------------------
+
+The memory release of this tape-out withdraws the 256x64 single-port macro. A
+build script makes a run-time copy of the kit's platform without it, and every
+synthesis and layout step reads that copy. Each tile bank is two 128x64 macros
+split by depth, twenty per tile, with the bank multiplexer inside the read cycle.
+The x and b stores use four 256x128 macros. A check fails any netlist, layout or
+platform copy that still names the withdrawn macro.
+
+1.2 Size
+--------
+
+The sizing parameter ``SLICES`` (slices per tile) is 8. The requirements accept
+4 or 8, and throughput scales with it. The planned sizes are listed below; the
+measured figures of each run are in runs/.
+
+==========  ===============  =========  ===========================
+Level       Cells (planned)  Macros     Macro content
+==========  ===============  =========  ===========================
+tile        78,000           20         8 panel banks, 2 residual banks
+top         30,000           4          x and b stores
+cluster     about 340,000    84
+==========  ===============  =========  ===========================
+
+2. Tile
+=======
+
+2.1 Units
+---------
+
+The tile's units are listed below, one module each.
+
+===================  ===========================================================
+Unit                 Content
+===================  ===========================================================
+``irc_tile_seq``     pass and panel sequencing, bank addresses, buffer halves,
+                     row and column counters, result credits, vector requests
+``irc_panel_bank``   two 128x64 macros, low = buffer 0, high = buffer 1, panel
+                     writes into the shadow buffer, lo/hi mux, read register
+``irc_resid_bank``   two 128x64 macros per FP64 lane, 128 rows of r and 128 of b,
+                     rows alternating between the macros by row bit 0
+``irc_xbar``         precision-mode operand crossbar, one cycle register to
+                     register
+``irc_slice``        27x27 unsigned multiplier, two stages, sum and carry out
+``irc_dot32``        FP32 fused reduction of eight products, one rounding
+``irc_fma64``        four slice products into a 106-bit product, addend,
+                     normalize, round
+``irc_vec_reg``      active and shadow vector registers, loaded from the
+                     broadcast
+``irc_tile_out``     result formatting, lane max-norm, sticky flags
+===================  ===========================================================
+
+2.2 Operand pipeline
+--------------------
+
+The latency that the slices see is fixed and asserted in the RTL. The stages are
+listed below.
+
+=====  ==========================================================
+Cycle  Stage
+=====  ==========================================================
+0      bank address register
+1      macro access
+2      bank read register, after the lo/hi multiplexer
+3      crossbar input register
+4      slice operand register
+5, 6   slice stages (sum and carry out at the end of cycle 6)
+=====  ==========================================================
+
+The read cycle holds the macro's clock-to-output, the lo/hi multiplexer and the
+wire across the 6 um pin channel. The design review found about 360 ps of it
+used, against 869.5 ps.
+
+2.3 Residual bank rule
+----------------------
+
+In a residual pass each FP64 lane reads ``r_i`` and writes back ``r_(i-L)`` in
+the same cycle, where ``L`` is the loop latency from the read's address register
+to the write-back's. Rows alternate between the lane's two macros by row bit 0
+and ``L`` is odd, so the read and the write-back fall on different macros as long
+as issue never pauses while write-backs are in flight. After any gap, issue
+resumes only once the lane's pipeline has drained, and the last column starts
+only once the previous column's write-backs have drained. Credit stalls can then
+occur only in the last column, which writes nothing back. A row is revisited once
+per column, 128 cycles later, so the FMA has no one-cycle loop.
+
+A stalled read stage keeps its address and the macro enabled. The macro models
+drive X on the output after a cycle without enable, as the kit's do, so the
+design never relies on a held output.
+
+3. Top
+======
+
+The top's units are listed below.
+
+================  ============================================================
+Unit              Content
+================  ============================================================
+``irc_pnl_in``    panel stream input, skid buffer, panel bus in fill order
+``irc_xb_store``  x and b, two 256x128 macros each, rows alternating by bit 0
+``irc_bcast``     answers tile vector requests, one register stage at the
+                  band centre that drives all four tiles' port registers
+``irc_update``    two FP64 adders for ``x += d`` with a two-cycle phase
+``irc_norm``      max-norm reduction and convergence test
+``irc_res_out``   result FIFO of 32 entries, lane and tile queues, credits
+``irc_ctrl``      operation sequencing, tile start, status
+``irc_ring``      ring node in ``ring_clk``, register file in ``clk``,
+                  four-phase handshake between them
+``irc_reset_sync``  reset synchronizers of both domains, bypassed by
+                  ``test_mode``
+================  ============================================================
+
+No ready or stall travels combinationally through the spine. The tiles stop
+issuing rows when their result credits run out, and the FIFO absorbs what is in
+flight.
+
+4. Clocks and timing budgets
+============================
+
+4.1 Clocks
+----------
+
+The clocks of each mode are listed below. Both clock ports keep their names in
+shift mode, where each carries the 100 MHz shift clock.
+
+=========  ============  ===========  ================  ================
+Mode       Clock         Period (ps)  Setup unc. (ps)   Hold unc. (ps)
+=========  ============  ===========  ================  ================
+func       ``clk``       869.5        25                8
+func       ``ring_clk``  4,000        100               8
+shift      ``clk``       10,000       25                8
+shift      ``ring_clk``  10,000       100               8
+=========  ============  ===========  ================  ================
+
+``clk`` and ``ring_clk`` are asynchronous. Every path between them goes through
+the ring handshake's synchronizers and is bounded at one ``clk`` period with a
+maximum delay that ignores clock latency.
+
+4.2 Port budgets
+----------------
+
+The external budgets are listed below. The tile's ports have 60% of the period
+outside the tile and 40% inside, and a minimum input delay of 40 ps that covers
+the skew between the top's registers and the tile's.
+
+===================================  ===========  ============
+Ports                                Input (ps)   Output (ps)
+===================================  ===========  ============
+panel stream, ``res_ready``          350          n/a
+result stream, ``pnl_ready``         n/a          390
+ring                                 2,000        2,000
+scan, shift mode                     3,000        3,000
+tile ports                           521.7        521.7
+===================================  ===========  ============
+
+4.3 Clock tree
+--------------
+
+The clock enters at the south-west corner, where the accelerator's clock spine
+ends. The top's tree runs up an 8 um west margin to the band centre and branches
+to the four tile clock pins, at the middle of each tile's port edge, and to the
+top's own sinks. Tile 3's clock pin lies about 550 um from the corner, so the
+trunk uses LVT buffers of the BUFx12f class on M6 and M7 with a non-default rule.
+
+The insertion delay budget is 260 ps in the top and 340 ps in the tile, derates
+included, against the 650 ps limit. The skew limit is 60 ps inside a tile (flops
+and macro clock pins) and 120 ps across the cluster. Top registers that drive
+tile pins and the tile's port registers stay within 40 ps of each other, so the
+spine's back-to-back paths hold without long buffer chains.
+
+The SRAM views are typical only and ask 50 ps of hold at every corner. Macro
+clock pins therefore sit at the early end of the tile's skew window, up to 40 ps
+before the registers that drive them, which the read cycle's slack absorbs. Hold
+padding goes before the fork of a bank's shared write bus and outside the pin
+channels. The estimates allow about 2,500 hold cells per tile and 1,000 in the
+top.
+
+4.4 Scan
+--------
+
+All flip-flops take a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. The first stages of the reset synchronizers are the only
+asynchronous flops. Every other flop is a scan flop. Each tile has 8 chains and
+the top 4 (3 on ``clk``, 1 on ``ring_clk``). No chain mixes clocks or ends on a
+synchronizer's first stage. Clock gates are ICG cells whose test enable is
+``scan_en``.
+
+5. Floorplan
+============
+
+5.1 Tile
+--------
+
+The tile outline comes from 63% utilization, counted as standard cells, taps and
+macros over the core at the placed, scan-inserted netlist. With the planned
+78,000 cells at about 0.115 um2 each (9,000 um2) and 7,224 um2 of macros, the
+core is about 25,750 um2, or 210 x 123 um. The outline is set at RTL freeze from
+the measured netlist and never grows.
+
+The macros stand in two column pairs, one at the west edge and one at the east
+edge, five rows each. Each row is one bank: its low macro (MY) and high macro
+(R0) face a shared 6 um pin channel that holds the bank multiplexer, the read
+register and hold buffers. The west pair holds panel banks 0 to 3 and residual
+bank 0, the east pair panel banks 4 to 7 and residual bank 1. The crossbar,
+slices and reductions fill the centre, with the port registers along the port
+edge. The macros keep orientations R0 and MY so that their M4 pins stay
+horizontal. The macro block is 2 x (2 x 16.72 + 6) = 79 um wide and
+5 x 21.6 = 108 um tall.
+
+Tile routing uses M1 to M6. The grid has M1 and M2 rails, M5 and M6 straps and
+supply pins on M6. Tile pins are on M5 along the port edge.
+
+5.2 Cluster
+-----------
+
+The cluster is a rectangle of about 444 x 346 um (1.28:1). Its regions are
+listed below, from south to north.
+
+==============  ==============================================================
+Region          Content
+==============  ==============================================================
+south row       tile 0 (west) and tile 1 (east), R0, port edge north,
+                10 um channel between them
+band, 92 um     x and b macros at the centre in two mirrored pairs facing
+                shared pin channels, broadcast spine east-west, panel input at
+                the west end, result output at the east end, ring node and
+                reset synchronizers at the west end
+north row       tile 2 (west) and tile 3 (east), MX, port edge south
+west margin     clock root, reset and ring repeaters from the south-west corner
+(8 um)          to the band
+==============  ==============================================================
+
+The width is two tiles, one channel and the west margin (2 x 210 + 10 + 8 =
+438 um, about 444 um with the core margins). The height is two tiles and the band
+(2 x 123 + 92 = 338 um, about 346 um). The band holds the 84 um tall 256x128
+macros with 4 um above and below.
+
+``clk``, the resets and the ring pins sit on the south edge at the south-west
+corner. The panel stream and ``scan_in`` are on the west edge within the band,
+the result stream and ``scan_out`` on the east edge within the band.
+
+The top routes on M1 to M7. M8 and M9 carry only power: M7 straps over the
+tiles and an M8 and M9 mesh, fed at the accelerator's bumps, which are modelled
+as feed points on the M9 straps on a 40 um grid.
+
+6. Power
+========
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 1% in the tile and 2% in the top. The SRAM views carry no power
+figures, so the drop analysis uses 3 mW per 128x64 macro and 7 mW per 256x128
+macro. Both are estimates, and every drop figure that rests on them is marked as
+an estimate.
