@@ -1,0 +1,104 @@
+# ============================================================================
+# irc_cluster.toml : cluster sign-off configuration
+# ============================================================================
+include = "signoff/irc_cluster.limits.toml"
+design  = "designs/irc_cluster.json"
+
+[files]
+synth = "build/irc_cluster/synth/irc_cluster.v"
+def   = "build/irc_cluster/6_final.def"
+gds   = "build/irc_cluster/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/irc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irc_cluster_shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_128x64"
+lef   = "build/platform/asap7/lef/fakeram7_128x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "build/platform/asap7/lef/fakeram_256x128.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+# The tile is hardened once and placed four times.
+[[macro]]
+name = "irc_tile"
+lef  = "build/irc_tile/abstract/irc_tile.lef"
+gds  = "build/irc_tile/6_final.gds"
+lib  = { slow = "build/irc_tile/abstract/irc_tile_ss.lib", typical = "build/irc_tile/abstract/irc_tile_tt.lib", fast = "build/irc_tile/abstract/irc_tile_ff.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain ones and the four top chains are stitched by the layout flow"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Reset synchronizers, bypassed by test_mode in the shift mode
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each raw reset asserts asynchronously and is released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly and holds them during shift"
+
+# Ring to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_node.req"]
+reason = "four-phase request level from the ring node into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_node.req_write", "u_ring.u_node.req_index", "u_ring.u_node.req_wdata"]
+reason = "access descriptor held stable by the ring side while req is high"
+
+# Core to ring handshake and reset status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_regs.ack", "u_ring.u_regs.core_ready"]
+reason = "acknowledge level and core reset status from clk into the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_regs.ack_err", "u_ring.u_regs.ack_rdata"]
+reason = "read data and status held stable by the core while ack is high"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Feed points are the accelerator's bumps on the M9 straps, on a 40 um grid,
+# and are added once the cluster grid is drawn.
+[power]
+macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram_256x128 = 7.0

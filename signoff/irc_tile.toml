@@ -1,0 +1,75 @@
+# ============================================================================
+# irc_tile.toml : tile sign-off configuration
+# ============================================================================
+include = "signoff/irc_tile.limits.toml"
+design  = "designs/irc_tile.json"
+
+[files]
+synth = "build/irc_tile/synth/irc_tile.v"
+def   = "build/irc_tile/6_final.def"
+gds   = "build/irc_tile/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/irc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irc_tile_shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The top keeps 60% of the period outside each tile port register. The 4.6%
+# minimum is 40 ps at 869.5 ps, the earliest that data from the top's
+# registers can reach a tile port.
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [4.6, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.040, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_128x64"
+lef   = "build/platform/asap7/lef/fakeram7_128x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain ones and the eight chains are stitched by the layout flow"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Feed points follow the cluster's M7 straps over the tile and are added once
+# the cluster grid is drawn.
+[power]
+macro_mw.fakeram7_128x64 = 3.0
