@@ -15,8 +15,9 @@ module irc_dot32
   output logic [31:0]             result
 );
 
-  localparam int TERMS = 8;
-  localparam int WIDTH = 55;
+  localparam int TERMS  = 8;
+  localparam int WIDTH  = 55;
+  localparam int COPIES = 4;
 
   // Product exponents are biased sums (2..508). A window maximum below
   // RIGHT_LIMIT puts the leading result bit below 2^-149 before normalization.
@@ -305,14 +306,13 @@ module irc_dot32
   );
 
   // Sum and sum minus one side by side; the magnitude of a negative sum is
-  // the complement of the second.
+  // the complement of the second. The choice waits for cycle 9, because the
+  // sign fans out to every bit and does not fit behind the adder.
   logic [WIDTH-1:0] total;
   logic [53:0]      total_less;
-  logic [53:0]      magnitude_d;
 
   assign total       = row_e_sum + row_e_carry;
   assign total_less  = ~(row_e_sum[53:0] ^ row_e_carry[53:0]) + {row_e_sum[52:0] | row_e_carry[52:0], 1'b0};
-  assign magnitude_d = total[WIDTH-1] ? ~total_less[53:0] : total[53:0];
 
   // Normalization controls from the window exponent
   logic        right_case_d;
@@ -333,8 +333,9 @@ module irc_dot32
     assign marker_d[i] = !right_case_d && max_exp_c8 <= MARKER_TOP && marker_position == 9'(i);
   end
 
-  logic [53:0] magnitude_c9;
-  logic        negative_c9;
+  logic [53:0]       total_c9;
+  logic [53:0]       total_less_c9;
+  logic [COPIES-1:0] negative_c9;
   logic        right_case_c9;
   logic [5:0]  right_amount_c9;
   logic [53:0] marker_c9;
@@ -344,8 +345,9 @@ module irc_dot32
   logic        inf_neg_c9;
 
   always_ff @(posedge clk) begin
-    magnitude_c9    <= magnitude_d;
-    negative_c9     <= total[WIDTH-1];
+    total_c9        <= total[53:0];
+    total_less_c9   <= total_less;
+    negative_c9     <= {COPIES{total[WIDTH-1]}};
     right_case_c9   <= right_case_d;
     right_amount_c9 <= right_amount_d;
     marker_c9       <= marker_d;
@@ -358,12 +360,22 @@ module irc_dot32
   // ==========================================================================
   // Cycle 9: leading-zero count and normalization
   // ==========================================================================
+  logic [53:0] magnitude_c9;
+  logic [5:0]  zeros_positive;
+  logic [5:0]  zeros_negative;
   logic [5:0]  zeros;
   logic [53:0] left_shifted;
   logic [53:0] right_shifted;
   logic [53:0] right_lost;
 
-  assign zeros        = leading_zeros({magnitude_c9 | marker_c9, 10'h3ff});
+  for (genvar i = 0; i < 54; i++) begin : g_magnitude
+    assign magnitude_c9[i] = negative_c9[i % COPIES] ? ~total_less_c9[i] : total_c9[i];
+  end
+
+  // Both signs are counted at once, so the count does not wait for the choice
+  assign zeros_positive = leading_zeros({total_c9 | marker_c9, 10'h3ff});
+  assign zeros_negative = leading_zeros({~total_less_c9 | marker_c9, 10'h3ff});
+  assign zeros          = negative_c9[0] ? zeros_negative : zeros_positive;
   assign left_shifted = magnitude_c9 << zeros;
 
   assign right_shifted = magnitude_c9 >> right_amount_c9;
@@ -386,7 +398,7 @@ module irc_dot32
     sticky_c10   <= right_case_c9 && right_lost != '0;
     exp_c10      <= right_case_c9 ? 10'd1 : exp_base_c9 - 10'(zeros);
     zero_c10     <= magnitude_c9 == '0;
-    negative_c10 <= negative_c9;
+    negative_c10 <= negative_c9[1];
     nan_c10      <= nan_c9;
     inf_c10      <= inf_c9;
     inf_neg_c10  <= inf_neg_c9;

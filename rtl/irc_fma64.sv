@@ -30,6 +30,10 @@ module irc_fma64
   localparam int LOW       = 109;
   localparam int HIGH      = FRAME - LOW;
 
+  // Registers that select across the whole frame are kept in this many copies,
+  // so that no single flop drives hundreds of mux inputs.
+  localparam int COPIES    = 8;
+
   // ==========================================================================
   // Cycle 5: operand classes and exponent sum
   // ==========================================================================
@@ -364,7 +368,7 @@ module irc_fma64
   assign high_sum = c9_high_sum + c9_high_carry + HIGH'(c9_low_carry);
 
   logic             c10_valid;
-  logic [FRAME-1:0] c10_total;
+  logic [MAGNITUDE-1:0] c10_total;
   logic [11:0]      c10_top_exp;
   logic             c10_sign;
   logic             c10_zero_sign;
@@ -388,13 +392,15 @@ module irc_fma64
   assign low_inverted = ~c9_low_sum;
   assign low_negated  = {1'b0, low_inverted} + (LOW+1)'(1);
 
-  logic [LOW-1:0] c10_low_negated;
-  logic           c10_low_zero;
+  logic [LOW-1:0]    c10_low_negated;
+  logic              c10_low_zero;
+  logic [COPIES-1:0] c10_negative;
 
   always_ff @(posedge clk) begin
     c10_low_negated     <= low_negated[LOW-1:0];
     c10_low_zero        <= low_negated[LOW];
-    c10_total           <= {high_sum, c9_low_sum};
+    c10_negative        <= {COPIES{high_sum[HIGH-1]}};
+    c10_total           <= {high_sum[HIGH-2:0], c9_low_sum};
     c10_top_exp         <= c9_top_exp;
     c10_sign            <= c9_sign;
     c10_zero_sign       <= c9_zero_sign;
@@ -413,9 +419,16 @@ module irc_fma64
 
   logic [HIGH-2:0]      high_negated;
 
-  assign negative     = c10_total[FRAME-1];
+  assign negative     = c10_negative[0];
   assign high_negated = ~c10_total[MAGNITUDE-1:LOW] + (HIGH-1)'(c10_low_zero);
-  assign magnitude    = negative ? {high_negated, c10_low_negated} : c10_total[MAGNITUDE-1:0];
+
+  for (genvar i = 0; i < MAGNITUDE; i++) begin : g_magnitude
+    if (i < LOW) begin : g_low
+      assign magnitude[i] = c10_negative[i % COPIES] ? c10_low_negated[i] : c10_total[i];
+    end else begin : g_high
+      assign magnitude[i] = c10_negative[i % COPIES] ? high_negated[i-LOW] : c10_total[i];
+    end
+  end
 
   logic                 c11_valid;
   logic [MAGNITUDE-1:0] c11_magnitude;
@@ -450,33 +463,39 @@ module irc_fma64
   // Cycle 12: leading zeros and normalization distance
   // ==========================================================================
 
-  logic [7:0]  leading_zeros;
-  logic        lzc_zero;
-  logic [11:0] exp_limit;
-  logic [7:0]  norm_shift;
+  // A marker bit at exponent 1 stops the count there, so that subnormal
+  // results keep their quantum without a compare behind the count.
+  logic [11:0]  exp_limit;
+  logic [255:0] limit_marker;
+  logic [7:0]   norm_shift;
+  logic         magnitude_zero;
+
+  assign exp_limit = c11_top_exp - 12'd1;
+
+  for (genvar i = 0; i < 256; i++) begin : g_limit_marker
+    assign limit_marker[i] = (exp_limit == 12'(255 - i));
+  end
 
   irc_fma64_lzc #(
     .COUNT_BITS (8)
   ) u_lzc (
-    .value    ({c11_magnitude, 39'd0}),
-    .count    (leading_zeros),
-    .all_zero (lzc_zero)
+    .value    ({c11_magnitude, 39'd0} | limit_marker),
+    .count    (norm_shift),
+    .all_zero ()
   );
 
-  // Stop at exponent 1 so that subnormal results keep their quantum
-  assign exp_limit  = c11_top_exp - 12'd1;
-  assign norm_shift = (12'(leading_zeros) > exp_limit) ? exp_limit[7:0] : leading_zeros;
+  assign magnitude_zero = (c11_magnitude == '0);
 
-  logic                 c12_valid;
-  logic [MAGNITUDE-1:0] c12_magnitude;
-  logic [7:0]           c12_norm_shift;
-  logic [11:0]          c12_exp;
-  logic                 c12_exact_zero;
-  logic                 c12_sign;
-  logic                 c12_special;
-  logic                 c12_special_nan;
-  logic                 c12_special_sign;
-  logic                 c12_special_invalid;
+  logic                        c12_valid;
+  logic [MAGNITUDE-1:0]        c12_magnitude;
+  logic [COPIES-1:0][7:0]      c12_norm_shift;
+  logic [11:0]                 c12_top_exp;
+  logic                        c12_exact_zero;
+  logic                        c12_sign;
+  logic                        c12_special;
+  logic                        c12_special_nan;
+  logic                        c12_special_sign;
+  logic                        c12_special_invalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -489,10 +508,10 @@ module irc_fma64
   // Exact zero is +0 unless product and addend are both -0
   always_ff @(posedge clk) begin
     c12_magnitude       <= c11_magnitude;
-    c12_norm_shift      <= norm_shift;
-    c12_exp             <= c11_top_exp - 12'(norm_shift);
-    c12_exact_zero      <= lzc_zero;
-    c12_sign            <= lzc_zero ? c11_zero_sign : c11_sign;
+    c12_norm_shift      <= {COPIES{norm_shift}};
+    c12_top_exp         <= c11_top_exp;
+    c12_exact_zero      <= magnitude_zero;
+    c12_sign            <= magnitude_zero ? c11_zero_sign : c11_sign;
     c12_special         <= c11_special;
     c12_special_nan     <= c11_special_nan;
     c12_special_sign    <= c11_special_sign;
@@ -511,11 +530,29 @@ module irc_fma64
   logic                 round_up;
   logic                 tiny;
 
-  assign normalized  = c12_magnitude << c12_norm_shift;
+  logic [MAGNITUDE-1:0] sticky_mask;
+
+  // Largest step first, so that the later steps only need the top bits. Each
+  // bit takes its select from its own copy of the shift register.
+  always_comb begin
+    normalized = c12_magnitude;
+    for (int level = 0; level < 8; level++) begin
+      for (int i = MAGNITUDE - 1; i >= 0; i--) begin
+        if (c12_norm_shift[i % COPIES][7-level]) begin
+          normalized[i] = (i >= (128 >> level)) ? normalized[(i >= (128 >> level)) ? i - (128 >> level) : 0] : 1'b0;
+        end
+      end
+    end
+  end
+
   assign significand = normalized[MAGNITUDE-1 -: 53];
   assign round_bit   = normalized[MAGNITUDE-54];
   assign guard_bit   = normalized[MAGNITUDE-55];
-  assign sticky_bit  = |normalized[MAGNITUDE-56:0];
+
+  // Sticky from a mask beside the shifter: magnitude bit j lands below the
+  // guard bit when j + shift <= MAGNITUDE - 56.
+  assign sticky_mask = {MAGNITUDE{1'b1}} >> (9'd55 + 9'(c12_norm_shift[COPIES-1]));
+  assign sticky_bit  = |(c12_magnitude & sticky_mask);
   assign round_up    = round_bit && (guard_bit || sticky_bit || significand[0]);
 
   // Tininess after rounding with an unbounded exponent: a value below 2^-1022
@@ -548,7 +585,7 @@ module irc_fma64
     c13_round_up        <= round_up;
     c13_inexact         <= round_bit || guard_bit || sticky_bit;
     c13_tiny            <= tiny;
-    c13_exp             <= c12_exp;
+    c13_exp             <= c12_top_exp - 12'(c12_norm_shift[COPIES-2]);
     c13_exact_zero      <= c12_exact_zero;
     c13_sign            <= c12_sign;
     c13_special         <= c12_special;

@@ -23,28 +23,23 @@ module irc_fp64_add
   // Cycle 1: classes, exponent order
   // ==========================================================================
 
+  // The operands are registered as they come and swapped in cycle 2, because
+  // the compare and the fan-out of its select do not fit one cycle together.
+  // The swap bit is kept in several copies to split that fan-out.
+  localparam int COPIES = 4;
+
   // Subnormals take exponent 1
   logic [10:0] exp_a;
   logic [10:0] exp_b;
   logic [11:0] exp_a_minus_b;
   logic [11:0] exp_b_minus_a;
   logic        swap;
-  logic [63:0] larger;
-  logic [62:0] smaller;
-  logic [5:0]  distance_a_minus_b;
-  logic [5:0]  distance_b_minus_a;
 
   assign exp_a         = (a[62:52] == '0) ? 11'd1 : a[62:52];
   assign exp_b         = (b[62:52] == '0) ? 11'd1 : b[62:52];
   assign exp_a_minus_b = 12'(exp_a) - 12'(exp_b);
   assign exp_b_minus_a = 12'(exp_b) - 12'(exp_a);
   assign swap          = exp_a_minus_b[11];
-  assign larger        = swap ? b : a;
-  assign smaller       = swap ? a[62:0] : b[62:0];
-
-  // Both distances are clamped before the select, off the compare path
-  assign distance_a_minus_b = (exp_a_minus_b > 12'd63) ? 6'd63 : exp_a_minus_b[5:0];
-  assign distance_b_minus_a = (exp_b_minus_a > 12'd63) ? 6'd63 : exp_b_minus_a[5:0];
 
   logic a_zero;
   logic b_zero;
@@ -64,17 +59,21 @@ module irc_fp64_add
   assign any_nan     = a_nan || b_nan;
   assign special_nan = any_nan || (a_inf && b_inf && (a[63] != b[63]));
 
-  logic        c1_valid;
-  logic [52:0] c1_sig_large;
-  logic [52:0] c1_sig_small;
-  logic [5:0]  c1_distance;
-  logic [10:0] c1_exp_large;
-  logic        c1_sign;
-  logic        c1_subtract;
-  logic        c1_zero_sign;
-  logic        c1_special;
-  logic        c1_special_nan;
-  logic        c1_special_invalid;
+  logic              c1_valid;
+  logic [COPIES-1:0] c1_swap;
+  logic [52:0]       c1_sig_a;
+  logic [52:0]       c1_sig_b;
+  logic [10:0]       c1_exp_a;
+  logic [10:0]       c1_exp_b;
+  logic              c1_sign_a;
+  logic              c1_sign_b;
+  logic [5:0]        c1_distance_a_minus_b;
+  logic [5:0]        c1_distance_b_minus_a;
+  logic              c1_subtract;
+  logic              c1_zero_sign;
+  logic              c1_special;
+  logic              c1_special_nan;
+  logic              c1_special_invalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,23 +83,43 @@ module irc_fp64_add
     end
   end
 
-  // An infinity always has the larger exponent and gives the sign
+  // Both distances are clamped here, off the compare path
   always_ff @(posedge clk) begin
-    c1_sig_large       <= {larger[62:52] != '0, larger[51:0]};
-    c1_sig_small       <= {smaller[62:52] != '0, smaller[51:0]};
-    c1_distance        <= swap ? distance_b_minus_a : distance_a_minus_b;
-    c1_exp_large       <= swap ? exp_b : exp_a;
-    c1_sign            <= larger[63];
-    c1_subtract        <= a[63] ^ b[63];
-    c1_zero_sign       <= a_zero && b_zero && a[63] && b[63];
-    c1_special         <= any_nan || a_inf || b_inf;
-    c1_special_nan     <= special_nan;
-    c1_special_invalid <= any_nan ? ((a_nan && !a[51]) || (b_nan && !b[51])) : special_nan;
+    c1_swap               <= {COPIES{swap}};
+    c1_sig_a              <= {a[62:52] != '0, a[51:0]};
+    c1_sig_b              <= {b[62:52] != '0, b[51:0]};
+    c1_exp_a              <= exp_a;
+    c1_exp_b              <= exp_b;
+    c1_sign_a             <= a[63];
+    c1_sign_b             <= b[63];
+    c1_distance_a_minus_b <= (exp_a_minus_b[11:6] != '0) ? 6'd63 : exp_a_minus_b[5:0];
+    c1_distance_b_minus_a <= (exp_b_minus_a[11:6] != '0) ? 6'd63 : exp_b_minus_a[5:0];
+    c1_subtract           <= a[63] ^ b[63];
+    c1_zero_sign          <= a_zero && b_zero && a[63] && b[63];
+    c1_special            <= any_nan || a_inf || b_inf;
+    c1_special_nan        <= special_nan;
+    c1_special_invalid    <= any_nan ? ((a_nan && !a[51]) || (b_nan && !b[51])) : special_nan;
   end
 
   // ==========================================================================
-  // Cycle 2: alignment
+  // Cycle 2: operand swap, alignment
   // ==========================================================================
+
+  logic [52:0] sig_large;
+  logic [52:0] sig_small;
+  logic [5:0]  distance;
+  logic [10:0] exp_large;
+  logic        sign_large;
+
+  for (genvar i = 0; i < 53; i++) begin : g_swap
+    assign sig_large[i] = c1_swap[i % COPIES] ? c1_sig_b[i] : c1_sig_a[i];
+    assign sig_small[i] = c1_swap[i % COPIES] ? c1_sig_a[i] : c1_sig_b[i];
+  end
+
+  // An infinity always has the larger exponent and gives the sign
+  assign distance   = c1_swap[0] ? c1_distance_b_minus_a : c1_distance_a_minus_b;
+  assign exp_large  = c1_swap[1] ? c1_exp_b : c1_exp_a;
+  assign sign_large = c1_swap[2] ? c1_sign_b : c1_sign_a;
 
   logic [FRAME-2:0] small_extended;
   logic [FRAME-2:0] small_shifted;
@@ -108,13 +127,13 @@ module irc_fp64_add
   logic [FRAME-1:0] limit_marker;
 
   // The sticky bit comes from a mask beside the shifter, not behind it
-  assign small_extended = {c1_sig_small, 3'b000};
-  assign small_shifted  = small_extended >> c1_distance;
-  assign small_sticky   = |(small_extended & ~({(FRAME-1){1'b1}} << c1_distance));
+  assign small_extended = {sig_small, 3'b000};
+  assign small_shifted  = small_extended >> distance;
+  assign small_sticky   = |(small_extended & ~({(FRAME-1){1'b1}} << distance));
 
   // A marker bit stops the leading-zero count at exponent 1, where subnormal
   // results keep their quantum
-  assign limit_marker   = {1'b1, (FRAME-1)'(0)} >> c1_exp_large;
+  assign limit_marker   = {1'b1, (FRAME-1)'(0)} >> exp_large;
 
   logic             c2_valid;
   logic [52:0]      c2_sig_large;
@@ -137,11 +156,11 @@ module irc_fp64_add
   end
 
   always_ff @(posedge clk) begin
-    c2_sig_large       <= c1_sig_large;
+    c2_sig_large       <= sig_large;
     c2_small_frame     <= small_shifted | (FRAME-1)'(small_sticky);
     c2_limit_marker    <= limit_marker;
-    c2_exp_large       <= c1_exp_large;
-    c2_sign            <= c1_sign;
+    c2_exp_large       <= exp_large;
+    c2_sign            <= sign_large;
     c2_subtract        <= c1_subtract;
     c2_zero_sign       <= c1_zero_sign;
     c2_special         <= c1_special;
