@@ -1,0 +1,73 @@
+# ============================================================================
+# tools.mk : tool names, platform copy and synthesis targets
+# ============================================================================
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# ============================================================================
+# Tools
+# ============================================================================
+
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQCHECK ?= eqcheck
+
+-include $(TOOLS_DIR)/sim.mk
+-include $(TOOLS_DIR)/pnr.mk
+
+# ============================================================================
+# Platform copy
+# ============================================================================
+
+# The top-level Makefile builds the copy and its stamp.
+PLATFORM_DIR   ?= build/platform/asap7
+PLATFORM_STAMP ?= build/platform/asap7.done
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_LEVELS  ?= irc_tile irc_cluster
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT  ?= high
+RTL_SOURCES   := $(wildcard rtl/*.sv)
+
+# Per level: reset ports and hardened blocks kept as black boxes
+SYNTH_RESETS_irc_tile        := rst_n
+SYNTH_RESETS_irc_cluster     := rst_n ring_rst_n
+SYNTH_BLACKBOXES_irc_tile    :=
+SYNTH_BLACKBOXES_irc_cluster := irc_tile
+
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+define synth_level
+build/$(1)/synth/$(1).v: tools/synth.tcl designs/$(1).json constraints/$(1)_func.sdc $$(RTL_SOURCES) $$(PLATFORM_STAMP)
+	mkdir -p build/$(1)/synth
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json > build/$(1)/synth/$(1).files
+	SYNTH_THREADS="$$(SYNTH_THREADS)" SYNTH_EFFORT="$$(SYNTH_EFFORT)" \
+	SYNTH_MACROS="$$(call design_field,designs/$(1).json,macros)" \
+	SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
+	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
+	$$(SYNTH) --run-record build/$(1)/synth/run.json tools/synth.tcl $(1) build/$(1)/synth/$(1).files \
+	  > build/$(1)/synth/synth.log 2>&1 || { tail -30 build/$(1)/synth/synth.log; exit 1; }
+	scripts/check_no_256x64.sh $$@
+	cat build/$(1)/synth/cell_counts.txt
+
+build/$(1)/synth/$(1).sdc: constraints/$(1)_func.sdc
+	mkdir -p build/$(1)/synth
+	cp $$< $$@
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc
+endef
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+.PHONY: synth
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+
+endif
