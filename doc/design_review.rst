@@ -43,7 +43,7 @@ The first round's findings are listed below.
      - serious
      - x and b rows alternate between their two macros by row bit 0. Two FP64
        adders with odd latency. The b copy is paced at 4 words every 2 cycles.
-     - ``vectors``: back-to-back loads and updates over all 1,024 indices, with
+     - ``vecload``: back-to-back loads and updates over all 1,024 indices, with
        the measured beats per cycle printed. RTL assertion on macro port
        conflicts in the store.
    * - O4
@@ -53,7 +53,7 @@ The first round's findings are listed below.
      - The reduction is defined as a fixed window with three guard bits and a
        jammed sticky bit, rounded once (interface, section 3.3). The model
        follows it bit for bit.
-     - ``specials``: full cancellation and wide exponent spreads against the
+     - ``special``: full cancellation and wide exponent spreads against the
        model. Unit test of the reduction against an independent implementation.
    * - O5
      - A solve vector loaded into b also overwrote the tiles' b copies, so the
@@ -95,7 +95,7 @@ The first round's findings are listed below.
      - moderate
      - ``|r|`` is compared as a 63-bit integer, so NaN ranks above infinity.
        Converged is never set when the maximum's exponent is all ones.
-     - ``specials``: infinity and NaN in A and x, max-norm and converged against
+     - ``special``: infinity and NaN in A and x, max-norm and converged against
        the model.
    * - B1
      - The SRAM views ask 50 ps of hold at every corner. With macros late in the
@@ -160,7 +160,7 @@ A second reading of the plan found four more cases. They are listed below.
      - serious
      - A free-running two-cycle phase. Beats start only in phase 0, reads are in
        phase 0 and write-backs in phase 1.
-     - ``vectors``: updates with ``pnl_valid`` gaps of odd and even length. RTL
+     - ``vecload``: updates with ``pnl_valid`` gaps of odd and even length. RTL
        assertion on macro conflicts in the update.
    * - R4
      - A short core reset clears the acknowledge before the ring side sees it.

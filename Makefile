@@ -1,0 +1,182 @@
+# ============================================================================
+# Makefile : synthesis, layout and hand-off views of both levels
+# ============================================================================
+include tools/tools.mk
+include tools/pnr.mk
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(BUILD)/platform/asap7
+THREADS      ?= $(PNR_THREADS)
+CORNERS      := ss ff
+VIEW_CORNERS := ss ff tt
+LEVELS       := irc_tile irc_cluster
+
+# The cluster takes the tile's views from this stage; 3_place lets it start
+# before the tile is routed.
+TILE_VIEW_STAGE ?= 6_final
+
+VIEWER        ?= openroad
+KLAYOUT       ?= klayout
+PICTURE_WIDTH_irc_tile    ?= 1600
+PICTURE_WIDTH_irc_cluster ?= 3000
+
+.DEFAULT_GOAL := all
+.PHONY: all FORCE platform $(LEVELS) \
+        $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place cts route final abstract picture))
+
+all: $(foreach level,$(LEVELS),$(level)-final $(level)-abstract $(level)-picture)
+
+# ============================================================================
+# Platform
+# ============================================================================
+PLATFORM_STAMP := $(PLATFORM_DIR).done
+
+platform: $(PLATFORM_STAMP)
+
+# Built once; the stages hash the script, so a changed platform reruns them.
+$(PLATFORM_STAMP): | scripts/make_platform.sh
+	scripts/make_platform.sh $(abspath $(PLATFORM_DIR))
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage reruns when the content of its inputs changes. Its stamp holds a
+# hash of the input files and settings, and is rewritten only when that hash
+# differs, so dates alone never start a stage.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+COMMON_TCL := $(filter-out flow/common/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
+
+stage_script_2_floorplan := floorplan
+stage_script_3_place     := place
+stage_script_4_cts       := clock
+stage_script_5_route     := route
+stage_script_6_final     := eco
+
+previous_3_place := 2_floorplan
+previous_4_cts   := 3_place
+previous_5_route := 4_cts
+previous_6_final := 5_route
+
+level_inputs_irc_tile    :=
+level_inputs_irc_cluster := $(addprefix $(BUILD)/irc_tile/abstract/irc_tile,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+# run_stage: level, stage
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) RESULT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/$(1)/synth \
+	TILE_VIEW_DIR=$(BUILD)/irc_tile/abstract THREADS=$(THREADS) CORNERS="$(CORNERS)" \
+	$(PNR_RUN) flow/$(1)/$(stage_script_$(2)).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	|| { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/runtime.txt
+endef
+
+# stage_rules: level, stage, inputs
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: FORCE | $(3) $(PLATFORM_STAMP)
+	$$(call write_stamp,$$@,$(3),$(THREADS) $(CORNERS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	$$(call run_stage,$(1),$(2))
+endef
+
+# level_rules: level
+define level_rules
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place: $(BUILD)/$(1)/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.gds
+$(1): $(1)-final
+
+$(eval $(call stage_rules,$(1),2_floorplan,$(COMMON_TCL) \
+  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl scripts/make_platform.sh \
+  $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc $(level_inputs_$(1))))
+$(foreach stage,3_place 4_cts 5_route 6_final,$(eval $(call stage_rules,$(1),$(stage),$(COMMON_TCL) \
+  flow/$(1)/setup.tcl flow/$(1)/$(stage_script_$(stage)).tcl $(BUILD)/$(1)/$(previous_$(stage)).odb)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ============================================================================
+# Final GDS
+# ============================================================================
+GDS_MERGE := scripts/gds_merge.py
+
+gds_blocks_irc_tile    :=
+gds_blocks_irc_cluster := $(BUILD)/irc_tile/6_final.gds
+
+define gds_rules
+$(BUILD)/$(1)/6_final.gds.stamp: FORCE | $(BUILD)/$(1)/6_final.odb $(gds_blocks_$(1))
+	$$(call write_stamp,$$@,$(GDS_MERGE) $(BUILD)/$(1)/6_final.def $(gds_blocks_$(1)) \
+	  $(level_inputs_$(1)),)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.stamp
+	@echo "[$(1)] GDS"
+	$(KLAYOUT) -zz -r $(GDS_MERGE) -rd platform=$(PLATFORM_DIR) -rd def_file=$(BUILD)/$(1)/6_final.def \
+	  -rd blocks="$(gds_blocks_$(1))" -rd block_lefs="$(filter %.lef,$(level_inputs_$(1)))" \
+	  -rd output=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# ============================================================================
+# Abstracts
+# ============================================================================
+# Each corner's Liberty is written in a session of its own, from an SDC
+# without driving cells, so no corner's delays leak into another's view.
+define abstract_rules
+$(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+
+$(BUILD)/$(1)/abstract/$(1).stamp: FORCE | $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb
+	$$(call write_stamp,$$@,$(COMMON_TCL) flow/common/abstract.tcl flow/$(1)/setup.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb,$(ABSTRACT_STAGE_$(1)))
+
+$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: \
+    $(BUILD)/$(1)/abstract/$(1).stamp
+	@echo "[$(1)] abstract from $(ABSTRACT_STAGE_$(1))"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@for corner in lef $(VIEW_CORNERS); do \
+	  LEVEL=$(1) RESULT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/$(1)/synth \
+	  TILE_VIEW_DIR=$(BUILD)/irc_tile/abstract THREADS=$(THREADS) \
+	  VIEW_SOURCE=$(ABSTRACT_STAGE_$(1)) VIEW_CORNER=$$$$corner \
+	  $(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+ABSTRACT_STAGE_irc_tile    := $(TILE_VIEW_STAGE)
+ABSTRACT_STAGE_irc_cluster := 6_final
+
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# ============================================================================
+# Pictures
+# ============================================================================
+picture_lefs = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
+  $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef)) \
+  $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(filter %.lef,$(level_inputs_$(1)))
+
+# picture_rules: level, stage, show wires
+define picture_rules
+$(BUILD)/$(1)/picture/$(2).png: $(BUILD)/$(1)/$(2).odb scripts/picture.tcl
+	@mkdir -p $$(@D)
+	@PICTURE_LEFS="$$(abspath $$(call picture_lefs,$(1)))" PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
+	PICTURE_PNG=$$@ PICTURE_WIRES=$(3) PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $$(@D)/$(2).log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),3_place,0)))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),6_final,1)))
+$(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/picture/3_place.png $(BUILD)/$(level)/picture/6_final.png))
+
+FORCE:

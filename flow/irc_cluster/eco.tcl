@@ -1,0 +1,31 @@
+# ============================================================================
+# eco.tcl : cluster repair after routing, fill and final views
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+
+restore_stage 5_route 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+set rules [file join $platform_dir rcx_patterns.rules]
+repair_routed_timing -extract_args "-ext_model_file $rules"
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+filler_placement $fill_masters
+global_connect
+check_placement
+check_wiring
+drt::check_drc -output_file [file join $report_dir 6_final_drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+save_stage 6_final
+write_netlist 6_final
+extract_parasitics -for_timing -ext_model_file $rules
+write_spef [file join $result_dir 6_final.spef]
+report_stage 6_final

@@ -1,0 +1,27 @@
+# ============================================================================
+# place.tcl : tile placement, scan stitching and placed timing
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+
+restore_stage 2_floorplan
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+# Chains are stitched by location, so a quick placement comes first.
+global_placement -density $place_density -skip_io
+stitch_scan_chains clk [scan_chain_ports 0 $scan_chains]
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place
