@@ -7,7 +7,7 @@ module irc_regs
   input  logic        clk,
   input  logic        rst_n,
 
-  // Handshake from the ring node; the descriptor is stable while req is high
+  // Handshake from the ring node, descriptor stable while req is high
   input  logic        req,
   input  logic        req_write,
   input  logic [2:0]  req_index,

@@ -32,8 +32,8 @@ module irc_res_out
   localparam int DEPTH_BITS    = $clog2(RES_DEPTH);
 
   // --------------------------------------------------------------------------
-  // Storage: PANEL32 gives each tile one 32-bit lane of every entry, RESID
-  // gives each tile a quarter of the entries at full width.
+  // In PANEL32 each tile owns one 32-bit lane of every entry. In RESID each
+  // tile owns a quarter of the entries at full width.
   // --------------------------------------------------------------------------
   logic [TILES-1:0][31:0] data_q [RES_DEPTH];
   logic [TILES-1:0]       last_q [RES_DEPTH];

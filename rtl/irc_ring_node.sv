@@ -32,10 +32,16 @@ module irc_ring_node
   logic ack_sync;
   logic ready_sync;
 
-  irc_sync #(.WIDTH(2)) u_sync (
+  irc_sync #(.WIDTH(1)) u_ack_sync (
     .clk      (ring_clk),
-    .data_in  ({core_ready, ack}),
-    .data_out ({ready_sync, ack_sync})
+    .data_in  (ack),
+    .data_out (ack_sync)
+  );
+
+  irc_sync #(.WIDTH(1)) u_ready_sync (
+    .clk      (ring_clk),
+    .data_in  (core_ready),
+    .data_out (ready_sync)
   );
 
   // --------------------------------------------------------------------------

@@ -112,7 +112,6 @@ module tb_top_smoke;
     end
     check(flits[0][15] && flits[0][14] == write && flits[0][12:0] == {6'd0, addr}, "response header");
     err   = flits[0][13];
-    $display("%t ring %h %h -> %h %h %h (%0d cycles)", $time, addr, wdata, flits[0], flits[1], flits[2], ring_cycles);
     rdata = {flits[1], flits[2]};
   endtask
 
