@@ -12,6 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from irc_fp import fma64
 from irc_model import (Cluster, header, forward, OP_PANEL32, OP_RESID, OP_LOAD, OP_UPDATE,
                        REG_ID, REG_RING_STATUS, REG_OP, REG_STATUS, REG_PANEL_CFG, REG_LOAD_CFG,
                        REG_THRESH_HI, REG_THRESH_LO, REG_NORM_HI, REG_NORM_LO)
@@ -196,8 +197,8 @@ def load(case, target, words, base=0, figure=None):
         case.emit("fig_beats", figure, 2 if target == 2 else 1)
 
 
-def update(case, words, base=0, figure=None):
-    case.load_cfg(0, len(words) // 4, base)
+def update(case, words, base=0, figure=None, target=0):
+    case.load_cfg(target, len(words) // 4, base)
     case.start(OP_UPDATE, vector_beats(words))
     if figure is not None:
         case.emit("fig_beats", figure, 2)
@@ -215,6 +216,66 @@ def fp64_panels(rng, count, row):
 def identity_row(r):
     words = [0] * 8
     words[r % 8] = f(1.0)
+    return words
+
+
+def to_float(bits):
+    return struct.unpack("<d", struct.pack("<Q", bits))[0]
+
+
+def f32_float(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
+def cancel_row32(rng, v):
+    """Two products that cancel to their low bits, plus smaller terms."""
+    words = [0] * 8
+    a, b = rng.sample(range(8), 2)
+    words[a] = rand32(rng, -10, 10)
+    words[b] = f(-f32_float(words[a]) * v[a] / v[b])
+    exponent = (words[a] >> 23 & 0xFF) - 127
+    for c in range(8):
+        if c not in (a, b) and rng.random() < 0.5:
+            low = max(exponent - rng.randint(1, 80), -126)
+            words[c] = rand32(rng, low, low)
+    return words
+
+
+def sparse32(rng, exponent):
+    """FP32 word with at most two significand bits."""
+    exponent = max(min(exponent, 127), -126)
+    fraction = 1 << rng.randint(0, 22) if rng.random() < 0.8 else 0
+    return (rng.getrandbits(1) << 31) | ((exponent + 127) << 23) | fraction
+
+
+def window_row32(rng, pairs):
+    """An exactly cancelling pair and sparse terms at every alignment shift."""
+    words = [0] * 8
+    a, b, flip = pairs[rng.randrange(len(pairs))]
+    words[a] = rand32(rng, 0, 10)
+    words[b] = words[a] ^ (SIGN32 if flip else 0)
+    exponent = (words[a] >> 23 & 0xFF) - 127
+    for c in range(8):
+        if c not in (a, b) and rng.random() < 0.4:
+            words[c] = sparse32(rng, exponent - rng.randint(0, 70))
+    return words
+
+
+def cancel_row64(rng, x, b, words=()):
+    """FP64 row whose columns each cancel most of the running residual."""
+    words = list(words)
+    r = b
+    for c, word in enumerate(words):
+        r = fma64(word, x[c], r)[0]
+    for c in range(len(words), 4):
+        value = to_float(r)
+        if value == 0.0 or value != value or abs(value) == float("inf") or rng.random() < 0.15:
+            word = rand64(rng, -4, 4)
+        else:
+            depth = rng.randint(0, 60)
+            word = d(value / to_float(x[c]) * (1.0 + rng.choice([-1, 1]) * 2.0 ** -depth))
+        words.append(word)
+        r = fma64(word, x[c], r)[0]
     return words
 
 
@@ -265,6 +326,31 @@ def resid():
     case.write(REG_THRESH_LO, norm)
     case.write(REG_THRESH_HI, norm >> 32)
     case.start(OP_RESID, None, base=base)
+
+    case.note("columns that cancel the residual, down to subnormal results")
+    x = [(rng.getrandbits(1) << 63) | ((1023 + rng.randint(-2, 2)) << 52) | rng.getrandbits(52) for _ in range(4)]
+    load(case, 0, x)
+    b = []
+    first = []
+    for g in range(1024):
+        first.append(None)
+        if g % 2 == 1:
+            b.append((rng.getrandbits(1) << 63) | (rng.randint(1, 64) << 52) | rng.getrandbits(52))
+        elif g % 4 == 2:
+            first[g] = rand64(rng, -30, 30)
+            b.append(fma64(first[g], x[0], 0)[0] ^ SIGN64)
+        else:
+            b.append(rand64(rng, -30, 30))
+    load(case, 2, b)
+    case.configure(panels=1)
+
+    def row(t, p, r):
+        g = 256 * t + r
+        return cancel_row64(rng, x, b[g], [] if first[g] is None else [first[g]])
+
+    case.start(OP_RESID, fp64_panels(rng, 4, row))
+    case.read(REG_NORM_HI)
+    case.read(REG_NORM_LO)
     case.finish()
 
 
@@ -278,11 +364,11 @@ def vecload():
     load(case, 2, [exact32(rng) for _ in range(1024)], figure=2)
     update(case, [exact32(rng, 18, e) for e in exponents], figure=3)
 
-    case.note("update with idle gaps of 1, 2, 3 and 6 cycles")
+    case.note("update with idle gaps of 1, 2, 3 and 6 cycles, whatever the load target")
     case.emit("gaps", 3, 0x06030201)
-    update(case, [exact32(rng, 18, e) for e in exponents])
+    update(case, [exact32(rng, 18, e) for e in exponents], target=2)
     case.emit("gaps", 5, 0x05040709)
-    update(case, [exact32(rng, 18, exponents[(0x3E0 + g) % 1024]) for g in range(64)], base=0x3E0)
+    update(case, [exact32(rng, 18, exponents[(0x3E0 + g) % 1024]) for g in range(64)], base=0x3E0, target=3)
     case.emit("gaps", 0, 0)
 
     case.note("x read back through FP32 passes over identity panels")
@@ -373,6 +459,10 @@ def special():
         [d(1e300), d(-1e300), d(2.0 ** -149), d(2.0 ** -150), d(3 * 2.0 ** -151), SIGN64 | d(2.0 ** -160),
          d(2.0 ** 127), d(-2.0 ** 127)],
     ]
+    for k in range(8):
+        vector = [0] * 8
+        vector[k] = INF64 | (SIGN64 if k % 2 else 0)
+        vectors.append(vector)
     load(case, 0, [word for vector in vectors for word in vector], base=0x200)
     case.configure(panels=1, passes=len(vectors), vsrc=0, vbase=0x200)
     case.start(OP_PANEL32, fp32_panels(rng, 4, lambda r: special_row32(rng, r)))
@@ -498,6 +588,16 @@ def backpressure():
     case.emit("gaps", 97, 0x0D030201)
     case.emit("ready", 1, 0x90)
     case.start(OP_RESID, None, base=fp64_base)
+    case.emit("gaps", 0, 0)
+    case.emit("ready", 1, 0x20)
+    case.start(OP_RESID, None, base=fp64_base)
+
+    case.note("shadow fills while backpressure holds the active panel longer")
+    case.emit("ready", 1, 0xD0)
+    case.configure(panels=3, passes=4)
+    case.start(OP_PANEL32, fp32_panels(rng, 12))
+    case.emit("gaps", 97, 0x0D030201)
+    case.configure(panels=1, passes=4)
     case.emit("gaps", 0, 0)
     case.start(OP_PANEL32, None, base=fp32_base)
     case.emit("ready", 0, 0)
@@ -811,6 +911,22 @@ def panel():
     case.configure(panels=2, passes=3, vsrc=1, vbase=0x088)
     case.start(OP_PANEL32, fp32_panels(rng, 8, lambda r: [rand32(rng, -10, 10) for _ in range(8)]))
     case.emit("gaps", 0, 0)
+
+    case.note("products that cancel, with a vector near the FP32 normal limit in the second pass")
+    v = [(rng.getrandbits(1) << 31) | ((127 + rng.randint(-3, 3)) << 23) | rng.getrandbits(23) for _ in range(8)]
+    vector = [d(f32_float(word)) for word in v] + [d(f32_float(word) * 2.0 ** -110) for word in v]
+    load(case, 1, vector, base=0)
+    case.configure(panels=2, passes=2, vsrc=1, vbase=0)
+    values = [f32_float(word) for word in v]
+    case.start(OP_PANEL32, fp32_panels(rng, 8, lambda r: cancel_row32(rng, values)))
+
+    case.note("sparse products around the window's guard and sticky bits")
+    sparse = [f32_float(sparse32(rng, rng.randint(-3, 3))) for _ in range(4)]
+    sparse = [sparse[0], sparse[0], -sparse[0], sparse[1], sparse[2], sparse[2], -sparse[2], sparse[3]]
+    pairs = [(0, 1, True), (4, 5, True), (1, 2, False), (5, 6, False), (0, 2, False), (4, 6, False)]
+    load(case, 1, [d(value) for value in sparse], base=0x10)
+    case.configure(panels=2, passes=1, vsrc=1, vbase=0x10)
+    case.start(OP_PANEL32, fp32_panels(rng, 8, lambda r: window_row32(rng, pairs)))
     case.finish()
 
 

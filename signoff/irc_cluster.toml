@@ -102,3 +102,29 @@ reason = "read data and status held stable by the core while ack is high"
 [power]
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x128 = 7.0
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "irc_ctrl"
+text   = ["default: finish = 1'b1;"]
+reason = "while busy the operation register holds only the four codes that an OP write accepts"
+
+[[coverage.exclude]]
+module = "irc_regs"
+text   = ["default: ;"]
+reason = "a write reaches this case only for the writable registers; every other index ends with ERR before it"
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "the macro model's unknown output after a cycle without enable is its function, and a mutant inside it tests the model, not the design"
+
+[[mutants.keep]]
+module = "fakeram_256x128"
+reason = "the macro model's unknown output after a cycle without enable is its function, and a mutant inside it tests the model, not the design"

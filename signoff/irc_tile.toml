@@ -73,3 +73,11 @@ reason = "scan flops replace plain ones and the eight chains are stitched by the
 # the cluster grid is drawn.
 [power]
 macro_mw.fakeram7_128x64 = 3.0
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "the macro model's unknown output after a cycle without enable is its function, and a mutant inside it tests the model, not the design"

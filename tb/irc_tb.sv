@@ -243,6 +243,37 @@ module irc_tb;
   end
 
   // ==========================================================================
+  // Quiet streams between operations
+  // ==========================================================================
+
+  // From an operation's final panel beat, and from its last result beat,
+  // until the next OP write, no beat can be taken or sent.
+  logic ready_quiet = 1'b0;
+  logic results_quiet = 1'b0;
+  logic stream_was_busy = 1'b0;
+  logic expect_was_done = 1'b0;
+
+  always @(posedge clk) begin
+    stream_was_busy <= stream_busy;
+    expect_was_done <= expect_done;
+    if (stream_was_busy && !stream_busy && !stream_probe && !stream_abort && stream_accepted == stream_count)
+      ready_quiet <= 1'b1;
+    if (!expect_was_done && expect_done && !expect_abort)
+      results_quiet <= 1'b1;
+    if (rst_n === 1'b1 && ready_quiet && pnl_ready !== 1'b0)
+      fail("pnl_ready high with no operation wanting a beat");
+    if (rst_n === 1'b1 && results_quiet && res_valid !== 1'b0)
+      fail("res_valid high with nothing queued");
+  end
+
+  task automatic operation_write(input logic [15:0] head);
+    if (head == 16'h4010) begin
+      ready_quiet   = 1'b0;
+      results_quiet = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
   // Ring driver and monitor
   // ==========================================================================
 
@@ -318,6 +349,7 @@ module irc_tb;
 
   task automatic ring_frame(input logic [15:0] head, input logic [15:0] high, input logic [15:0] low,
                             input int gap);
+    operation_write(head);
     ring_push(RING_FLIT, 1'b1, head);
     for (int i = 0; i < gap; i++)
       ring_push(RING_IDLE, 1'b0, 16'h0);
@@ -460,6 +492,7 @@ module irc_tb;
 
     want_head = args[3][15:0];
     want_mask = {args[6][15:0], args[7][15:0]};
+    operation_write(args[0][15:0]);
     ring_push(RING_FLIT, 1'b1, args[0][15:0]);
     ring_push(RING_FLIT, 1'b0, args[1][15:0]);
     if (mode == 1)
