@@ -44,8 +44,17 @@ SYNTH_BLACKBOXES_irc_cluster := irc_tile
 
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 
+synth_inputs = tools/synth.tcl designs/$(1).json constraints/$(1)_func.sdc $(RTL_SOURCES)
+
+# Synthesis reruns when the content of its inputs changes, never on dates
+# alone: the stamp is rewritten only when the hash of the inputs differs.
 define synth_level
-build/$(1)/synth/$(1).v: tools/synth.tcl designs/$(1).json constraints/$(1)_func.sdc $$(RTL_SOURCES) $$(PLATFORM_STAMP)
+build/$(1)/synth/$(1).stamp: FORCE | $$(PLATFORM_STAMP)
+	@mkdir -p build/$(1)/synth
+	@{ sha256sum $$(call synth_inputs,$(1)); echo "$$(SYNTH_EFFORT)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).stamp
 	mkdir -p build/$(1)/synth
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json > build/$(1)/synth/$(1).files
 	SYNTH_THREADS="$$(SYNTH_THREADS)" SYNTH_EFFORT="$$(SYNTH_EFFORT)" \
@@ -69,5 +78,7 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 
 .PHONY: synth
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
+
+FORCE:
 
 endif
