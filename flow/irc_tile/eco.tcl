@@ -10,7 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 set rules [file join $platform_dir rcx_patterns.rules]
-repair_routed_timing -extract_args "-ext_model_file $rules"
+repair_routed_timing -extract_args "-ext_model_file $rules" -hold_margin $hold_margin \
+  -hold_args -hold_missed_only
 
 # ----------------------------------------------------------------------------
 # Fill and checks

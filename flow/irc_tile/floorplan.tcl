@@ -70,8 +70,8 @@ foreach column $columns {
     set y [expr {$y + $macro_height + $macro_row_gap}]
   }
 
-  # The channel is kept clear of global placement, so the bank mux, read
-  # register and hold buffers that legalization and repair put there find room.
+  # The channel is kept clear of global placement, so the bank mux and read
+  # register that legalization puts there find room.
   set channel_lx [expr {$column_x + $macro_width}]
   add_soft_blockage $channel_lx $core_ly [expr {$channel_lx + $pin_channel}] [expr {$y - $macro_row_gap}]
 }
@@ -93,15 +93,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 swap_scan_flops
 
-# Outline that the target utilization asks of this netlist, at the same height
-set placed_area 0.0
+# Outline against the netlist as it stands before placement
+set netlist_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set needed_width [expr {$placed_area / $target_utilization / $tile_height}]
-puts [format "Outline at %.0f %% utilization: %.1f x %.1f um (now %.1f x %.1f um)" \
-  [expr {100 * $target_utilization}] $needed_width $tile_height $tile_width $tile_height]
+puts [format "Outline %.0f x %.1f um for %.1f um2 of placed cells (%.0f %% margin) and macros; %.1f um2 at the floorplan" \
+  $tile_width $tile_height $placed_cell_area [expr {100 * $fix_margin}] $netlist_area]
 
 # ----------------------------------------------------------------------------
 # Power grid

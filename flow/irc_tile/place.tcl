@@ -6,15 +6,108 @@ source [file join [file dirname [info script]] setup.tcl]
 restore_stage 2_floorplan
 
 # ----------------------------------------------------------------------------
-# First placement and scan chains
+# First placement
 # ----------------------------------------------------------------------------
 # Chains are stitched by location, so a quick placement comes first.
 global_placement -density $place_density -skip_io
-stitch_scan_chains clk [scan_chain_ports 0 $scan_chains]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# A chain takes the registers of one clock gate in a serpentine before it
+# moves to the next gate. A link between two gated branches carries the skew
+# between them and needs hold cells, where one inside a branch does not.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set gate_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [clock_root_of $inst] ne "clk"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend gate_flops [clock_gate_of $inst] [list $inst $x $y]
+}
+
+# Gates in order of the mean x of their registers, each in bands of about
+# forty registers a side
+set gate_order {}
+dict for {gate flops} $gate_flops {
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / double([llength $flops])}]
+  lappend gate_order [list $gate $mean_x]
+}
+set ordered {}
+foreach entry [lsort -real -index 1 $gate_order] {
+  set flops [dict get $gate_flops [lindex $entry 0]]
+  set band_count [expr {max(1, int(sqrt([llength $flops] / 40.0)))}]
+  set band_height [expr {double([$die dy]) / $band_count}]
+  for {set band 0} {$band < $band_count} {incr band} {
+    set members {}
+    foreach flop $flops {
+      if {min($band_count - 1, int(([lindex $flop 2] - [$die yMin]) / $band_height)) == $band} {
+        lappend members $flop
+      }
+    }
+    set members [lsort -integer -index 1 $members]
+    if {$band % 2} {
+      set members [lreverse $members]
+    }
+    lappend ordered {*}[lmap flop $members {lindex $flop 0}]
+  }
+}
+
+# Equal lengths, in port order
+set per_chain [expr {int(ceil(double([llength $ordered]) / $scan_chains))}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $net
+  }
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  connect_chain_output [scan_out_iterm_or_port "scan_out\[$chain\]"] $net
+  puts "Scan: chain $chain, [llength $members] flops"
+}
+remove_dangling_ties
+puts "Scan: [llength $ordered] flops in [dict size $gate_flops] clock branches"
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
+# Every input drives a buffer first, so that repair never leaves a port
+# driving logic directly.
+buffer_ports -inputs
+
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design

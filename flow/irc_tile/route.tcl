@@ -14,7 +14,7 @@ global_route -congestion_report_file [file join $report_dir 5_route_congestion.r
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_route

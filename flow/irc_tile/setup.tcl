@@ -12,15 +12,26 @@ kit_macro fakeram7_128x64
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Set once from 63 % utilization (cells, taps and macros over the core) of the
-# placed, scan-inserted netlist; the floorplan report prints the figure.
+# The width follows from the target utilization, counted as standard cells,
+# taps and macros over the core, of the placed and scan-inserted netlist. The
+# placed cell area is that of the last placement of the current netlist, and
+# the margin on it is held for the timing fixes still to come (RTL and
+# synthesis changes that add logic), so that the outline never grows.
 set target_utilization 0.63
-set tile_width         210.0
+set placed_cell_area   10660.4
+set fix_margin         0.02
+set bank_macro_area    361.152
+set bank_macro_count   20
+set row_height         0.27
 set tile_height        123.0
 
 # The core stops short of the port edge, so the M5 straps end clear of the
 # M5 pins (end-of-line keep-out).
 set port_edge_margin   1.08
+
+set core_height [expr {floor(($tile_height - $port_edge_margin) / $row_height) * $row_height}]
+set used_area   [expr {$placed_cell_area * (1 + $fix_margin) + $bank_macro_count * $bank_macro_area}]
+set tile_width  [expr {ceil($used_area / $target_utilization / $core_height)}]
 
 # ----------------------------------------------------------------------------
 # Macro columns
@@ -46,8 +57,10 @@ set scan_chains        8
 # Placement and repair
 # ----------------------------------------------------------------------------
 set place_density      0.70
+# Margins are in ps, the libraries' unit. Hold is repaired only where it
+# misses the margin, without the padding of ends that meet it narrowly.
 set setup_margin       0.0
-set hold_margin        0.010
+set hold_margin        6.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -55,7 +68,18 @@ set hold_margin        0.010
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     40
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# Macro clock buffers: level above the leaves and cell, tried in this order.
+# The macros are clocked this far (ps) ahead of their registers at SS, for
+# the 50 ps hold time of their typical-only views.
+set macro_clock_lead   30.0
+set macro_clock_choices {
+  {1 BUFx12f_ASAP7_75t_SL}
+  {1 BUFx12f_ASAP7_75t_L}
+  {2 BUFx4_ASAP7_75t_L}
+  {2 BUFx8_ASAP7_75t_L}
+  {2 BUFx12f_ASAP7_75t_L}
+}
 
 # ----------------------------------------------------------------------------
 # Routing
