@@ -412,13 +412,18 @@ module irc_tile
   // --------------------------------------------------------------------------
   // Operand latency: a read issued to the bank address register reaches the
   // slice operand register exactly four cycles later.
+  // Both checks look back across cycles, so they wait until the reset has
+  // been released for that long; a short reset inside the window clears the
+  // pipeline and would fail them wrongly.
   a_operand_latency : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    !($past(rst_n_q, 1) && $past(rst_n_q, 2) && $past(rst_n_q, 3) && $past(rst_n_q, 4)) ||
     operand_valid == $past(|bank_address_valid, 4));
 
   // The addend reaches the FMA in cycle 6 with its row's products.
   a_addend_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
-    addend_valid[0] == $past(operand_valid && operand_fp64, 2) &&
-    addend_valid[1] == addend_valid[0]);
+    !($past(rst_n_q, 1) && $past(rst_n_q, 2)) ||
+    (addend_valid[0] == $past(operand_valid && operand_fp64, 2) &&
+     addend_valid[1] == addend_valid[0]));
 
   a_dot32_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
     dot32_out_valid == fp32_expected);

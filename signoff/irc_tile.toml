@@ -81,3 +81,31 @@ macro_mw.fakeram7_128x64 = 3.0
 [[mutants.keep]]
 module = "fakeram7_128x64"
 reason = "the macro model's unknown output after a cycle without enable is its function, and a mutant inside it tests the model, not the design"
+
+# ============================================================================
+# Tile testbench
+# ============================================================================
+
+[[extra_bench]]
+top      = "irc_tile_tb"
+files    = ["rtl/irc_pkg.sv",
+            "rtl/irc_clock_gate.sv",
+            "rtl/irc_dot32.sv",
+            "rtl/irc_dot32_csa.sv",
+            "rtl/irc_fma64.sv",
+            "rtl/irc_fma64_lzc.sv",
+            "rtl/irc_panel_bank.sv",
+            "rtl/irc_resid_bank.sv",
+            "rtl/irc_slice.sv",
+            "rtl/irc_sram_128x64.sv",
+            "rtl/irc_tile.sv",
+            "rtl/irc_tile_out.sv",
+            "rtl/irc_tile_seq.sv",
+            "rtl/irc_vec_reg.sv",
+            "rtl/irc_xbar.sv",
+            "models/fakeram7_128x64.sv",
+            "tb/irc_tile_tb.sv"]
+plusargs = ["+test=tile_panel",
+            "+test=tile_resid",
+            "+test=tile_mixed",
+            "+test=tile_random"]
