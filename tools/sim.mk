@@ -53,3 +53,30 @@ bench-fast: $(BENCH_FILELIST)
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.fast.log | tail -n 1); echo "$$run: $$last"; \
 	  test "$$last" = "BENCH PASS" || status=1; \
 	done; exit $$status
+
+# ============================================================================
+# Tile testbench, four-state
+# ============================================================================
+
+TILE_BENCH_DESIGN ?= designs/irc_tile.json
+TILE_BENCH_DIR    ?= build/tilebench
+TILE_BENCH_RUNS   ?= panel resid mixed random
+
+TILE_BENCH_FILELIST := $(TILE_BENCH_DIR)/tile_bench.f
+
+$(TILE_BENCH_FILELIST): $(TILE_BENCH_DESIGN)
+	mkdir -p $(TILE_BENCH_DIR)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + ["tb/irc_tile_tb.sv"]))' $< > $@
+
+.PHONY: bench-tile bench-tile-cases $(addprefix bench-tile-,$(TILE_BENCH_RUNS))
+
+bench-tile-cases:
+	python3 model/gen_tile_cases.py
+
+bench-tile: $(addprefix bench-tile-,$(TILE_BENCH_RUNS))
+
+$(addprefix bench-tile-,$(TILE_BENCH_RUNS)): bench-tile-%: $(TILE_BENCH_FILELIST)
+	$(SIM) sim -f $(TILE_BENCH_FILELIST) -v $(BENCH_CELLS) --top irc_tile_tb --seed $(BENCH_SEED) \
+	  --cache $(TILE_BENCH_DIR)/cache +test=tile_$* +period_ns=$(BENCH_PERIOD) > $(TILE_BENCH_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(TILE_BENCH_DIR)/$*.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(TILE_BENCH_DIR)/$*.log)" = "BENCH PASS"
