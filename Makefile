@@ -3,6 +3,8 @@
 # ============================================================================
 include tools/tools.mk
 include tools/pnr.mk
+-include tools/checks.mk tools/eq.mk
+-include $(sort $(wildcard mk/*.mk))
 
 BUILD        ?= build
 PLATFORM_DIR ?= $(BUILD)/platform/asap7
@@ -68,6 +70,12 @@ previous_6_final := 5_route
 level_inputs_irc_tile    :=
 level_inputs_irc_cluster := $(addprefix $(BUILD)/irc_tile/abstract/irc_tile,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
+# Every stage of a level reads the views of its blocks, so a new timing view
+# reruns all of them. Scripts that a level's setup sources besides the common
+# ones count as well.
+level_scripts_irc_tile    :=
+level_scripts_irc_cluster := flow/irc_cluster/buffers.tcl
+
 # run_stage: level, stage
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -99,11 +107,11 @@ $(1)-route: $(BUILD)/$(1)/5_route.odb
 $(1)-final: $(BUILD)/$(1)/6_final.gds
 $(1): $(1)-final
 
-$(eval $(call stage_rules,$(1),2_floorplan,$(COMMON_TCL) \
+$(eval $(call stage_rules,$(1),2_floorplan,$(COMMON_TCL) $(level_scripts_$(1)) \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl scripts/make_platform.sh \
   $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc $(level_inputs_$(1))))
-$(foreach stage,3_place 4_cts 5_route 6_final,$(eval $(call stage_rules,$(1),$(stage),$(COMMON_TCL) \
-  flow/$(1)/setup.tcl flow/$(1)/$(stage_script_$(stage)).tcl $(BUILD)/$(1)/$(previous_$(stage)).odb)))
+$(foreach stage,3_place 4_cts 5_route 6_final,$(eval $(call stage_rules,$(1),$(stage),$(COMMON_TCL) $(level_scripts_$(1)) \
+  flow/$(1)/setup.tcl flow/$(1)/$(stage_script_$(stage)).tcl $(BUILD)/$(1)/$(previous_$(stage)).odb $(level_inputs_$(1)))))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -139,7 +147,7 @@ define abstract_rules
 $(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
 $(BUILD)/$(1)/abstract/$(1).stamp: FORCE | $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb
-	$$(call write_stamp,$$@,$(COMMON_TCL) flow/common/abstract.tcl flow/$(1)/setup.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb,$(ABSTRACT_STAGE_$(1)))
+	$$(call write_stamp,$$@,$(COMMON_TCL) $(level_scripts_$(1)) flow/common/abstract.tcl flow/$(1)/setup.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb,$(ABSTRACT_STAGE_$(1)))
 
 $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: \
     $(BUILD)/$(1)/abstract/$(1).stamp

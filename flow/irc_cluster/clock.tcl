@@ -1,17 +1,116 @@
 # ============================================================================
-# clock.tcl : cluster clock tree and timing repair
+# clock.tcl : cluster clock trunk, register tree and timing repair
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
 restore_stage 3_place
+set_test_ports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Sinks of the core clock
 # ----------------------------------------------------------------------------
-# The tiles' clock pins stay on the tree as sinks, whose own insertion delay
-# comes from the tile's timing view. The store macros are hung on it later.
+# The store macros come off first and are hung on the register tree later.
 set macro_clocks [disconnect_macro_clocks $store_macro]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set tile_pins  [dict create]
+set gate_pins  {}
+set top_sinks  {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "irc_tile"} {
+    dict set tile_pins [index_after tile [$inst getName]] $iterm
+  } elseif {[string match ICG* $master]} {
+    lappend gate_pins $iterm
+  } elseif {[$iterm isInputSignal]} {
+    lappend top_sinks $iterm
+  }
+}
+if {[dict size $tile_pins] != 4} {
+  error "expected 4 tile clock pins on clk, found [dict size $tile_pins]"
+}
+puts "Clock: 4 tile pins and [llength $top_sinks] top sinks on clk"
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The trunk runs from the clock pin up the west margin to the band's middle
+# height and east to the band centre. Each column of tiles then gets a branch
+# along the band, whose last buffer drives the two tile pins of the column.
+lassign [band_limits] band_ly band_uy
+set band_mid [expr {($band_ly + $band_uy) / 2}]
+set centre_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+lassign [port_location $clock_port] pin_x pin_y
+
+set trunk_corners [list [list $pin_x 1.0] [list $pin_x $band_mid] [list $centre_x $band_mid]]
+set centre_net [add_buffer_chain clk_trunk $trunk_buffer $trunk_corners $trunk_spacing $clock_net {}]
+
+set branches [dict create west {0 2} east {1 3}]
+dict for {side indices} $branches {
+  set column_x 0.0
+  foreach index $indices {
+    set column_x [expr {$column_x + [lindex [iterm_location [dict get $tile_pins $index]] 0] / 2}]
+  }
+  set corners [list [list $centre_x $band_mid] [list $column_x $band_mid]]
+  set column_net [add_buffer_chain clk_$side $trunk_buffer $corners $trunk_spacing $centre_net {} 1]
+  foreach index $indices {
+    set pin [dict get $tile_pins $index]
+    $pin disconnect
+    $pin connect $column_net
+  }
+}
+
+# The top's registers hang from a tap at the band centre. Its delay line is
+# set after the register tree is built. The clock gate takes the clock from
+# the tap's first buffer, because the tree builder does not balance the
+# gated tree against the rest and its own tree is about one buffer shorter.
+set centre [list $centre_x $band_mid]
+set tap_net [add_buffer_chain clk_top $trunk_buffer [list $centre $centre] $trunk_spacing $centre_net $top_sinks]
+foreach pin $gate_pins {
+  $pin disconnect
+  $pin connect [[[$block findInst clk_top_0] findITerm Y] getNet]
+}
+
+# Trunk cells and wires stay as placed and on M6 and M7, at double spacing.
+# A double width is not kept: the router writes such wires at the least width
+# as taper, because the layers' width table has no entry for it.
+set trunk_chains {clk_trunk clk_west clk_east}
+set trunk_nets {}
+set trunk_insts {}
+foreach chain $trunk_chains {
+  lappend trunk_nets {*}[chain_nets $chain]
+  lappend trunk_insts {*}[chain_insts $chain]
+}
+lappend trunk_nets [$clock_net getName]
+foreach net $trunk_nets {
+  [$block findNet $net] setSigType CLOCK
+}
+set_dont_touch $trunk_insts
+set_dont_touch $trunk_nets
+set_net_routing -layers $trunk_layers $trunk_nets
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+detailed_placement
+puts "Clock: trunk of [llength $trunk_insts] buffers, [llength $trunk_nets] nets"
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+# The tree builder works on the tap net, the clock gate's output and the ring
+# clock alone, so it leaves the trunk as it is.
+set tree_nets [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -max_skew $clock_max_skew
 reconnect_macro_clocks $macro_clocks $macro_clock_buffer
 detailed_placement
@@ -19,14 +118,78 @@ detailed_placement
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
+set_test_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Delay line of the top's tap
+# ----------------------------------------------------------------------------
+# Top registers that drive tile pins must clock within 40 ps of the tiles'
+# port registers, which lie the tile's own insertion delay behind its clock
+# pin. The tap is delayed until the mean arrival at the top's registers meets
+# the mean arrival at the tile registers, both at the slow corner.
+set corner [lindex $flow_corners 0]
+set source [open [dict get $tile_liberty $corner]]
+set liberty [read $source]
+close $source
+set insertion {}
+foreach kind {min max} {
+  if {![regexp "timing_type : ${kind}_clock_tree_path;.*?values\\(\"(\[^\"\]+)\"" $liberty -> values]} {
+    error "the tile view has no ${kind}_clock_tree_path"
+  }
+  # Column of 20 ps input slew
+  lappend insertion [lindex [split $values ,] 3]
+}
+set tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+
+set pin_arrival 0.0
+dict for {index pin} $tile_pins {
+  set arrival [clock_arrival [[$pin getInst] getName]/clk $corner]
+  puts [format "Clock: tile %d pin at %.1f ps" $index $arrival]
+  set pin_arrival [expr {$pin_arrival + $arrival / 4}]
+}
+set target [expr {$pin_arrival + $tile_insertion}]
+lassign [register_arrivals clk $corner] mean earliest latest count
+puts [format "Clock: %d top registers at %.1f ps (%.1f to %.1f), tile registers at %.1f ps" \
+  $count $mean $earliest $latest $target]
+
+set tap_input clk_top_0/A
+set shortfall [expr {$target - $mean}]
+unset_dont_touch [list [$centre_net getName]]
+set start [clock_arrival $tap_input $corner]
+set gained 0.0
+set step 25.0
+set added 0
+while {$added < 16 && $shortfall - $gained > $step / 2} {
+  insert_buffer -buffer_cell $delay_buffer -load_pins [list $tap_input] \
+    -location $centre -buffer_name clk_delay -net_name clk_delay_net
+  incr added
+  estimate_parasitics -placement
+  set now [expr {[clock_arrival $tap_input $corner] - $start}]
+  set step [expr {$now - $gained}]
+  set gained $now
+}
+set_dont_touch [list [$centre_net getName]]
+foreach inst [$block getInsts] {
+  if {[string match clk_delay* [$inst getName]] || [string match clk_top_* [$inst getName]]} {
+    set_dont_touch [list [$inst getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [register_arrivals clk $corner] mean earliest latest count
+puts [format "Clock: %d delay buffers, top registers at %.1f ps (%.1f to %.1f)" $added $mean $earliest $latest]
 report_clock_skew
 report_clock_latency -include_internal_latency
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+read_constraints
+set_test_ports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

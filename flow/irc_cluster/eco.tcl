@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 restore_stage 5_route 1
+set_test_ports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------

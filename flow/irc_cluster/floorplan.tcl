@@ -67,6 +67,19 @@ foreach tile $tiles {
 # Two mirrored pairs at the band centre, x store west and b store east. In
 # each pair the macro of the even rows (MY) faces the odd one (R0) across a
 # shared pin channel.
+#
+# The band height is set by the spine that crosses the macro column. The
+# tiles block M1 to M6 and M7 runs north-south, so every east-west net runs
+# in the band. Over the macros only M6 is free (13.5 tracks per um after the
+# straps), and beside them M2, M4 and M6 give 56.5 tracks per um. Up to
+# 1,620 nets cross the column at the placed netlist:
+#
+#   band     free height   tracks across the column   use
+#   92 um     8 um         1,134 + 452   = 1,586       97 %
+#   104 um   20 um         1,134 + 1,130 = 2,264       72 %
+#
+# A 92 um band failed global routing at the column. At 104 um the macros
+# keep 10 um of M2, M4 and M6 above and below them.
 set store_master [$db findMaster $store_macro]
 set store_width  [expr {double([$store_master getWidth]) / $dbu_tech}]
 set store_height [expr {double([$store_master getHeight]) / $dbu_tech}]
@@ -103,15 +116,19 @@ foreach vector {x b} {
 # Panel stream and scan inputs on the west edge within the band, results and
 # scan outputs on the east edge within the band, clocks, resets and the ring
 # on the south edge at the south-west corner.
-set south_pins [get_ports {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}]
-set west_pins  [get_ports {pnl_* scan_in* scan_en test_mode res_ready}]
-set east_pins  [get_ports {res_valid res_last res_data* res_keep* scan_out*}]
+set south_pins [get_ports {rst_n ring_clk ring_rst_n ring_in_* ring_out_*}]
+set west_pins  [get_ports {pnl_* scan_in* scan_en test_mode}]
+set east_pins  [get_ports {res_* scan_out*}]
 set band_range [format "%.2f-%.2f" [expr {$band_ly + 1}] [expr {$band_uy - 1}]]
 
-set_io_pin_constraint -pin_names $south_pins -region bottom:1-$south_pin_span
+# The clock pin sits in the west margin, under the trunk
+place_pin -pin_name clk -layer M5 -location [list $clock_pin_x 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$west_margin + 1}]-$south_pin_span
 set_io_pin_constraint -pin_names $west_pins -region left:$band_range
 set_io_pin_constraint -pin_names $east_pins -region right:$band_range
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Side pins stay on M4. On M6 they met the supply straps at the die edge,
+# and the router left shorts and spacing faults against VDD and VSS there.
+place_pins -hor_layers {M4} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Rows, taps and scan

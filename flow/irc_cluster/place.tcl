@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 restore_stage 2_floorplan
+set_test_ports
 
 # ----------------------------------------------------------------------------
 # First placement and scan chains
@@ -14,9 +15,67 @@ stitch_scan_chains clk      [scan_chain_ports 32 3]
 stitch_scan_chains ring_clk [scan_chain_ports 35 1]
 
 # ----------------------------------------------------------------------------
+# Scan ports across the band
+# ----------------------------------------------------------------------------
+# Scan outputs of tiles 0 and 2 run about 350 um to the east edge, and scan
+# inputs of tiles 1 and 3 as far from the west edge, against the 390 ps and
+# 350 ps port budgets of func mode. Each gets a chain of large buffers along
+# a free lane beside the store macros, routed on M6 and M7 and left alone by
+# the repair steps, because repair strings small buffers on them and misses
+# the budget.
+lassign [band_limits] band_ly band_uy
+set block [ord::get_db_block]
+foreach tile [macros_of_master irc_tile] {
+  set index [index_after tile [$tile getName]]
+  set lane_y [expr {$index < 2 ? $band_ly + 5 : $band_uy - 5}]
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set chain [expr {8 * $index + $bit}]
+    if {$index in {0 2}} {
+      set iterm [$tile findITerm "scan_out\[$bit\]"]
+      set port [$block findBTerm "scan_out\[$chain\]"]
+    } else {
+      set iterm [$tile findITerm "scan_in\[$bit\]"]
+      set port [$block findBTerm "scan_in\[$chain\]"]
+    }
+    set net [$port getNet]
+    if {[$iterm getNet] ne $net} {
+      error "[$port getName] is not wired straight to its tile"
+    }
+    lassign [iterm_location $iterm] pin_x pin_y
+    lassign [port_location $port] port_x port_y
+    if {$index in {0 2}} {
+      set end_x [expr {$port_x - 3}]
+      set corners [list [list $pin_x $pin_y] [list $pin_x $lane_y] [list $end_x $lane_y] [list $end_x $port_y]]
+      set name scan_out${chain}_buf
+      set load $port
+    } else {
+      set end_x [expr {$port_x + 3}]
+      set corners [list [list $end_x $port_y] [list $end_x $lane_y] [list $pin_x $lane_y] [list $pin_x $pin_y]]
+      set name scan_in${chain}_buf
+      set load $iterm
+    }
+    add_buffer_chain $name $long_net_buffer $corners $long_net_spacing $net [list $load]
+    set_dont_touch [chain_insts $name]
+    set_dont_touch [chain_nets $name]
+    set_net_routing -layers $long_net_layers [concat [list [$net getName]] [chain_nets $name]]
+  }
+}
+
+# The chains are legalized with the first placement and then held in place
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_(in|out)[0-9]+_buf_[0-9]+$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven -incremental
+
+# Every input that switches gets a buffer at its pin
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -4,8 +4,24 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 restore_stage 4_cts 1
+set_test_ports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# Layer ranges of the clock trunk and the scan port chains are given again,
+# because the database does not keep them.
+set trunk_nets {}
+set port_chain_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {$name eq "clk" || [regexp {^clk_(trunk|west|east)_[0-9]+_out$} $name]} {
+    lappend trunk_nets $name
+  } elseif {[regexp {^scan_(in|out)[0-9]+_buf_[0-9]+_out$} $name]} {
+    lappend port_chain_nets $name
+  }
+}
+set_net_routing -layers $trunk_layers $trunk_nets
+set_net_routing -layers $long_net_layers $port_chain_nets
 
 # ----------------------------------------------------------------------------
 # Global routing and repair

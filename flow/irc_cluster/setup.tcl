@@ -6,6 +6,7 @@ source [file join $flow_dir common stage.tcl]
 source [file join $flow_dir common reports.tcl]
 source [file join $flow_dir common macros.tcl]
 source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir irc_cluster buffers.tcl]
 
 kit_macro fakeram_256x128
 
@@ -25,7 +26,7 @@ set west_margin        8.0
 set east_margin        6.0
 set edge_margin        4.0
 set tile_channel       10.0
-set band_height        92.0
+set band_height        104.0
 
 # ----------------------------------------------------------------------------
 # Band macros
@@ -40,7 +41,8 @@ set tile_halo          1.0
 # ----------------------------------------------------------------------------
 # Pins, layers and grid
 # ----------------------------------------------------------------------------
-set south_pin_span     40.0
+set clock_pin_x        4.0
+set south_pin_span     48.0
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set tap_distance       25
@@ -56,3 +58,32 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     60
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Clock trunk and long nets
+# ----------------------------------------------------------------------------
+# Trunk buffers stand up to 220 um apart. At SS a BUFx12f costs about 23 ps
+# and 85 um of M6 or M7 about 7 ps, so few long stages reach the tile pins
+# soonest.
+set trunk_buffer       BUFx12f_ASAP7_75t_L
+set trunk_spacing      220.0
+set trunk_layers       M6-M7
+set delay_buffer       BUFx12f_ASAP7_75t_L
+set long_net_buffer    BUFx12f_ASAP7_75t_SL
+set long_net_spacing   140.0
+set long_net_layers    M6-M7
+
+# ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en free, so that repair also sees the shift paths and
+# builds a tree for the scan enable. Paths from scan_en itself are not timed
+# here, because its budget is the shift mode's 3 ns, which sign-off checks.
+# The flow holds test_mode at 1, so that the raw resets' paths through the
+# synchronizer bypass, which bind in shift mode, are repaired. The
+# synchronized resets of func mode use the same tree with more slack.
+proc set_test_ports {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}

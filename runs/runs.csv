@@ -1,0 +1,13 @@
+run,level,date,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,utilization_pct,cells,notes
+cluster_1a,irc_cluster,2026-12-21,place,-38.1,-87.5,0.0,fails,,153562,75.3,52157,92 um band; routability check fails at the store macros (1032 crowded places)
+cluster_1b,irc_cluster,2026-12-21,place,-41.5,-56.3,0.0,0,,158837,72.8,52868,104 um band; routability check passes
+tile_0,irc_tile,2026-12-21,place,0.0,0.0,-11.9,0,,25830,69.8,66284,210 x 123 um outline; hold before the clock tree
+tile_0,irc_tile,2026-12-21,final,26.1,0.0,5.7,0,0,25830,71.9,72235,5223 hold buffers; chains cross clock gates; macros clocked with their registers
+tile_1,irc_tile,2026-12-21,final,14.3,0.0,2.1,0,0,29028,62.7,68277,236 x 123 um; chains by clock gate; 829 hold buffers; sign-off hold -1.5 ps at FF on three macro inputs
+tile_2,irc_tile,2026-12-21,place,0.0,0.0,-5.9,0,,29028,62.2,67343,input ports buffered; hold before the clock tree
+tile_2,irc_tile,2026-12-21,final,26.5,0.0,6.2,0,0,29028,62.8,68263,macros 26 to 35 ps ahead of their registers; 135 hold buffers; sign-off setup +35.4 and hold +4.7 ps
+cluster_2a,irc_cluster,2026-12-21,route,0.0,0.0,0.0,0,53,177440,72.9,63805,236 um tile; trunk buffers 100 um apart; side pins on M6 left 53 router faults against the edge straps
+cluster_2b,irc_cluster,2026-12-21,route,-14.5,-14.5,0.0,0,0,177440,73.0,64508,side pins on M4; trunk buffers 220 um apart; slack on global-route estimates
+cluster_3,irc_cluster,2026-12-21,final,2.0,0.0,0.0,0,0,177440,72.8,62110,trunk of 5 buffers and tap delay line; SLVT scan port chains 140 um apart; slack extracted at SS and FF
+tile_3,irc_tile,2026-12-21,final,18.5,0.0,6.4,0,0,29028,62.9,68566,scan inputs joined to their registers after placement repair; 615 hold buffers; register clocks up to 269 ps; reverted to tile_2
+cluster_5,irc_cluster,2026-12-21,final,7.4,0.0,0.0,0,0,177440,72.9,62558,scan_en free and test_mode at 1 in the flow; input ports buffered; sign-off slack and electrical pass but for their pending rows
