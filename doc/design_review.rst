@@ -171,3 +171,34 @@ A second reading of the plan found four more cases. They are listed below.
        new request only after seeing it low.
      - ``reset``: a core reset of a few cycles while an ``OP`` write is pending;
        the access ends with ERR or takes effect once, never twice.
+
+3. Changes after the review
+===========================
+
+Two floorplan changes followed from runs and were worked through in the same
+way. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - A 92 um band with the 84 um store macros in one column: 1,620 nets cross
+       the column against 1,586 tracks, and global routing overflows.
+     - serious
+     - The band is 104 um (2,264 tracks, 72% used). The cluster becomes
+       1.39:1 instead of about 1.3:1.
+     - Cluster run 1 (routability at placement), cluster run 4 (routed, no
+       overflow).
+   * - F2
+     - The planned 210 x 123 um tile holds the measured netlist at 69.8%, above
+       the 63% target.
+     - moderate
+     - The outline is 236 x 123 um from the placed cell area and a 2% margin
+       (62.3% placed).
+     - Tile run 1, and the floorplan check on every placed tile.

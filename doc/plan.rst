@@ -217,10 +217,14 @@ synchronizer's first stage. Clock gates are ICG cells whose test enable is
 --------
 
 The tile outline comes from 63% utilization, counted as standard cells, taps and
-macros over the core at the placed, scan-inserted netlist. With the planned
-78,000 cells at about 0.115 um2 each (9,000 um2) and 7,224 um2 of macros, the
-core is about 25,750 um2, or 210 x 123 um. The outline is set at RTL freeze from
-the measured netlist and never grows.
+macros over the core at the placed, scan-inserted netlist. The plan's estimate
+(78,000 cells at about 0.115 um2, 9,000 um2, with 7,224 um2 of macros) gave
+210 x 123 um. The measured placed netlist has 10,660 um2 of cells and taps, and
+with the 7,223 um2 of macros and a 2% margin for later timing fixes the core
+needs 28,700 um2. The height stays at 123 um (five macro rows of 21.6 um, the
+row gaps and the port-edge margin), so the outline is 236 x 123 um, placed at
+62.3%. The derivation is repeated in the tile's setup script, and the outline
+never grows after RTL freeze.
 
 The macros stand in two column pairs, one at the west edge and one at the east
 edge, five rows each. Each row is one bank: its low macro (MY) and high macro
@@ -230,7 +234,7 @@ bank 0, the east pair panel banks 4 to 7 and residual bank 1. The crossbar,
 slices and reductions fill the centre, with the port registers along the port
 edge. The macros keep orientations R0 and MY so that their M4 pins stay
 horizontal. The macro block is 2 x (2 x 16.72 + 6) = 79 um wide and
-5 x 21.6 = 108 um tall.
+5 x 21.6 um tall plus 1.08 um between rows.
 
 Tile routing uses M1 to M6. The grid has M1 and M2 rails, M5 and M6 straps and
 supply pins on M6. Tile pins are on M5 along the port edge.
@@ -238,31 +242,37 @@ supply pins on M6. Tile pins are on M5 along the port edge.
 5.2 Cluster
 -----------
 
-The cluster is a rectangle of about 444 x 346 um (1.28:1). Its regions are
-listed below, from south to north.
+The cluster's regions are listed below, from south to north.
 
 ==============  ==============================================================
 Region          Content
 ==============  ==============================================================
 south row       tile 0 (west) and tile 1 (east), R0, port edge north,
                 10 um channel between them
-band, 92 um     x and b macros at the centre in two mirrored pairs facing
+band, 104 um    x and b macros at the centre in two mirrored pairs facing
                 shared pin channels, broadcast spine east-west, panel input at
                 the west end, result output at the east end, ring node and
                 reset synchronizers at the west end
 north row       tile 2 (west) and tile 3 (east), MX, port edge south
-west margin     clock root, reset and ring repeaters from the south-west corner
-(8 um)          to the band
+west margin     clock trunk, reset and ring repeaters from the south-west
+(8 um)          corner to the band
 ==============  ==============================================================
 
-The width is two tiles, one channel and the west margin (2 x 210 + 10 + 8 =
-438 um, about 444 um with the core margins). The height is two tiles and the band
-(2 x 123 + 92 = 338 um, about 346 um). The band holds the 84 um tall 256x128
-macros with 4 um above and below.
+The band was planned at 92 um. Up to 1,620 nets cross the column of store
+macros, which block M1 to M4 over 84 of the band's height. At 92 um the tracks
+across the column (M6 over the macros, M2, M4 and M6 beside them) number 1,586,
+97% used, and the first global route failed there. At 104 um they number 2,264,
+72% used, and the cluster routes with no overflow.
+
+With the 236 um tile the outline is 496 x 358 um, 1.39:1 against the plan's
+1.3:1. The width is two tiles, the 10 um channel, the 8 um west margin and the
+core margins. The height is two tiles and the band. A band of about 127 um would
+restore 1.3:1, which routing does not need, so the outline is left at 1.39:1.
 
 ``clk``, the resets and the ring pins sit on the south edge at the south-west
 corner. The panel stream and ``scan_in`` are on the west edge within the band,
-the result stream and ``scan_out`` on the east edge within the band.
+the result stream (``res_ready`` too) and ``scan_out`` on the east edge within
+the band. Side pins are on M4.
 
 The top routes on M1 to M7. M8 and M9 carry only power: M7 straps over the
 tiles and an M8 and M9 mesh, fed at the accelerator's bumps, which are modelled

@@ -13,10 +13,10 @@ CI_SIGNOFF  ?= signoff run
 OPENROAD    ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(CI_THREADS)
 
-# Last layout stage per level. A level runs through routing once it has
-# routed; the cluster has not yet.
+# Last layout stage per level: both levels have routed, so both run
+# through detailed routing.
 CI_STAGE_irc_tile    ?= route
-CI_STAGE_irc_cluster ?= cts
+CI_STAGE_irc_cluster ?= route
 
 ci_stage_names := floorplan=2_floorplan place=3_place cts=4_cts route=5_route final=6_final
 ci_stage_file   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ci_stage_names)))

@@ -1,4 +1,7 @@
 run,level,date,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,utilization_pct,cells,notes
+synth_1,irc_tile,2026-12-21,synth,-110.1,-2815,,,,,,57403,first full-size synthesis; ideal clocks
+synth_1,irc_cluster,2026-12-21,synth,-60.5,-5800,,,,,,35507,first full-size synthesis; tiles as black boxes
+synth_2,irc_tile,2026-12-21,synth,-19.8,-201,,,,,,57553,FMA and reduction and adder stages rebalanced
 cluster_1a,irc_cluster,2026-12-21,place,-38.1,-87.5,0.0,fails,,153562,75.3,52157,92 um band; routability check fails at the store macros (1032 crowded places)
 cluster_1b,irc_cluster,2026-12-21,place,-41.5,-56.3,0.0,0,,158837,72.8,52868,104 um band; routability check passes
 tile_0,irc_tile,2026-12-21,place,0.0,0.0,-11.9,0,,25830,69.8,66284,210 x 123 um outline; hold before the clock tree
