@@ -29,7 +29,9 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 	@cat $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).summary) > $(FLAT_DIR)/summary.txt
-	@cat $(FLAT_DIR)/summary.txt
+	@grep '^FLAT' $(FLAT_DIR)/summary.txt
+	@grep '^CHECK' $(FLAT_DIR)/summary.txt
+	@test $$(grep -c '^CHECK flat_.* PASS ' $(FLAT_DIR)/summary.txt) -eq $(words $(FLAT_RUNS))
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
@@ -39,9 +41,10 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_CONSTRAINTS_DIR=constraints \
 	$(FLAT_TIMER) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	status=$$?; \
-	grep '^FLAT' $(FLAT_DIR)/$*.log > $(FLAT_DIR)/$*.summary; \
-	if [ $$status -ne 0 ] || ! grep -q ' wns=' $(FLAT_DIR)/$*.summary; then \
+	grep -E '^(FLAT|CHECK)' $(FLAT_DIR)/$*.log > $(FLAT_DIR)/$*.summary; \
+	if [ $$status -ne 0 ] || ! grep -q ' wns=' $(FLAT_DIR)/$*.summary || ! grep -q '^CHECK ' $(FLAT_DIR)/$*.summary; then \
 	  echo "FLAT $${run%_*} $${run#*_} failed to run (exit $$status), log in $(FLAT_DIR)/$*.log"; \
+	  echo "CHECK flat_$* FAIL cannot-run 0" | tee -a $(FLAT_DIR)/$*.summary; \
 	  tail -5 $(FLAT_DIR)/$*.log; \
 	  exit 1; \
 	fi

@@ -182,3 +182,8 @@ report_checks -path_delay $delay -group_path_count $path_count -digits 1 >> $rep
 set worst [worst_slack -$delay]
 set total [total_negative_slack -$delay]
 puts [format "FLAT %s %s %s wns=%.1f tns=%.1f" $mode $corner $check $worst $total]
+
+# A negative slack fails the check, but the session still ends normally, so
+# that a failed run stays apart from a failed check.
+set verdict [expr {$worst >= 0.0 ? "PASS" : "FAIL"}]
+puts [format "CHECK flat_%s_%s %s %.1f 0" $mode $corner $verdict $worst]

@@ -1,17 +1,21 @@
 # ============================================================================
 # clock_check.tcl : insertion delay, skew and macro clock offset
 # ============================================================================
-# openroad -exit -no_init scripts/checks/clock_check.tcl, with PLATFORM_DIR
-# and either CHECK_DEF (a placed design with its clock tree) or CHECK_NETLIST
-# and CHECK_SPEF (routed netlists, SPEF entries as FILE or INSTANCE=FILE).
+# openroad -exit -no_init scripts/checks/clock_check.tcl, or any timer that
+# takes OpenROAD's commands, with PLATFORM_DIR and either CHECK_DEF (a placed
+# design with its clock tree) or CHECK_NETLIST and CHECK_SPEF (routed
+# netlists, SPEF entries as FILE or INSTANCE=FILE).
+# CHECK_LEVEL names the top in netlist mode. Every INSTANCE=FILE entry names
+# a hardened block whose sinks are grouped and timed flat.
 
 # ============================================================================
 # Targets
 # ============================================================================
 set insertion_limit_ps    650.0
+set tile_budget_ps        340.0
 set tile_skew_limit_ps    60.0
 set cluster_skew_limit_ps 120.0
-set tile_pattern          {^(.*?tile[^0-9/]*\[?[0-9]+\]?[^/]*)/}
+set skew_clock            clk
 
 # ============================================================================
 # Reporting
@@ -95,19 +99,23 @@ foreach liberty [env_or CHECK_LIBS ""] {
 # ============================================================================
 # Design and parasitics
 # ============================================================================
+# The LEFs are read in both modes, because a timer with a layout database
+# refuses a netlist without its technology.
+foreach lef [glob -nocomplain $platform_dir/lef/asap7_tech_*.lef] {
+  read_lef $lef
+}
+foreach tag {L R SL} {
+  read_lef [lindex [glob $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_*.lef] 0]
+}
+foreach macro {fakeram7_128x64 fakeram_256x128} {
+  read_lef [must_read $platform_dir/lef/$macro.lef]
+}
+foreach lef [env_or CHECK_LEFS ""] {
+  read_lef [must_read $lef]
+}
+
+set blocks {}
 if {$def_file ne ""} {
-  foreach lef [glob -nocomplain $platform_dir/lef/asap7_tech_*.lef] {
-    read_lef $lef
-  }
-  foreach tag {L R SL} {
-    read_lef [lindex [glob $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_*.lef] 0]
-  }
-  foreach macro {fakeram7_128x64 fakeram_256x128} {
-    read_lef [must_read $platform_dir/lef/$macro.lef]
-  }
-  foreach lef [env_or CHECK_LEFS ""] {
-    read_lef [must_read $lef]
-  }
   read_def [must_read $def_file]
   set level [[ord::get_db_block] getName]
 } else {
@@ -115,7 +123,7 @@ if {$def_file ne ""} {
     read_verilog [must_read $netlist]
   }
   set level [env_or CHECK_LEVEL irc_cluster]
-  link_design $level
+  link_design -hier $level
 }
 set level [env_or CHECK_LEVEL $level]
 set check_name clock_$level
@@ -134,7 +142,11 @@ if {$def_file ne ""} {
   }
   foreach entry $spefs {
     if {[regexp {^([^=]+)=(.+)$} $entry -> path file]} {
+      if {[llength [get_pins -quiet $path/*]] == 0} {
+        cannot_run "no instance $path for its parasitics"
+      }
       read_spef -path $path [must_read $file]
+      lappend blocks $path
     } else {
       read_spef [must_read $entry]
     }
@@ -147,10 +159,14 @@ sta::find_timing 1
 # ============================================================================
 # Clock sinks
 # ============================================================================
-# Register clock pins, and the clock pins of macros. A hardened tile seen as
-# a block is reported apart, because its pin is not a sink.
+# Register clock pins by clock, and the clock pins of macros, which are all
+# on the core clock. A hardened tile seen as a block is reported apart,
+# because its pin is not a sink.
 proc rise_arrival_ps {pin} {
   set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return ""
+  }
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} {
     return ""
@@ -159,13 +175,23 @@ proc rise_arrival_ps {pin} {
 }
 
 set sinks [dict create]
-set block_pins [dict create]
-set unclocked {}
-foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
+set sink_clock [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    dict set sinks [get_full_name $pin] $pin
+    dict set sink_clock [get_full_name $pin] [get_name $clock]
+  }
 }
+
+# Tiles linked as netlists are hierarchical instances, not blocks, and
+# their pins carry no properties, so they are only looked up as blocks.
+set references {fakeram7_128x64 fakeram_256x128}
+if {[llength $blocks] == 0} {
+  lappend references irc_tile
+}
+set block_pins [dict create]
 set macro_pins [dict create]
-foreach reference {fakeram7_128x64 fakeram_256x128 irc_tile} {
+foreach reference $references {
   foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $reference" *] {
     foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
@@ -175,6 +201,7 @@ foreach reference {fakeram7_128x64 fakeram_256x128 irc_tile} {
         dict set block_pins [get_full_name $pin] $pin
       } else {
         dict set sinks [get_full_name $pin] $pin
+        dict set sink_clock [get_full_name $pin] $skew_clock
         dict set macro_pins [get_full_name $pin] $cell
       }
     }
@@ -185,6 +212,7 @@ if {[dict size $sinks] == 0} {
 }
 
 set latency [dict create]
+set unclocked {}
 dict for {name pin} $sinks {
   set arrival [rise_arrival_ps $pin]
   if {$arrival eq ""} {
@@ -207,60 +235,102 @@ proc spread {names} {
   return [list $low $high [expr {$high - $low}]]
 }
 
-lassign [spread [dict keys $latency]] low high skew
-set worst ""
-dict for {name value} $latency {
-  if {$value == $high} {
-    set worst $name
+proc latest {names} {
+  global latency
+  set worst [lindex $names 0]
+  foreach name $names {
+    if {[dict get $latency $name] > [dict get $latency $worst]} {
+      set worst $name
+    }
   }
+  return $worst
 }
+
+set worst [latest [dict keys $latency]]
+set high [dict get $latency $worst]
 item insertion_delay_ps [expr {$high <= $insertion_limit_ps ? "pass" : "fail"}] \
   [format %.1f $high] $insertion_limit_ps $worst
+if {$level eq "irc_tile"} {
+  item tile_insertion_budget_ps [expr {$high <= $tile_budget_ps ? "pass" : "fail"}] \
+    [format %.1f $high] $tile_budget_ps "from the tile clock pin"
+}
 
 # ============================================================================
 # Skew by tile and across the cluster
 # ============================================================================
 # Skew is the spread of the late clock arrivals over every sink of a group.
-set groups [dict create]
+# Sinks of a block timed flat are grouped by its instance path.
+set by_clock [dict create]
 dict for {name value} $latency {
-  if {[regexp $tile_pattern $name -> tile]} {
-    dict lappend groups $tile $name
-  } else {
-    dict lappend groups top $name
+  dict lappend by_clock [dict get $sink_clock $name] $name
+}
+set level_skew_limit [expr {$level eq "irc_tile" ? $tile_skew_limit_ps : $cluster_skew_limit_ps}]
+
+dict for {clock names} $by_clock {
+  lassign [spread $names] low high skew
+  item "skew_ps $clock" [expr {$skew <= $level_skew_limit ? "pass" : "fail"}] \
+    [format %.1f $skew] $level_skew_limit [format "%d sinks, latency %.1f to %.1f" [llength $names] $low $high]
+}
+
+if {[llength $blocks] > 0 && [dict exists $by_clock $skew_clock]} {
+  set top_names {}
+  set grouped [dict create]
+  foreach name [dict get $by_clock $skew_clock] {
+    set owner top
+    foreach block $blocks {
+      if {[string first "$block/" $name] == 0} {
+        set owner $block
+        break
+      }
+    }
+    dict lappend grouped $owner $name
+  }
+  foreach block $blocks {
+    if {![dict exists $grouped $block]} {
+      item "tile_sinks $block" fail 0 - "no clock sinks inside"
+      continue
+    }
+    set names [dict get $grouped $block]
+    lassign [spread $names] low high skew
+    item "tile_skew_ps $block" [expr {$skew <= $tile_skew_limit_ps ? "pass" : "fail"}] \
+      [format %.1f $skew] $tile_skew_limit_ps [format "%d sinks, latency %.1f to %.1f" [llength $names] $low $high]
+
+    # The tile pin is a hierarchical pin without a timing node, so the
+    # arrival at the first cells on its net stands for it.
+    set roots {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $block/clk]] {
+      if {[get_property $pin direction] eq "input"} {
+        set arrival [rise_arrival_ps $pin]
+        if {$arrival ne ""} {
+          lappend roots $arrival
+        }
+      }
+    }
+    if {[llength $roots] > 0} {
+      set root [tcl::mathfunc::min {*}$roots]
+      item "tile_clock_pin_ps $block" info [format %.1f $root] - \
+        [format "inside the tile %.1f, budget %.1f" [expr {$high - $root}] $tile_budget_ps]
+    }
+  }
+  if {[dict exists $grouped top]} {
+    lassign [spread [dict get $grouped top]] low high skew
+    item top_latency_ps info [format %.1f $high] - \
+      [format "%d top sinks, %.1f to %.1f" [llength [dict get $grouped top]] $low $high]
   }
 }
 
-if {$level eq "irc_tile"} {
-  item tile_skew_ps [expr {$skew <= $tile_skew_limit_ps ? "pass" : "fail"}] \
-    [format %.1f $skew] $tile_skew_limit_ps [format "latency %.1f to %.1f" $low $high]
-} else {
-  dict for {group names} $groups {
-    if {$group eq "top"} {
-      continue
+if {[dict size $block_pins] > 0} {
+  set values {}
+  dict for {name pin} $block_pins {
+    set arrival [rise_arrival_ps $pin]
+    if {$arrival ne ""} {
+      lappend values $arrival
     }
-    lassign [spread $names] group_low group_high group_skew
-    item "tile_skew_ps $group" [expr {$group_skew <= $tile_skew_limit_ps ? "pass" : "fail"}] \
-      [format %.1f $group_skew] $tile_skew_limit_ps [format "latency %.1f to %.1f" $group_low $group_high]
   }
-  if {[dict exists $groups top]} {
-    lassign [spread [dict get $groups top]] top_low top_high top_skew
-    item top_latency_ps info [format %.1f $top_high] - [format "top sinks %.1f to %.1f" $top_low $top_high]
-  }
-  item cluster_skew_ps [expr {$skew <= $cluster_skew_limit_ps ? "pass" : "fail"}] \
-    [format %.1f $skew] $cluster_skew_limit_ps [format "latency %.1f to %.1f" $low $high]
-  if {[dict size $block_pins] > 0} {
-    set values {}
-    dict for {name pin} $block_pins {
-      set arrival [rise_arrival_ps $pin]
-      if {$arrival ne ""} {
-        lappend values $arrival
-      }
-    }
-    if {[llength $values] > 0} {
-      item tile_clock_pins_ps info [format %.1f [tcl::mathfunc::max {*}$values]] - \
-        [format "%d tile clock pins, %.1f to %.1f, not sinks" [llength $values] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    }
+  if {[llength $values] > 0} {
+    item tile_clock_pins_ps info [format %.1f [tcl::mathfunc::max {*}$values]] - \
+      [format "%d tile clock pins, %.1f to %.1f, not sinks" [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
 
@@ -268,13 +338,17 @@ if {$level eq "irc_tile"} {
 # Macro clock offset
 # ============================================================================
 # Offset of each macro clock pin from the mean clock arrival at the registers
-# that launch the worst paths to its inputs. Negative means the macro is
-# clocked early.
+# in the fan-in of its data, address and enable pins. Negative means the
+# macro is clocked early. Startpoints are taken as cells and matched to
+# their clock pins by instance name.
+set register_latency [dict create]
+dict for {name value} $latency {
+  dict set register_latency [file dirname $name] $value
+}
+
 set offsets {}
+set unmatched 0
 dict for {name cell} $macro_pins {
-  if {![dict exists $latency $name]} {
-    continue
-  }
   set inputs {}
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
@@ -282,26 +356,31 @@ dict for {name cell} $macro_pins {
     }
   }
   set drivers {}
-  set paths [find_timing_paths -to $inputs -path_delay max \
-    -group_path_count [expr {4 * [llength $inputs]}] -endpoint_path_count 4 -unique_paths_to_endpoint]
-  foreach path $paths {
-    set start_name [get_full_name [get_property $path startpoint]]
-    if {[dict exists $latency $start_name]} {
-      lappend drivers [dict get $latency $start_name]
+  foreach owner [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set owner_name [get_full_name $owner]
+    if {[dict exists $register_latency $owner_name]} {
+      lappend drivers [dict get $register_latency $owner_name]
     }
   }
-  if {[llength $drivers] > 0} {
-    set mean [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
-    lappend offsets [expr {[dict get $latency $name] - $mean}]
+  if {[llength $drivers] == 0} {
+    incr unmatched
+    continue
   }
+  set mean [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
+  set offset [expr {[dict get $latency $name] - $mean}]
+  if {[llength $offsets] == 0 || $offset > [tcl::mathfunc::max {*}$offsets]} {
+    set latest_macro $name
+  }
+  lappend offsets $offset
 }
 if {[llength $offsets] > 0} {
-  item macro_clock_offset_ps info [format %.1f [tcl::mathfunc::max {*}$offsets]] - \
-    [format "%d macros, %.1f to %.1f, mean %.1f" [llength $offsets] \
+  item macro_clock_offset_ps [expr {$unmatched == 0 ? "info" : "fail"}] \
+    [format %.1f [tcl::mathfunc::max {*}$offsets]] - \
+    [format "%d macros, %.1f to %.1f, mean %.1f, %d without driving registers, latest %s" [llength $offsets] \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-    [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
-} else {
-  item macro_clock_offset_ps info - - "no macro with registered inputs"
+    [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $unmatched $latest_macro]
+} elseif {[dict size $macro_pins] > 0} {
+  item macro_clock_offset_ps fail - - "no driving register found for [dict size $macro_pins] macros"
 }
 
 set verdict [expr {$failures == 0 ? "PASS" : "FAIL"}]

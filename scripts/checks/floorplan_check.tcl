@@ -19,6 +19,10 @@ set tile_chain_count        8
 set top_chain_count         4
 set tile_chain_links        32
 
+# Shift-mode hold fixing puts long buffer runs on SI nets, so a link between
+# two chain elements may pass many repeaters.
+set repeater_limit          1024
+
 # ============================================================================
 # Reporting
 # ============================================================================
@@ -524,8 +528,11 @@ proc clock_root {net} {
 }
 
 # Chain elements reached from a net through repeaters: scan inputs of flops,
-# tile scan inputs and scan output ports
+# tile scan inputs and scan output ports. A link longer than the repeater
+# limit is reported as such, never as a cut.
+set widest_search 0
 proc chain_sinks {net} {
+  global repeater_limit widest_search
   set found {}
   set queue [list $net]
   set seen [dict create]
@@ -551,7 +558,10 @@ proc chain_sinks {net} {
         lappend found [list flop $inst]
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $iterm]
-      } elseif {[is_repeater $inst] && [dict size $seen] < 16} {
+      } elseif {[is_repeater $inst]} {
+        if {[dict size $seen] >= $repeater_limit} {
+          return [list [list limit $repeater_limit]]
+        }
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend queue [$output getNet]
@@ -560,6 +570,7 @@ proc chain_sinks {net} {
       }
     }
   }
+  set widest_search [expr {max($widest_search, [dict size $seen])}]
   return $found
 }
 
@@ -585,6 +596,9 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     }
     lassign [lindex $sinks 0] kind object
     switch $kind {
+      limit {
+        set state "over $object repeaters"
+      }
       port {
         set state closed
       }
@@ -628,6 +642,7 @@ item scan_chains [expr {$top_chains == $expected_chains ? "pass" : "fail"}] $top
 if {$level eq "irc_cluster"} {
   item scan_tile_links [expr {$block_links == $tile_chain_links ? "pass" : "fail"}] $block_links $tile_chain_links
 }
+item scan_link_search info $widest_search $repeater_limit "nets searched from one chain element"
 item scan_chain_faults [expr {[llength $chain_faults] == 0 ? "pass" : "fail"}] [llength $chain_faults] 0 \
   [lrange $chain_faults 0 3]
 

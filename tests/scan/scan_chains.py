@@ -7,7 +7,10 @@
 Traces every chain from scan_in[i] to scan_out[i] through scan flops (SI to
 QN), buffers, inverters and lower modules, and writes into DIR the chain
 table, a wrapper module scan_dut, and the kit's cell models for every
-threshold voltage. Exits 1 when a chain cannot be traced.
+threshold voltage. A module that no netlist defines is a black box: a chain
+that enters its scan_in[k] must leave the top through repeaters from its
+scan_out[k], and is reported as a link, not shifted. Exits 1 when a chain
+cannot be traced.
 """
 
 import argparse
@@ -19,6 +22,7 @@ import sys
 INVERTING = re.compile(r"^INV")
 REPEATER = re.compile(r"^(BUF|HB)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+KIT_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 CLOCK_PORTS = ("clk", "ring_clk")
 HIGH_PORTS = ("rst_n", "ring_rst_n", "test_mode")
 
@@ -137,6 +141,14 @@ def index_sinks(module, modules):
             continue
         for pin, connection in pins.items():
             bits = expand(connection, module)
+            # A black box has no port declarations, so its scan buses are
+            # taken as [N-1:0], the order the netlist writes them in.
+            if cell not in modules and not KIT_CELL.search(cell) and cell != "assign":
+                if pin == "scan_in":
+                    for position, net in enumerate(bits):
+                        port_bit = f"scan_in[{len(bits) - 1 - position}]"
+                        module.sinks.setdefault(net, []).append(("blackbox", (cell, name, pins), port_bit))
+                continue
             if cell in modules:
                 child = modules[cell]
                 if child.directions.get(pin) != "input":
@@ -166,7 +178,7 @@ def successors(module, net, outputs):
         for kind, element, pin in module.sinks.get(net, []):
             if kind == "alias":
                 queue.append((pin, inversions))
-            elif kind == "module":
+            elif kind in ("module", "blackbox"):
                 if pin.startswith("scan_in"):
                     found.append((kind, element, pin, inversions))
             elif SCAN_FLOP.match(element[0]):
@@ -188,7 +200,7 @@ def trace(modules, module, start_bit, memo, depth=0):
     outputs = {bit for port, direction in module.directions.items()
                if direction == "output" and port.startswith("scan_out")
                for bit in expand(port, module)}
-    net, length, inversions, visited = start_bit, 0, 0, set()
+    net, length, inversions, visited, links = start_bit, 0, 0, set(), []
     while True:
         if net in visited:
             raise TraceError(f"{module.name}: loop at {net}")
@@ -200,14 +212,23 @@ def trace(modules, module, start_bit, memo, depth=0):
         kind, element, pin, extra = found[0]
         inversions += extra
         if kind == "port":
-            memo[key] = (length, inversions, pin)
+            memo[key] = (length, inversions, pin, links)
             return memo[key]
         cell, name, pins = element
+        if kind == "blackbox":
+            index = int(re.search(r"\[(\d+)\]$", pin).group(1))
+            out_bits = expand(pins.get("scan_out", ""), module)
+            if not out_bits:
+                raise TraceError(f"{module.name}: black box {name} has no scan_out connection")
+            links.append(f"{name}.{pin}")
+            net = out_bits[len(out_bits) - 1 - index]
+            continue
         if kind == "module":
             child = modules[cell]
-            child_length, child_inversions, out_bit = trace(modules, child, pin, memo, depth + 1)
+            child_length, child_inversions, out_bit, child_links = trace(modules, child, pin, memo, depth + 1)
             length += child_length
             inversions += child_inversions
+            links += child_links
             out_port = re.sub(r"\[\d+\]$", "", out_bit)
             position = expand(out_port, child).index(out_bit)
             net = expand(pins[out_port], module)[position]
@@ -223,14 +244,25 @@ def trace(modules, module, start_bit, memo, depth=0):
 # ============================================================================
 # Bench inputs
 # ============================================================================
-def write_wrapper(path, top, chain_count):
+def write_wrapper(path, top, chain_count, shifted, stubs):
+    """Bench port j drives chain shifted[j]; chains left out shift zeros."""
     lines = ["module scan_dut (", "  input  logic shift_clk,", "  input  logic scan_en,",
-             f"  input  logic [{chain_count - 1}:0] scan_in,",
-             f"  output logic [{chain_count - 1}:0] scan_out", ");", ""]
+             f"  input  logic [{len(shifted) - 1}:0] scan_in,",
+             f"  output logic [{len(shifted) - 1}:0] scan_out", ");", "",
+             f"  logic [{chain_count - 1}:0] top_scan_in;",
+             f"  logic [{chain_count - 1}:0] top_scan_out;", ""]
+    for chain in range(chain_count):
+        source = f"scan_in[{shifted.index(chain)}]" if chain in shifted else "1'b0"
+        lines.append(f"  assign top_scan_in[{chain}] = {source};")
+    for position, chain in enumerate(shifted):
+        lines.append(f"  assign scan_out[{position}] = top_scan_out[{chain}];")
+    lines.append("")
     connections = []
     for port in top.ports:
         direction = top.directions.get(port)
-        if port in ("scan_in", "scan_out", "scan_en"):
+        if port in ("scan_in", "scan_out"):
+            connections.append(f".{port}(top_{port})")
+        elif port == "scan_en":
             connections.append(f".{port}({port})")
         elif port in CLOCK_PORTS:
             connections.append(f".{port}(shift_clk)")
@@ -242,7 +274,27 @@ def write_wrapper(path, top, chain_count):
     lines.append(f"  {top.name} u_dut (")
     lines.append(",\n".join("    " + connection for connection in connections))
     lines += ["  );", "", "endmodule", ""]
+
+    # Black boxes become empty modules whose ports are all inputs, so that
+    # what they would drive in the top stays unknown.
+    for cell, widths in sorted(stubs.items()):
+        lines.append(f"module {cell} (")
+        lines.append(",\n".join(f"  input logic [{width - 1}:0] {port}" for port, width in sorted(widths.items())))
+        lines += [");", "endmodule", ""]
     open(path, "w").write("\n".join(lines))
+
+
+def black_boxes(modules):
+    """Port widths of every undefined module, from its connections."""
+    stubs = {}
+    for module in modules.values():
+        for cell, name, pins in module.instances:
+            if cell == "assign" or cell in modules or KIT_CELL.search(cell):
+                continue
+            widths = stubs.setdefault(cell, {})
+            for pin, connection in pins.items():
+                widths[pin] = max(widths.get(pin, 1), len(expand(connection, module)))
+    return stubs
 
 
 def write_cell_models(source_dir, path):
@@ -256,12 +308,31 @@ def write_cell_models(source_dir, path):
         for found in re.finditer(r"\bprimitive\s+(\w+).*?\bendprimitive\b", text, re.S):
             primitives.setdefault(found.group(1), found.group(0))
         modules += [found.group(0) for found in re.finditer(r"\bmodule\s+\w+.*?\bendmodule\b", text, re.S)]
+    defined = set()
     with open(path, "w") as out:
         out.write("`timescale 1ns/1ps\n")
         out.write("\n".join(primitives.values()) + "\n")
         for tag in ("R", "L", "SL"):
             for text in modules:
-                out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{tag}", text) + "\n")
+                renamed = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{tag}", text)
+                defined.add(re.match(r"module\s+(\w+)", renamed).group(1))
+                out.write(renamed + "\n")
+    return defined
+
+
+def physical_cells(modules, defined, path):
+    """Empty modules for fill, decap and tap cells, which have no model."""
+    missing = {}
+    for module in modules.values():
+        for cell, name, pins in module.instances:
+            if KIT_CELL.search(cell) and cell not in defined:
+                missing.setdefault(cell, set()).update(pins)
+    connected = sorted(cell for cell, pins in missing.items() if pins)
+    if connected:
+        raise TraceError(f"no cell model for {' '.join(connected[:5])}")
+    with open(path, "a") as out:
+        for cell in sorted(missing):
+            out.write(f"module {cell} ();\nendmodule\n")
 
 
 def main():
@@ -282,28 +353,43 @@ def main():
         if "scan_in" not in top.ranges or "scan_out" not in top.ranges:
             raise TraceError(f"{options.top} has no scan_in and scan_out buses")
         chain_count = len(expand("scan_in", top))
-        memo, table = {}, []
+        memo, table, linked = {}, {}, {}
         for chain in range(chain_count):
-            length, inversions, end = trace(modules, top, f"scan_in[{chain}]", memo)
+            length, inversions, end, links = trace(modules, top, f"scan_in[{chain}]", memo)
             if end != f"scan_out[{chain}]":
                 raise TraceError(f"chain {chain} ends at {end}")
+            if links:
+                if length != 0 or len(links) != 1:
+                    raise TraceError(f"chain {chain} mixes top flops or several blocks with {' '.join(links)}")
+                linked[chain] = (links[0], inversions % 2)
+                continue
             if length == 0:
                 raise TraceError(f"chain {chain} holds no scan flop")
-            table.append((length, inversions % 2))
+            table[chain] = (length, inversions % 2)
+        if not table:
+            raise TraceError("no chain to shift outside black boxes")
+        shifted = sorted(table)
         os.makedirs(options.out, exist_ok=True)
         with open(os.path.join(options.out, "chains.hex"), "w") as out:
-            for length, parity in table:
+            for chain in shifted:
+                length, parity = table[chain]
                 out.write(f"{length:06x}{parity:02x}\n")
-        write_wrapper(os.path.join(options.out, "scan_dut.sv"), top, chain_count)
-        write_cell_models(options.cells, os.path.join(options.out, "cells.v"))
+        write_wrapper(os.path.join(options.out, "scan_dut.sv"), top, chain_count, shifted, black_boxes(modules))
+        defined = write_cell_models(options.cells, os.path.join(options.out, "cells.v"))
+        physical_cells(modules, defined, os.path.join(options.out, "cells.v"))
     except (OSError, TraceError) as error:
         print(f"error: {error}")
-        print("CHECK scan_shift FAIL untraceable 0")
         return 1
 
-    for chain, (length, parity) in enumerate(table):
-        print(f"chain {chain:2d}: {length:5d} flops, {'inverting' if parity else 'non-inverting'}")
-    print(f"chains={chain_count} longest={max(length for length, _ in table)}")
+    for chain in range(chain_count):
+        if chain in linked:
+            link, parity = linked[chain]
+            print(f"chain {chain:2d}: link to {link} and back, {'inverting' if parity else 'non-inverting'}")
+        else:
+            length, parity = table[chain]
+            print(f"chain {chain:2d}: {length:5d} flops, {'inverting' if parity else 'non-inverting'}")
+    print(f"links={len(linked)} shifted={' '.join(str(chain) for chain in shifted)}")
+    print(f"chains={len(shifted)} longest={max(length for length, _ in table.values())}")
     return 0
 
 
