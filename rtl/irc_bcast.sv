@@ -38,6 +38,15 @@ module irc_bcast
   logic [TILES-1:0] pending;
   logic [TILES-1:0] release_request;
 
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   for (genvar t = 0; t < TILES; t++) begin : g_queue
     logic [1:0] next_count;
     logic       write_slot;
@@ -63,7 +72,7 @@ module irc_bcast
       end
     end
 
-    queue_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(vreq[t] && !release_request[t] && pending_q[t] == 2'd2));
   end
 

@@ -135,10 +135,19 @@ module irc_panel_bank (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (macro_write & macro_read) == 2'b00);
 
-  a_valid_enabled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_valid_enabled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     address_valid |-> read_enable_q);
 
 endmodule

@@ -204,6 +204,15 @@ module irc_pnl_in
     end
   end
 
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Buffers in use per tile, one taken at row 0 and one freed by the tile
   for (genvar t = 0; t < TILES; t++) begin : g_buffers
     logic take;
@@ -218,7 +227,7 @@ module irc_pnl_in
       end
     end
 
-    buffers_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    buffers_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       (buffers_q[t] <= 2'd2) && !(buf_free[t] && buffers_q[t] == 2'd0 && !take));
   end
 
@@ -248,7 +257,7 @@ module irc_pnl_in
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(count_q == 2'd2 && accept && !pop));
 
 endmodule

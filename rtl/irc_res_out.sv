@@ -63,6 +63,15 @@ module irc_res_out
     end
   end
 
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Pointers and counts per tile
   for (genvar t = 0; t < TILES; t++) begin : g_queue
     always_ff @(posedge clk) begin
@@ -77,7 +86,7 @@ module irc_res_out
       end
     end
 
-    queue_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !rs_valid[t] || (count_q[t] < (DEPTH_BITS+1)'(panel_mode ? RES_DEPTH : RESID_ENTRIES)));
   end
 

@@ -153,13 +153,22 @@ module irc_resid_bank (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (write_enable_q & macro_read) == 2'b00);
 
-  a_copy_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_copy_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (copy_valid || copy_pending) |-> !writeback_valid && !read_valid);
 
-  a_copy_spaced : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_copy_spaced : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     copy_valid |-> !copy_pending);
 
 endmodule

@@ -410,31 +410,40 @@ module irc_tile
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n_q)
+      reset_seen <= 1'b1;
+
   // Operand latency: a read issued to the bank address register reaches the
   // slice operand register exactly four cycles later.
   // Both checks look back across cycles, so they wait until the reset has
   // been released for that long; a short reset inside the window clears the
   // pipeline and would fail them wrongly.
-  a_operand_latency : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  a_operand_latency : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !reset_seen)
     !($past(rst_n_q, 1) && $past(rst_n_q, 2) && $past(rst_n_q, 3) && $past(rst_n_q, 4)) ||
     operand_valid == $past(|bank_address_valid, 4));
 
   // The addend reaches the FMA in cycle 6 with its row's products.
-  a_addend_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  a_addend_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !reset_seen)
     !($past(rst_n_q, 1) && $past(rst_n_q, 2)) ||
     (addend_valid[0] == $past(operand_valid && operand_fp64, 2) &&
      addend_valid[1] == addend_valid[0]));
 
-  a_dot32_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  a_dot32_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !reset_seen)
     dot32_out_valid == fp32_expected);
 
-  a_fma_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  a_fma_aligned : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !reset_seen)
     fma_out_valid[0] == fp64_expected && fma_out_valid[1] == fp64_expected);
 
-  a_fp32_clock_on : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  a_fp32_clock_on : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !reset_seen)
     !fp32_units_on && !fp64_mode |-> !rows_in_flight && !dot32_out_valid);
 
-  a_fp64_clock_on : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  a_fp64_clock_on : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !reset_seen)
     !fp64_units_on && fp64_mode |-> !rows_in_flight && !fma_out_valid[0] && !fma_out_valid[1]);
 
 endmodule

@@ -371,19 +371,28 @@ module irc_tile_seq
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_fill_shadow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_fill_shadow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     panel_write |-> !resident[fill_buffer]);
 
-  a_copy_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_copy_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     copy_write |-> !op_active);
 
-  a_start_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_start_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     cmd_valid |-> !op_active && resident == 2'b00 && fill_buffer == read_buffer);
 
-  a_request_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_request_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     request_count <= 2'd2);
 
-  a_credit_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(credits == 6'd63 && credit_return));
 
 endmodule

@@ -198,13 +198,22 @@ module irc_update
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(x_read && x_write));
 
-  write_in_phase_one : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_in_phase_one : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !x_write || phase_q);
 
-  adders_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  adders_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     sum_valid[0] == sum_valid[1]);
 
 endmodule

@@ -74,7 +74,16 @@ module irc_vec_reg (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_fill_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_fill_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     bc_valid && !clear |-> !ready[fill_entry]);
 
 endmodule

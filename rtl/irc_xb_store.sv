@@ -88,11 +88,20 @@ module irc_xb_store (
     );
   end
 
+  // The checks start at the edge after the first sampled reset, because the
+  // state before it is random. Only the checks read this flag, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // One access per macro and cycle
-  x_single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  x_single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ({2'd0, x_load} + {2'd0, x_bcast} + {2'd0, update_read} + {2'd0, update_write}) <= 3'd1);
 
-  b_single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  b_single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(b_load && b_bcast));
 
 endmodule

@@ -17,8 +17,8 @@ module irc_tb;
   real         period_ns;
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
   logic [63:0] cycle = 0;
   logic [31:0] ring_cycle = 0;
 
@@ -39,6 +39,11 @@ module irc_tb;
     #(RING_PHASE_NS);
     forever #(RING_HALF_NS) ring_clk = ~ring_clk;
   end
+
+  // Both resets start high and fall 10 ps later, so the falling edge clears
+  // the synchronizers before the first edge of either clock. Their start
+  // state is random in gate-level runs.
+  initial #0.01 {rst_n, ring_rst_n} = 2'b00;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -288,6 +293,7 @@ module irc_tb;
   logic [19:0] ring_hold_queue [$];
   logic [48:0] ring_out_queue [$];
   logic        ring_reset_seen = 1'b0;
+  logic        ring_reset_done = 1'b0;
   logic [31:0] ring_out_stamp = 0;
 
   always @(posedge ring_clk) begin
@@ -321,14 +327,18 @@ module irc_tb;
     end
   end
 
+  // The ring output is random until the first edge in reset has cleared it,
+  // so flits are collected only from the edge after that.
   always @(posedge ring_clk) begin
     if (ring_reset_seen && ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid %b during ring reset", ring_out_valid));
     else if (check_x && $isunknown(ring_out_valid))
       fail("ring_out_valid unknown");
-    else if (ring_out_valid === 1'b1)
+    else if (ring_reset_done && ring_out_valid === 1'b1)
       ring_out_queue.push_back({ring_cycle, ring_out_sof, ring_out_data});
     ring_reset_seen <= (ring_rst_n === 1'b0);
+    if (ring_reset_seen)
+      ring_reset_done <= 1'b1;
   end
 
   task automatic ring_push(input logic [2:0] kind, input logic sof, input logic [15:0] data);
