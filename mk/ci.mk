@@ -8,15 +8,15 @@
 CI_DIR      ?= build/ci
 CI_THREADS  ?= 8
 CI_LEVELS   := irc_tile irc_cluster
-CI_STEPS    := synth function layout gate equiv early floorplan reset
+CI_STEPS    := synth function layout gate slack equiv early floorplan reset
 CI_SIGNOFF  ?= signoff run
 OPENROAD    ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(CI_THREADS)
 
 # Last layout stage per level: both levels have routed, so both run
-# through detailed routing.
+# through detailed routing to the finished layout that sign-off reads.
 CI_STAGE_irc_tile    ?= route
-CI_STAGE_irc_cluster ?= route
+CI_STAGE_irc_cluster ?= final
 
 ci_stage_names := floorplan=2_floorplan place=3_place cts=4_cts route=5_route final=6_final
 ci_stage_file   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ci_stage_names)))
@@ -111,6 +111,7 @@ ci-gate-$(1):
 	GATE_SDC=constraints/$(1)_func.sdc GATE_PENDING=$(CI_PENDING) PLATFORM_DIR=$(PLATFORM_DIR) \
 	GATE_DRC_REPORTS="$$(strip $$(call ci_drc_reports,$(1)))" GATE_LEFS="$(ci_block_lefs_$(1))" \
 	GATE_LIBERTY_SS="$(ci_block_liberty_ss_$(1))" GATE_LIBERTY_FF="$(ci_block_liberty_ff_$(1))" \
+	GATE_ASYNC_INPUTS="$$(call ci_async_inputs,$(1))" \
 	$(OPENROAD_RUN) scripts/ci_gate.tcl > $(CI_DIR)/gate_$(1).log 2>&1; \
 	status=$$$$?; \
 	sed -n '/^Layout gate/,$$$$p' $(CI_DIR)/gate_$(1).log | grep -E '^(Layout gate|  [a-zA-Z_]+ +(pass|pending|FAIL) |CHECK |error:)'; \
@@ -118,6 +119,9 @@ ci-gate-$(1):
 endef
 
 CI_PENDING ?= signoff/pending
+
+# Reset inputs that the design file calls asynchronous
+ci_async_inputs = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", []) if not r["sync"]))' designs/$(1).json)
 
 ci-gate:
 	@status=0; \
@@ -127,6 +131,21 @@ ci-gate:
 	exit $$status
 
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_gate_rules,$(level))))
+
+# ============================================================================
+# Slack, by the sign-off command's own check
+# ============================================================================
+ci-slack:
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	for level in $(CI_LEVELS); do \
+	  echo "ci: slack of $$level"; \
+	  $(CI_SIGNOFF) signoff/$$level.toml -j $(CI_THREADS) --only slack \
+	    --out $(CI_DIR)/$${level}_slack > $(CI_DIR)/$${level}_slack.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' $(CI_DIR)/$${level}_slack.log; \
+	  { $(call ci_verdict,$(CI_DIR)/$${level}_slack.log); } || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # 5. Equivalence of the last netlist with the RTL
