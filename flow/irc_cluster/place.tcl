@@ -54,10 +54,29 @@ foreach tile [macros_of_master irc_tile] {
       set name scan_in${chain}_buf
       set load $iterm
     }
-    add_buffer_chain $name $long_net_buffer $corners $long_net_spacing $net [list $load]
+    if {$index in {0 2}} {
+      # The output port keeps the net of its own name, so the tile pin moves
+      # to a new net at the head of the chain and the last buffer drives the
+      # port's net. Moving the port instead leaves a net named like the port
+      # with the tile pin on it, which a netlist reader takes as a second
+      # driver of the port.
+      set source [odb::dbNet_create $block "${name}_source"]
+      $iterm disconnect
+      $iterm connect $source
+      set tail [add_buffer_chain $name $long_net_buffer $corners $long_net_spacing $source {}]
+      set driver [$block findInst [lindex [lsort -dictionary [chain_insts $name]] end]]
+      set output [$driver findITerm Y]
+      $output disconnect
+      $output connect $net
+      odb::dbNet_destroy $tail
+      set chain_net_names [concat [list [$net getName] [$source getName]] [chain_nets $name]]
+    } else {
+      add_buffer_chain $name $long_net_buffer $corners $long_net_spacing $net [list $load]
+      set chain_net_names [concat [list [$net getName]] [chain_nets $name]]
+    }
     set_dont_touch [chain_insts $name]
-    set_dont_touch [chain_nets $name]
-    set_net_routing -layers $long_net_layers [concat [list [$net getName]] [chain_nets $name]]
+    set_dont_touch $chain_net_names
+    set_net_routing -layers $long_net_layers $chain_net_names
   }
 }
 

@@ -16,7 +16,7 @@ foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
   if {$name eq "clk" || [regexp {^clk_(trunk|west|east)_[0-9]+_out$} $name]} {
     lappend trunk_nets $name
-  } elseif {[regexp {^scan_(in|out)[0-9]+_buf_[0-9]+_out$} $name]} {
+  } elseif {[regexp {^scan_(in|out)[0-9]+_buf_([0-9]+_out|source)$} $name]} {
     lappend port_chain_nets $name
   }
 }
