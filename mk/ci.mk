@@ -82,7 +82,7 @@ ci-function:
 	for level in $(CI_LEVELS); do \
 	  case $$level in irc_tile) name=tile_function ;; *) name=cluster_function ;; esac; \
 	  echo "ci: function of $$level"; \
-	  $(CI_SIGNOFF) signoff/$$level.toml -j $(CI_THREADS) --only lock,design,bench,mutants \
+	  $(CI_SIGNOFF) signoff/$$level.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/$$name > $(CI_DIR)/$$name.log 2>&1 || status=1; \
 	  cat $(CI_DIR)/$$name.log; \
 	  { $(call ci_verdict,$(CI_DIR)/$$name.log); } || status=1; \

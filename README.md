@@ -19,7 +19,8 @@ design is **not signed off**. The tile's whole sign-off run passes every check
 but gate-level simulation, whose runs stop at time zero on RTL assertions that
 see the random start state before reset acts. The cluster's whole run is in
 [runs/](runs/). Every open item stands in `signoff/pending` with its reason.
-RTL is not frozen yet.
+The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): the tile is
+236 x 123 um and the cluster 496 x 358 um.
 
 The figures below come from commit 5a765f1 and later, as each row names:
 the tile's whole sign-off run (`signoff run signoff/irc_tile.toml`, tile run
@@ -39,14 +40,15 @@ The targets of the specification and the measured results are listed below.
 | FP64 residual rate | stream-limited, 4 FMAs a cycle at most | 2.794 | bench `+test=resid` |
 | Operand latency | at most 4 cycles | 4, asserted in the RTL | `a_operand_latency` |
 | Crossbar | 1 cycle register to register | 1 | RTL |
-| Insertion delay | 650 ps | tile 220 ps mean (SS); cluster registers 400 to 476 ps (estimate: tile pin plus tile view) | tile whole run; cluster run 2 |
-| Skew | 60 ps in a tile, 120 ps across | tile 29 ps (registers), 49 ps with macro pins; cluster 76 ps | tile whole run, tile run 2; cluster run 2 |
-| SLVT share | at most 28% | tile 2.4%, cluster 3.0% | vt check |
+| Insertion delay | 650 ps | 507.4 ps flat, clock pin to every flop and macro (tile alone 261.7 ps) | checks run 1 |
+| Skew | 60 ps in a tile, 120 ps across | 56.1 ps in each tile with macro pins; 77.6 ps across the cluster | checks run 1 |
+| SLVT share | at most 28% | tile 2.5%, top 9.4%, whole cluster 3.6% | checks run 1 |
 | Tile utilization | 63% | 62.3% placed (236 x 123 um) | tile run 2 |
-| Channels between tiles | at most 12 um | 10 um | cluster floorplan |
+| Channels between tiles | at most 12 um | 10.0 um | checks run 1 |
 | Layers | tiles M1-M6, top M1-M7, M8/M9 power | met in the routing checks | tile whole run; cluster run 5 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.72% (estimate, macro power from the specification's figures) | tile whole run |
 | Macros | 84, no 256x64 | 84 (80 x 128x64, 4 x 256x128), no 256x64 | `scripts/check_no_256x64.sh` |
+| Scan | full scan, 36 chains | every chain shifts (tile 8, top 4, flat 36) | checks run 1 |
 | Cells | about 78,000 a tile, 30,000 top | tile 57,483 logic cells (64,338 placed), top 35,493 | synthesis run 2, tile whole run |
 | Testbench coverage | 90% lines and branches | tile 100/100%, cluster 99.9/99.7% | coverage check |
 | Mutants | 26 of 30, 14 of 20 control | tile 29/30, 17/20; cluster 27/30, 17/20 | mutant check |
@@ -73,12 +75,13 @@ synthesis, layout, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
 
 `make ci` runs what continuous integration runs on every landing, from a clean
 checkout (`.ci/run` installs what it needs and calls it). It synthesizes both
-levels and runs the sign-off command's design, testbench and mutant checks on
-each. The layout flow then runs at full size through detailed routing at both
+levels and runs the sign-off command's design, testbench, coverage and mutant
+checks on each. The layout flow then runs at full size through detailed routing at both
 levels. The layout gate (`scripts/ci_gate.tcl`) holds each level's last layout
 to its constraints, macro placement, supplies, routing, router DRC and slack,
 and a failure whose key stands in `signoff/pending` is reported without failing
-the run. The equivalence check of the last netlists, the early sign-off run on
+the run. The sign-off command's slack check then runs on each finished level.
+The equivalence check of the last netlists, the early sign-off run on
 each placed layout, the floorplan and scan check and the four-state reset
 simulation follow. Each step prints its result and time, and a summary ends the
 run. Results are in `build/ci/`.
