@@ -27,33 +27,33 @@ reset.
 
 The cluster's ports are listed below. Every output comes from a register.
 
-=================  =====  =====  ==================================================
-Port               Dir    Width  Use
-=================  =====  =====  ==================================================
-``clk``            in     1      core clock
-``rst_n``          in     1      core reset, active low, asynchronous assertion
-``ring_clk``       in     1      ring clock
-``ring_rst_n``     in     1      ring reset, active low, asynchronous assertion
-``pnl_valid``      in     1      panel stream beat valid
-``pnl_ready``      out    1      panel stream beat accepted when both are high
-``pnl_data``       in     256    panel stream data
-``pnl_last``       in     1      final beat of the operation's stream
-``res_valid``      out    1      result stream beat valid
-``res_ready``      in     1      result stream beat taken when both are high
-``res_data``       out    128    result stream data, four 32-bit lanes
-``res_keep``       out    4      lane ``t`` holds data when bit ``t`` is set
-``res_last``       out    1      beat with the operation's final result
-``ring_in_valid``  in     1      ring flit valid, from the previous cluster
-``ring_in_sof``    in     1      ring start of frame
-``ring_in_data``   in     16     ring flit
-``ring_out_valid`` out    1      ring flit valid, to the next cluster
-``ring_out_sof``   out    1      ring start of frame
-``ring_out_data``  out    16     ring flit
-``scan_en``        in     1      scan shift enable and clock-gate test enable
-``test_mode``      in     1      bypasses both reset synchronizers
-``scan_in``        in     36     scan chain inputs
-``scan_out``       out    36     scan chain outputs
-=================  =====  =====  ==================================================
+====================  =====  =====  ==================================================
+Port                  Dir    Width  Use
+====================  =====  =====  ==================================================
+``clk``               in     1      core clock
+``rst_n``             in     1      core reset, active low, asynchronous assertion
+``ring_clk``          in     1      ring clock
+``ring_rst_n``        in     1      ring reset, active low, asynchronous assertion
+``pnl_valid``         in     1      panel stream beat valid
+``pnl_ready``         out    1      panel stream beat accepted when both are high
+``pnl_data``          in     256    panel stream data
+``pnl_last``          in     1      final beat of the operation's stream
+``res_valid``         out    1      result stream beat valid
+``res_ready``         in     1      result stream beat taken when both are high
+``res_data``          out    128    result stream data, four 32-bit lanes
+``res_keep``          out    4      lane ``t`` holds data when bit ``t`` is set
+``res_last``          out    1      beat with the operation's final result
+``ring_in_valid``     in     1      ring flit valid, from the previous cluster
+``ring_in_sof``       in     1      ring start of frame
+``ring_in_data``      in     16     ring flit
+``ring_out_valid``    out    1      ring flit valid, to the next cluster
+``ring_out_sof``      out    1      ring start of frame
+``ring_out_data``     out    16     ring flit
+``scan_en``           in     1      scan shift enable and clock-gate test enable
+``test_mode``         in     1      bypasses both reset synchronizers
+``scan_in``           in     36     scan chain inputs
+``scan_out``          out    36     scan chain outputs
+====================  =====  =====  ==================================================
 
 A beat or flit is a cycle in which the valid signal is high (and, on the two
 streams, the ready signal is high too). Word ``k`` of a bus of ``W``-bit words
@@ -253,18 +253,18 @@ first word index (``BASE``, a multiple of 4). Beat ``n`` carries words
 ``BASE + 4n`` to ``BASE + 4n + 3`` (indices modulo 1,024) as FP64 words 0 to 3.
 The targets are listed below.
 
-======  ==========================  ======================
-TARGET  Written                     Rate
-======  ==========================  ======================
-0       x store                     one beat a cycle
-1       b store                     one beat a cycle
-2       b store and the tiles' b    one beat every two cycles
+======  ==============================  ===========================
+TARGET  Written                         Rate
+======  ==============================  ===========================
+0       x store                         one beat a cycle
+1       b store                         one beat a cycle
+2       b store and the tiles' b        one beat every two cycles
         copies (word ``g`` to tile
         ``g / 256``, row ``g mod
         256``)
 3       none: the ``OP`` write ends
         with ERR
-======  ==========================  ======================
+======  ==============================  ===========================
 
 Only target 2 changes the tiles' b copies. A solve vector loaded into the b store
 alone therefore leaves the next residual pass unchanged.
@@ -293,6 +293,35 @@ alone decides where the operation ends.
 result FIFO holds 32 entries. Each tile gets 32 credits in PANEL32 (its lane)
 and 8 in RESID (a quarter of the entries), so the credits in flight never exceed
 the FIFO's depth, and a tile stops issuing when its credits run out.
+
+4.6 Shared resources
+--------------------
+
+Requests that can meet on one address or resource, and their outcome, are
+listed below.
+
+==================================  ============================================
+Requests                            Outcome
+==================================  ============================================
+panel fill and pass reads           A fill writes only a tile's shadow buffer,
+                                    and passes read only the active one, so
+                                    they never share a macro. A fill waits
+                                    until the tile has a free buffer.
+residual read and write-back        They fall on the two macros of a lane by
+                                    row bit 0 while issue runs. Issue resumes
+                                    after a gap, and the last column starts,
+                                    only once the write-backs have drained, so
+                                    the two never meet on one macro.
+x update and broadcast reads        Operations run one at a time, so they
+                                    never meet. Inside UPDATE, reads fall in
+                                    phase 0 and write-backs in phase 1.
+vector load and residual pass       Only LOAD with target 2 writes the tiles'
+                                    b copies, and it never runs during RESID.
+ring access and core reset          The access ends with ERR and no effect, or
+                                    normally with its effect once (section 6).
+ring write and a running operation  A write to ``OP`` or to a configuration
+                                    register ends with ERR and no effect.
+==================================  ============================================
 
 5. Registers
 ============

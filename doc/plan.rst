@@ -118,22 +118,22 @@ design never relies on a held output.
 
 The top's units are listed below.
 
-================  ============================================================
-Unit              Content
-================  ============================================================
-``irc_pnl_in``    panel stream input, skid buffer, panel bus in fill order
-``irc_xb_store``  x and b, two 256x128 macros each, rows alternating by bit 0
-``irc_bcast``     answers tile vector requests, one register stage at the
-                  band centre that drives all four tiles' port registers
-``irc_update``    two FP64 adders for ``x += d`` with a two-cycle phase
-``irc_norm``      max-norm reduction and convergence test
-``irc_res_out``   result FIFO of 32 entries, lane and tile queues, credits
-``irc_ctrl``      operation sequencing, tile start, status
-``irc_ring``      ring node in ``ring_clk``, register file in ``clk``,
-                  four-phase handshake between them
+==================  ============================================================
+Unit                Content
+==================  ============================================================
+``irc_pnl_in``      panel stream input, skid buffer, panel bus in fill order
+``irc_xb_store``    x and b, two 256x128 macros each, rows alternating by bit 0
+``irc_bcast``       answers tile vector requests, one register stage at the
+                    band centre that drives all four tiles' port registers
+``irc_update``      two FP64 adders for ``x += d`` with a two-cycle phase
+``irc_norm``        max-norm reduction and convergence test
+``irc_res_out``     result FIFO of 32 entries, lane and tile queues, credits
+``irc_ctrl``        operation sequencing, tile start, status
+``irc_ring``        ring node in ``ring_clk``, register file in ``clk``,
+                    four-phase handshake between them
 ``irc_reset_sync``  reset synchronizers of both domains, bypassed by
-                  ``test_mode``
-================  ============================================================
+                    ``test_mode``
+==================  ============================================================
 
 No ready or stall travels combinationally through the spine. The tiles stop
 issuing rows when their result credits run out, and the FIFO absorbs what is in
