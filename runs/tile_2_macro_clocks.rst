@@ -87,7 +87,7 @@ layout checks::
    routing      6 of 7 items passed
    antenna      0 of 1 items passed
 
-In each the only failing item is pending/*, because the tile's rows in
+In each the only failing item is ``pending/*``, because the tile's rows in
 signoff/pending can now go. Sign-off gives a mean clock latency of 216 ps,
 a register skew of 19.9 ps, a port skew of 11.2 ps and a clock slew of
 27.6 ps. Setup holds at SS, TT and FF in func and shift mode. The paths
