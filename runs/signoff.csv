@@ -1,0 +1,20 @@
+name,figure,value
+irc_tile,bench_cycles,4777
+irc_tile,bench_fp32_products_per_cycle,32
+irc_tile,bench_fp64_fmas_per_cycle,2.794
+irc_tile,bench_load_b_beats_per_cycle,1
+irc_tile,bench_load_b_copy_beats_per_cycle,0.503
+irc_tile,bench_load_x_beats_per_cycle,1
+irc_tile,bench_update_beats_per_cycle,0.503
+irc_tile,cell_area_um2,10702.6
+irc_tile,core_area_um2,28735.3
+irc_tile,die_area_um2,29028
+irc_tile,excepted_endpoints,0
+irc_tile,exceptions,2
+irc_tile,hold_slack_ns,0.005408
+irc_tile,period_ns,0.8695
+irc_tile,power_mw,152.434
+irc_tile,setup_slack_ns,0.015725
+irc_tile,synth_cells,57533
+irc_tile,timed_endpoints,58162
+irc_tile,wire_length_um,493765
