@@ -187,4 +187,13 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),3_place,0)))
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),6_final,1)))
 $(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/picture/3_place.png $(BUILD)/$(level)/picture/6_final.png))
 
+# ============================================================================
+# Supply feed points
+# ============================================================================
+# The cluster's bump feed points for the drop analysis, written from the
+# routed DEF and committed with the sign-off configuration.
+.PHONY: bumps
+bumps: $(BUILD)/irc_cluster/6_final.odb
+	python3 scripts/bump_points.py $(BUILD)/irc_cluster/6_final.def signoff/irc_cluster.bumps.toml
+
 FORCE:

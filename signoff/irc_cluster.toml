@@ -1,7 +1,7 @@
 # ============================================================================
 # irc_cluster.toml : cluster sign-off configuration
 # ============================================================================
-include = "signoff/irc_cluster.limits.toml"
+include = ["signoff/irc_cluster.limits.toml", "signoff/irc_cluster.bumps.toml"]
 design  = "designs/irc_cluster.json"
 
 [files]
@@ -97,10 +97,11 @@ reason = "read data and status held stable by the core while ack is high"
 # Power
 # ============================================================================
 
-# Feed points are the accelerator's bumps on the M9 straps, on a 40 um grid,
-# and are added once the cluster grid is drawn.
+# Feed points are the accelerator's bumps on the M9 straps, on a 40 um grid
+# for each rail, in signoff/irc_cluster.bumps.toml (make bumps writes it from
+# the routed DEF).
+# The 128x64 macros lie inside the tiles, whose power is the tile's own run's.
 [power]
-macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x128 = 7.0
 
 # ============================================================================
