@@ -286,3 +286,30 @@ their drops add: 1% in the tile and 2% in the top. The SRAM views carry no power
 figures, so the drop analysis uses 3 mW per 128x64 macro and 7 mW per 256x128
 macro. Both are estimates, and every drop figure that rests on them is marked as
 an estimate.
+
+The top's drop is computed with one feed point for each bump of the
+accelerator: each rail's bumps form a 40 um square grid, and the VDD and VSS
+grids are staggered by half a pitch in both directions. A bump's feed point
+lies on the nearest M9 strap of its rail at the bump's height. ``make bumps``
+writes these points from the routed layout into the sign-off configuration;
+that gives 117 VDD and 96 VSS points on the 496 x 358 um outline. The tile's
+drop is computed from its M6 supply pins, where the top's M7 straps join it.
+
+The four tiles draw about 610 mW of the cluster's 673 mW (the workload run's
+figures), and all of it crosses the M8 and M9 mesh sideways from a bump. With
+straps of 1.6 um at a 20 um pitch for each rail, the four store macros alone
+(41 mW with the estimate) dropped the top by 2.2%, so M8 and M9, which carry
+nothing else, have a 1.6 um strap of each rail every 5.2 um. The top's M7
+straps (0.544 um, one of each rail every 10.8 um) cross each tile's M6 pins
+with a via array at every crossing.
+
+The sign-off command's drop analysis draws a hardened block's current at the
+centre of each of the block's supply pin shapes. A tile's supply pins are M6
+straps across its whole width, so in that analysis each strap's 9 mA runs
+along the 0.288 um M6 pin to the one point in its middle, and the top reads a
+drop of 5.4%. Inside the tile the strap hands its current to a via stack at
+every M5 crossing, every 5.4 um. The project's own check of the top's drop
+(``make checks-top-ir``) repeats the analysis with the same power, resistances
+and feed points and each tile pin cut into pieces of 5.4 um, so that the
+tile's current is drawn along the strap as the tile draws it. With the pins
+left whole it gives the sign-off command's 5.41%.
