@@ -1,4 +1,24 @@
 name,figure,value
+irc_cluster,bench_cycles,4777
+irc_cluster,bench_fp32_products_per_cycle,32
+irc_cluster,bench_fp64_fmas_per_cycle,2.794
+irc_cluster,bench_load_b_beats_per_cycle,1
+irc_cluster,bench_load_b_copy_beats_per_cycle,0.503
+irc_cluster,bench_load_x_beats_per_cycle,1
+irc_cluster,bench_update_beats_per_cycle,0.503
+irc_cluster,cell_area_um2,7188.11
+irc_cluster,core_area_um2,177440
+irc_cluster,die_area_um2,177568
+irc_cluster,excepted_endpoints,2276
+irc_cluster,exceptions,16
+irc_cluster,hold_slack_ns,0.006106
+irc_cluster,max_delays_ns,0.8695
+irc_cluster,period_ns,0.8695
+irc_cluster,power_mw,673.288
+irc_cluster,setup_slack_ns,0.016702
+irc_cluster,synth_cells,35414
+irc_cluster,timed_endpoints,41066
+irc_cluster,wire_length_um,689043
 irc_tile,bench_cycles,4777
 irc_tile,bench_fp32_products_per_cycle,32
 irc_tile,bench_fp64_fmas_per_cycle,2.794
