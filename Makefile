@@ -188,6 +188,15 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),6_final,1)))
 $(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/picture/3_place.png $(BUILD)/$(level)/picture/6_final.png))
 
 # ============================================================================
+# Documentation pictures
+# ============================================================================
+# The README and the plan show each level's placed layout at 1000 pixels.
+.PHONY: images
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/picture/3_place.png)
+	@mkdir -p doc/images
+	$(foreach level,$(LEVELS),convert $(BUILD)/$(level)/picture/3_place.png -resize 1000x doc/images/$(level).png;)
+
+# ============================================================================
 # Supply feed points
 # ============================================================================
 # The cluster's bump feed points for the drop analysis, written from the

@@ -236,11 +236,13 @@ checks:
 # Whole sign-off
 # ============================================================================
 # Both levels are rebuilt first, then each gets its own full run, one after
-# the other because a whole run fills most of the memory. Only SIGNOFF PASS
-# counts; an open or partial verdict fails the target.
+# the other because a whole run fills most of the memory. The runs write to
+# the command's own folders, where the cluster's levels check finds the
+# tile's run and the drop check finds both. Only SIGNOFF PASS counts; an open
+# or partial verdict fails the target.
 SIGNOFF_CMD  ?= signoff run
 SIGNOFF_JOBS ?= 4
-SIGNOFF_OUT  ?= build/signoff_all
+SIGNOFF_OUT  ?= build/signoff
 
 .PHONY: signoff
 signoff:
@@ -255,7 +257,8 @@ signoff:
 	  echo "signoff: $$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks TOP_IR_RUN=$(SIGNOFF_OUT)/irc_cluster \
+	  TOP_IR_TILE_RUN=$(SIGNOFF_OUT)/irc_tile || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
