@@ -12,7 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from irc_fp import fma64
+from irc_fp import fma64, round_pack, unpack
 from irc_model import (Cluster, header, forward, OP_PANEL32, OP_RESID, OP_LOAD, OP_UPDATE,
                        REG_ID, REG_RING_STATUS, REG_OP, REG_STATUS, REG_PANEL_CFG, REG_LOAD_CFG,
                        REG_THRESH_HI, REG_THRESH_LO, REG_NORM_HI, REG_NORM_LO)
@@ -33,6 +33,7 @@ SNAN32 = 0x7F800001
 INF32 = 0x7F800000
 SIGN64 = 1 << 63
 SIGN32 = 1 << 31
+MASK63 = (1 << 63) - 1
 
 
 def d(value):
@@ -261,6 +262,43 @@ def window_row32(rng, pairs):
     return words
 
 
+def shifted_row32(rng, position, shift):
+    """A cancelling pair that sets the window and one product below it."""
+    words = [0] * 8
+    a, b = rng.sample([k for k in range(8) if k != position], 2)
+    exponent = rng.randint(-20, 20)
+    words[a] = rand32(rng, exponent, exponent)
+    words[b] = words[a] ^ SIGN32
+    words[position] = (rng.getrandbits(1) << 31) | ((exponent - shift + 127) << 23)
+    return words
+
+
+def deep_cancel64(rng, x, depth, exponent):
+    """Word A and addend r whose difference r - A*x starts about depth bits below A*x.
+
+    x must be (1 + 2^-52) times a power of two. The product then carries A's
+    low 52 bits below its rounded part, and the highest of them sets a depth
+    above 53. A depth of -1 gives an exact zero.
+    """
+    _, _, x_exp = unpack(x)
+    if depth > 53:
+        low = 1 << (104 - depth)
+        low |= rng.getrandbits(104 - depth) if rng.random() < 0.5 else 0
+    elif depth < 0:
+        low = 0
+    else:
+        low = rng.getrandbits(52)
+    exponent = max(exponent, -1022)
+    a = (rng.getrandbits(1) << 63) | ((exponent + 1023) << 52) | low
+    sign, a_sig, a_exp = unpack(a)
+    product = a_sig * ((1 << 52) + 1)
+    r = round_pack(sign ^ (x >> 63), product, a_exp + x_exp)[0]
+    if 0 <= depth <= 52:
+        step = 1 << (52 - depth)
+        r = r + step if rng.getrandbits(1) or (r & MASK63) <= step else r - step
+    return a, r
+
+
 def cancel_row64(rng, x, b, words=()):
     """FP64 row whose columns each cancel most of the running residual."""
     words = list(words)
@@ -349,6 +387,68 @@ def resid():
         return cancel_row64(rng, x, b[g], [] if first[g] is None else [first[g]])
 
     case.start(OP_RESID, fp64_panels(rng, 4, row))
+    case.read(REG_NORM_HI)
+    case.read(REG_NORM_LO)
+
+    # Each row cancels deeply in one column and mildly in the columns after
+    # it. Row i of a lane aims at depth i - 1, so every lane of every tile
+    # meets each normalization distance in both residuals.
+    x = [(rng.getrandbits(1) << 63) | ((1023 + e) << 52) | 1 for e in (-1, 0, 1, 2)]
+    load(case, 0, x)
+    for note, low in (("cancellation at every depth", None),
+                      ("cancellation at every depth, ending near the subnormal range", -1022)):
+        case.note(note)
+        b = []
+        prefix = []
+        for g in range(1024):
+            row = g % 128
+            depth = row - 1 if row < 106 else rng.randint(-1, 104)
+            column = (g // 128 + row) % 4
+            if low is None:
+                exponent = rng.randint(-30, 30)
+            else:
+                exponent = low + depth + rng.randint(-56, 3) - (x[column] >> 52 & 0x7FF) + 1023
+            a, r = deep_cancel64(rng, x[column], depth, exponent)
+            b.append(r)
+            prefix.append([0] * column + [a])
+        load(case, 2, b)
+        case.configure(panels=1)
+        case.start(OP_RESID, fp64_panels(rng, 4, lambda t, p, r: cancel_row64(rng, x, b[256 * t + r],
+                                                                               prefix[256 * t + r])))
+        case.read(REG_NORM_HI)
+        case.read(REG_NORM_LO)
+
+    # Tile 3's rows stay below the threshold and tile 0 holds the norm above
+    # it. A norm taken from tile 3 alone would therefore converge.
+    case.note("operations after a residual leave NORM alone and converged clear")
+    load(case, 0, [d(1.0)] * 4)
+    b = [d(float(rng.randint(-500, 500)) / 256.0) for _ in range(1024)]
+    b[5] = d(-4096.0)
+    for g in range(768, 1024):
+        b[g] = d(float(rng.randint(-255, 255)) / 256.0)
+    load(case, 2, b)
+    case.write(REG_THRESH_HI, d(2.0) >> 32)
+    case.write(REG_THRESH_LO, 0)
+    zero_base = case.add_beats(fp64_panels(rng, 4, lambda t, p, r: [0, SIGN64, 0, 0]))
+    case.configure(panels=1)
+    case.start(OP_RESID, None, base=zero_base)
+    case.read(REG_NORM_HI)
+    case.read(REG_NORM_LO)
+    case.configure(panels=1, passes=2, vsrc=1, vbase=0x300)
+    case.start(OP_PANEL32, fp32_panels(rng, 4))
+    for addr in (REG_STATUS, REG_NORM_HI, REG_NORM_LO):
+        case.read(addr)
+    load(case, 0, [d(1.0)] * 4)
+    for addr in (REG_STATUS, REG_NORM_HI, REG_NORM_LO):
+        case.read(addr)
+    update(case, [d(0.5)] * 4)
+    for addr in (REG_STATUS, REG_NORM_HI, REG_NORM_LO):
+        case.read(addr)
+
+    case.note("the next residual takes tile 3's rows into the norm")
+    case.configure(panels=1)
+    case.start(OP_RESID, fp64_panels(rng, 4, lambda t, p, r: [d(-10000.0) if t == 3 and r == 200 else 0,
+                                                              0, 0, 0]))
     case.read(REG_NORM_HI)
     case.read(REG_NORM_LO)
     case.finish()
@@ -601,6 +701,23 @@ def backpressure():
     case.emit("gaps", 0, 0)
     case.start(OP_PANEL32, None, base=fp32_base)
     case.emit("ready", 0, 0)
+
+    # A random residual leaves its last operands in the tiles. Zero matrix
+    # words then make every FMA of the next one exact, and STATUS.flags must
+    # stay clear while the tiles wait out the pauses with new x words.
+    case.note("exact residuals after random ones, with pauses inside and between panels")
+    case.configure(panels=1)
+    random_base = case.add_beats(fp64_panels(rng, 4, lambda t, p, r: [rand64(rng, -3, 3) for _ in range(4)]))
+    zero_base = case.add_beats(fp64_panels(rng, 4, lambda t, p, r: [0, SIGN64, 0, 0]))
+    for period, lengths in ((29, 0x11070305), (256, 0x40281B09)):
+        case.emit("gaps", period, lengths)
+        load(case, 0, [rand64(rng, -2, 2) for _ in range(4)])
+        case.start(OP_RESID, None, base=random_base)
+        load(case, 0, [rand64(rng, -2, 2) for _ in range(4)])
+        case.start(OP_RESID, None, base=zero_base)
+        case.read(REG_NORM_HI)
+        case.read(REG_NORM_LO)
+    case.emit("gaps", 0, 0)
     case.finish()
 
 
@@ -631,6 +748,39 @@ def reset():
     load(case, 0, [rand64(rng) for _ in range(32)])
     case.configure(panels=1, passes=4)
     case.start(OP_PANEL32, None, base=fp32_base)
+
+    # The interrupted residual overflows, and meets a signalling NaN in one
+    # row of three, so the FMAs hold flags when the reset arrives.
+    for delay in (700, 1900):
+        case.note("core reset during a residual with flags in every row")
+        load(case, 0, [d(2.0 ** 1000), d(3.0), d(2.0 ** -1000), d(-1.0)])
+        load(case, 2, [rand64(rng, 1000, 1010) for _ in range(1024)])
+        case.configure(panels=1)
+        beats = fp64_panels(rng, 4, lambda t, p, r: [rand64(rng, 20, 30), rand64(rng, -2, 2), rand64(rng, -60, -40),
+                                                     SNAN64 if r % 3 == 0 else rand64(rng, -2, 2)])
+        lanes = copy.deepcopy(model)
+        lanes.access(1, REG_OP, OP_RESID)
+        lane_base, count = case.add_lanes(lanes.run(beats))
+        case.emit("expect", lane_base, count, 1)
+        case.write(REG_OP, OP_RESID)
+        case.emit("stream", case.add_beats(beats), 1024, 1023)
+        case.emit("cwait", delay)
+        case.emit("crst_on")
+        model.core_reset()
+        case.emit("cwait", 12)
+        case.emit("crst_off", probe_base, 40)
+        for addr in (REG_STATUS, REG_NORM_HI, REG_NORM_LO):
+            case.read(addr)
+
+        # Small integers keep every FMA exact, so no flag may show
+        case.note("exact residual right after the reset")
+        load(case, 0, [d(float(rng.randint(-1000, 1000))) for _ in range(4)])
+        load(case, 2, [d(float(rng.randint(-2 ** 20, 2 ** 20))) for _ in range(1024)])
+        case.configure(panels=1)
+        case.start(OP_RESID, fp64_panels(rng, 4, lambda t, p, r: [d(float(rng.randint(-1000, 1000)))
+                                                                  for _ in range(4)]))
+        case.read(REG_NORM_HI)
+        case.read(REG_NORM_LO)
 
     case.note("ring accesses while the core is in reset")
     case.write(REG_THRESH_LO, 0x1234)
@@ -927,6 +1077,20 @@ def panel():
     load(case, 1, [d(value) for value in sparse], base=0x10)
     case.configure(panels=2, passes=1, vsrc=1, vbase=0x10)
     case.start(OP_PANEL32, fp32_panels(rng, 8, lambda r: window_row32(rng, pairs)))
+
+    # Row n of a tile's two panels puts a power of two in position n % 8,
+    # n // 8 places below the pair, so every tile sees every position at
+    # every shift from 0 to 63. The first pass keeps the product a single
+    # bit, the second spreads it over the whole significand.
+    case.note("one product at every alignment shift, in every position")
+    scale = (127 << 23) | rng.getrandbits(23) | 1
+    load(case, 1, [d(1.0)] * 8 + [d(f32_float(scale))] * 8, base=0x20)
+    case.configure(panels=2, passes=2, vsrc=1, vbase=0x20)
+    rows = []
+    for index in range(8):
+        panel = index // 4
+        rows += [pack(shifted_row32(rng, n % 8, n // 8), 32) for n in range(256 * panel, 256 * panel + 256)]
+    case.start(OP_PANEL32, rows)
     case.finish()
 
 
