@@ -161,6 +161,24 @@ module irc_tile_tb;
   int          copy_gap_max = 1;
   logic [31:0] seed = 32'h1234_5679;
 
+  // Fixed delays of single panels, vectors and credits, for the next
+  // operation only. A value of -1 leaves the random timing in charge.
+  int          panel_wait [256];
+  int          vector_delay [256][2];
+  int          credit_hold [128];
+
+  task automatic clear_fixed_timing;
+    for (int n = 0; n < 256; n++) begin
+      panel_wait[n]      = -1;
+      vector_delay[n][0] = -1;
+      vector_delay[n][1] = -1;
+    end
+    for (int n = 0; n < 128; n++)
+      credit_hold[n] = -1;
+  endtask
+
+  initial clear_fixed_timing();
+
   // Each operation draws its own timing
   function automatic logic [31:0] operation_seed(input logic [31:0] stream);
     return shuffle(seed ^ stream ^ (32'(op_result_base) * 32'h9E37_79B9));
@@ -206,6 +224,8 @@ module irc_tile_tb;
       buffers_freed  = 0;
       feed_random    = shuffle(feed_random);
       feed_wait      = pick(feed_random, start_min, start_max);
+      if (panel_wait[0] >= 0)
+        feed_wait = panel_wait[0];
     end else if (op_active && !op_abort) begin
 
       // Buffer accounting as the top keeps it
@@ -242,6 +262,8 @@ module irc_tile_tb;
             feed_panel++;
             feed_random = shuffle(feed_random);
             feed_wait   = pick(feed_random, start_min, start_max);
+            if (feed_panel < 256 && panel_wait[feed_panel] >= 0)
+              feed_wait = panel_wait[feed_panel];
           end else begin
             feed_row++;
           end
@@ -281,6 +303,7 @@ module irc_tile_tb;
 
   logic [31:0] vector_random = 32'h2;
   logic [7:0]  vector_queue [$];
+  logic [63:0] vector_asked [$];
   int          vector_requests = 0;
   int          vector_wait = 0;
   logic        vector_half = 1'b0;
@@ -288,6 +311,17 @@ module irc_tile_tb;
 
   function automatic int requests_expected();
     return op_fp64 ? op_panels : op_panels * op_passes;
+  endfunction
+
+  // Wait before slot 0 of the head request. A fixed delay counts from the
+  // request itself, not from the previous answer.
+  function automatic int head_wait(input logic [31:0] random, input int edges_past);
+    int due;
+
+    if (vector_delay[vector_queue[0]][0] < 0)
+      return pick(random, slot0_min, slot0_max);
+    due = int'(vector_asked[0] - cycle) + vector_delay[vector_queue[0]][0] - edges_past;
+    return due < 0 ? 0 : due;
   endfunction
 
   always @(posedge clk) begin
@@ -305,6 +339,7 @@ module irc_tile_tb;
 
     if (op_start) begin
       vector_queue.delete();
+      vector_asked.delete();
       vector_requests = 0;
       vector_half     = 1'b0;
       vector_wait     = 0;
@@ -320,11 +355,12 @@ module irc_tile_tb;
           fail($sformatf("vector request %0d beyond the operation's %0d", rs_vreq_tag, requests_expected()));
         else if (rs_vreq_tag !== want)
           fail($sformatf("vector request %0d has tag %0d, expected %0d", vector_requests, rs_vreq_tag, want));
-        if (vector_queue.size() == 0) begin
-          vector_random = shuffle(vector_random);
-          vector_wait   = pick(vector_random, slot0_min, slot0_max);
-        end
         vector_queue.push_back(want);
+        vector_asked.push_back(cycle);
+        if (vector_queue.size() == 1) begin
+          vector_random = shuffle(vector_random);
+          vector_wait   = head_wait(vector_random, 0);
+        end
         vector_requests++;
       end
 
@@ -341,15 +377,20 @@ module irc_tile_tb;
           if (!vector_half) begin
             vector_half = 1'b1;
             vector_wait = pick(vector_random, slot1_min, slot1_max);
+            if (vector_delay[tag][1] > 0)
+              vector_wait = vector_delay[tag][1] - 1;
           end else begin
             vector_half = 1'b0;
             void'(vector_queue.pop_front());
-            vector_wait = pick(vector_random, slot0_min, slot0_max);
+            void'(vector_asked.pop_front());
+            if (vector_queue.size() != 0)
+              vector_wait = head_wait(vector_random, 1);
           end
         end
       end
     end else begin
       vector_queue.delete();
+      vector_asked.delete();
     end
     vector_pending <= vector_queue.size();
   end
@@ -364,6 +405,8 @@ module irc_tile_tb;
   int          credits_left = 0;
   int          queued = 0;
   int          hold_count = 0;
+  int          returned = 0;
+  logic        held = 1'b0;
   logic [1:0]  credit_delay = 2'b00;
   int          result_index = 0;
   logic        done_seen = 1'b0;
@@ -380,6 +423,8 @@ module irc_tile_tb;
       credits_left  = op_credits;
       queued        = 0;
       hold_count    = 0;
+      returned      = 0;
+      held          = 1'b0;
       credit_delay  = 2'b00;
       result_index  = 0;
       done_seen     <= 1'b0;
@@ -428,6 +473,9 @@ module irc_tile_tb;
       credits_left += int'(credit_delay[1]);
       if (hold_count > 0) begin
         hold_count--;
+      end else if (queued > 0 && !held && returned < 128 && credit_hold[returned] > 0) begin
+        hold_count = credit_hold[returned] - 1;
+        held       = 1'b1;
       end else if (queued > 0) begin
         credit_random = shuffle(credit_random);
         if (pick(credit_random, 0, 99) < hold_percent) begin
@@ -436,6 +484,8 @@ module irc_tile_tb;
         end else begin
           credit_now = 1'b1;
           queued--;
+          returned++;
+          held = 1'b0;
         end
       end
       credit_delay = {credit_delay[0], credit_now};
@@ -514,6 +564,8 @@ module irc_tile_tb;
   int abort_cycles = 0;
 
   task automatic run_operation(input logic [31:0] args [12]);
+    int elapsed;
+
     @(posedge clk);
     op_fp64         <= (args[0] == 2);
     op_panels       <= args[1] + 1;
@@ -548,19 +600,31 @@ module irc_tile_tb;
       op_active <= 1'b0;
       op_abort  <= 1'b0;
       abort_after = 0;
+      clear_fixed_timing();
       @(posedge clk);
       return;
     end
 
     // All results, credits and vector answers through. The completion flag
     // of the previous operation clears only at the edge after op_start.
+    // A budget from the script bounds the operation, so a tile that never
+    // starts fails at once instead of at the watchdog.
     @(posedge clk);
-    while (!(done_seen && queued_out == 0 && vector_pending == 0))
+    elapsed = 1;
+    while (!(done_seen && queued_out == 0 && vector_pending == 0)) begin
+      if (args[11] != 0 && elapsed > int'(args[11])) begin
+        fail($sformatf("operation over its %0d cycles: result %0d of %0d, %0d vector requests, %0d buffers freed",
+                       args[11], result_index, op_result_count, vector_requests, buffers_freed));
+        finish_run();
+      end
       @(posedge clk);
+      elapsed++;
+    end
     $display("[%0d] %0d results, %0d vector requests, %0d buffers released", cycle, result_index,
              vector_requests, buffers_freed);
     clk_wait(4);
     op_active <= 1'b0;
+    clear_fixed_timing();
     @(posedge clk);
   endtask
 
@@ -632,6 +696,13 @@ module irc_tile_tb;
         hold_percent <= args[0];
         hold_min     <= args[1];
         hold_max     <= args[2];
+      end else if (command == "panelwait") begin
+        panel_wait[args[0][7:0]] = int'(args[1]);
+      end else if (command == "vecwait") begin
+        vector_delay[args[0][7:0]][0] = int'(args[1]);
+        vector_delay[args[0][7:0]][1] = int'(args[2]);
+      end else if (command == "credithold") begin
+        credit_hold[args[0][6:0]] = int'(args[1]);
       end else if (command == "abort") begin
         abort_after  = args[0];
         abort_cycles = args[1];
