@@ -36,7 +36,8 @@ The first round's findings are listed below.
        once the lane pipeline has drained.
      - ``backpressure``: ``res_ready`` dropped for 1, 3 and about L-2 cycles in a
        last column, odd ``pnl_valid`` gaps between FP64 panels. RTL assertion:
-       no macro sees a read and a write in one cycle.
+       no macro sees a read and a write in one cycle. ``tile_mixed`` (tile
+       bench): the sweep of pauses at panel boundaries listed under R1.
    * - O2, L3, B4
      - x words 0 to 511 in one 256x128 macro: a 4-word beat needs two writes to
        one single-port macro in a cycle, and an update two reads and two writes.
@@ -145,7 +146,13 @@ A second reading of the plan found four more cases. They are listed below.
      - The last column starts only once the previous column's write-backs have
        drained. This costs about L cycles once per residual pass.
      - ``backpressure``: ``res_ready`` dropped early in a last column. RTL
-       assertion on read and write in one cycle.
+       assertion on read and write in one cycle. ``tile_mixed`` (tile bench):
+       issue paused at 63 panel boundaries for 0 to 20 cycles by late vector
+       words, late panel rows and held credits, every residual checked against
+       the model. A credit stall alone cannot restart issue before the last
+       write-back, since a credit returns only after a result, so the sweep of
+       pauses is what shows the rule: without it every odd pause of 1 to 11
+       cycles corrupts a residual.
    * - R2
      - Two tiles' residual beats interleave on the result stream after a long
        backpressure, and nothing identifies their rows.

@@ -313,3 +313,50 @@ every M5 crossing, every 5.4 um. The project's own check of the top's drop
 and feed points and each tile pin cut into pieces of 5.4 um, so that the
 tile's current is drawn along the strap as the tile draws it. With the pins
 left whole it gives the sign-off command's 5.41%.
+
+7. Verification
+===============
+
+7.1 Testbench
+-------------
+
+The cluster testbench runs eight directed and random runs against the
+reference model (``workload``, ``resid``, ``vecload``, ``special``,
+``backpressure``, ``reset``, ``ring``, ``panel``), and the tile testbench four
+more at the tile's own ports (``tile_panel``, ``tile_resid``, ``tile_mixed``,
+``tile_random``). Each run has a watchdog, every operation of the tile runs
+has a cycle budget, and every result, residual, register and flag is compared
+with the model. Together the twelve runs take about 31 s in Verilator.
+
+7.2 Mutants that survive
+------------------------
+
+The sign-off command's mutant draw leaves four mutants alive that no stimulus
+within the port rules was found to tell apart from the design. None was
+proved equivalent by a tool, so they are listed here as weaknesses of the
+testbench, with the reason each is believed to be equivalent.
+
+=====================================  ==================================================
+mutant                                 reason it is not seen at the ports
+=====================================  ==================================================
+LZC input bit 59 taken as zero         The bit can lead only for a sum below the
+(tile, FMA 1)                          product's last bit. With a nonzero product
+                                       that needs both operands subnormal, and the
+                                       addend then leads far higher.
+LZC level-0 zero flag of input bits    Changes the count only when no bit at or
+40 and 41 inverted (tile 2, FMA 1)     above 42 is set, which again needs a sum
+                                       below the product's last bit, or a zero
+                                       sum, whose count is not used.
+Norm takes tile 3's done outside       The norm's per-tile records are cleared at
+RESID                                  every operation start, and NORM and
+                                       CONVERGED are written only when a RESID
+                                       ends with every tile reported.
+Result queue reads tile 0's last flag  In RESID the four lanes of an entry are
+from tile 2 (tile 1's from tile 3)     written at once with one tile's last flag
+                                       and read from one head entry, so the flags
+                                       of the selected and the right tile agree.
+=====================================  ==================================================
+
+The tile bench puts the leading one of an FMA sum at every position from
+input bit 94 to 254, which is every position that a sum can reach; the LZC
+cases above lie below that range.

@@ -14,19 +14,32 @@ residual max-norm. Panels enter on a 256-bit stream, results leave on a
 ## Status
 
 Both levels are built at full size (four tiles of 57,500 synthesized cells,
-a top of 35,500, 84 macros) and routed to GDS with no router violation. The
-design is **not signed off**. The tile's whole sign-off run passes every check
-but gate-level simulation, whose runs stop at time zero on RTL assertions that
-see the random start state before reset acts. The cluster's whole run is in
-[runs/](runs/). Every open item stands in `signoff/pending` with its reason.
-The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): the tile is
-236 x 123 um and the cluster 496 x 358 um.
+a top of 35,400, 84 macros, 265,340 cells over all levels) and routed to GDS
+with no router or DRC violation. The RTL is frozen
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): the tile is 236 x 123 um and the
+cluster 496 x 358 um.
 
-The figures below come from commit 5a765f1 and later, as each row names:
-the tile's whole sign-off run (`signoff run signoff/irc_tile.toml`, tile run
-2 layout), the cluster's timing run (cluster run 5), the testbench's workload
-run and the records in runs/. Figures that rest on the typical-only SRAM views
-are estimates.
+- The tile is **signed off**: its whole sign-off run ends in SIGNOFF PASS
+  ([runs/signoff_2_tile.rst](runs/signoff_2_tile.rst)).
+- The cluster is **not signed off**. Its whole run ends in SIGNOFF OPEN with
+  every check passed but the static drop
+  ([runs/signoff_3_cluster.rst](runs/signoff_3_cluster.rst)). That item is
+  open as a tool item in `signoff/pending`: the sign-off command draws a
+  hardened tile's current at the centre of each of its supply pin shapes, and
+  reads 5.44% at the top. The project's own check stands in for it
+  (`make checks-top-ir`): the same analysis with each tile's current drawn
+  along its M6 pins, where the tile's via stacks take it, reads 1.41%
+  against the top's 2% share ([runs/cluster_6_mesh.rst](runs/cluster_6_mesh.rst)).
+- The mutant checks pass their bars: the tile catches 29 of 30 and 20 of 20
+  control mutants, the cluster 28 of 30 and 19 of 20 (mutant runs of
+  `--only bench,coverage,mutants` after the bench additions). The four
+  survivors are believed equivalent and are listed with their reasons in the
+  plan (section 7.2); no tool proved them so.
+
+The figures below come from commit 3c378c0 (the tile's sign-off run 2, the
+cluster's sign-off run 3, checks run 2 and the testbench's workload run) and,
+for mutants, from commit 17f818b ([runs/mutants_1_bench.rst](runs/mutants_1_bench.rst)).
+Figures that rest on the typical-only SRAM views are estimates.
 
 ## Targets and results
 
@@ -34,24 +47,25 @@ The targets of the specification and the measured results are listed below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS with 5% OCV | 1.15 GHz (869.5 ps) | tile setup +15.7 ps, hold +5.4 ps (FF); cluster setup +15.4 ps, hold +7.2 ps | tile whole run; cluster run 5 |
-| Ring clock | 250 MHz | met (in the cluster timing run) | cluster run 5 |
+| Core clock, SS with 5% OCV | 1.15 GHz (869.5 ps) | tile setup +15.7 ps, hold +5.4 ps (FF); cluster setup +16.7 ps, hold +6.1 ps; flat +11.8 ps, +6.5 ps | sign-off runs 2 and 3; checks run 2 |
+| Ring clock | 250 MHz | met | sign-off run 3 |
 | FP32 throughput | 32 products a cycle | 32.000 | bench `+test=workload` |
 | FP64 residual rate | stream-limited, 4 FMAs a cycle at most | 2.794 | bench `+test=resid` |
 | Operand latency | at most 4 cycles | 4, asserted in the RTL | `a_operand_latency` |
 | Crossbar | 1 cycle register to register | 1 | RTL |
-| Insertion delay | 650 ps | 507.4 ps flat, clock pin to every flop and macro (tile alone 261.7 ps) | checks run 1 |
-| Skew | 60 ps in a tile, 120 ps across | 56.1 ps in each tile with macro pins; 77.6 ps across the cluster | checks run 1 |
-| SLVT share | at most 28% | tile 2.5%, top 9.4%, whole cluster 3.6% | checks run 1 |
-| Tile utilization | 63% | 62.3% placed (236 x 123 um) | tile run 2 |
-| Channels between tiles | at most 12 um | 10.0 um | checks run 1 |
-| Layers | tiles M1-M6, top M1-M7, M8/M9 power | met in the routing checks | tile whole run; cluster run 5 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.72% (estimate, macro power from the specification's figures) | tile whole run |
-| Macros | 84, no 256x64 | 84 (80 x 128x64, 4 x 256x128), no 256x64 | `scripts/check_no_256x64.sh` |
-| Scan | full scan, 36 chains | every chain shifts (tile 8, top 4, flat 36) | checks run 1 |
-| Cells | about 78,000 a tile, 30,000 top | tile 57,483 logic cells (64,338 placed), top 35,493 | synthesis run 2, tile whole run |
-| Testbench coverage | 90% lines and branches | tile 100/100%, cluster 99.9/99.7% | coverage check |
-| Mutants | 26 of 30, 14 of 20 control | tile 29/30, 17/20; cluster 27/30, 17/20 | mutant check |
+| Insertion delay | 650 ps | 528.6 ps flat, clock pin to every flop and macro (tile alone 261.7 ps) | checks run 2 |
+| Skew | 60 ps in a tile, 120 ps across | 56.1 ps in each tile with macro pins; 86.4 ps across the cluster | checks run 2 |
+| SLVT share | at most 28% | tile 2.5%, top 9.3% | checks run 2 |
+| Tile utilization | 63% | 62.3% placed, 62.8% final (236 x 123 um) | checks run 2 |
+| Channels between tiles | at most 12 um | 10.0 um | checks run 2 |
+| Layers | tiles M1-M6, top M1-M7, M8/M9 power | met | sign-off runs 2 and 3 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.72%; top 1.41% with the tile current along its pins, 5.44% in the sign-off model (open) | sign-off runs 2 and 3; checks run 2 |
+| Power | (estimate) | 673.3 mW in the workload, tiles 152.4 mW each | sign-off run 3 |
+| Macros | 84, no 256x64 | 84 (80 x 128x64, 4 x 256x128), no 256x64 | checks run 2 |
+| Scan | full scan, 36 chains | every chain shifts (tile 8, top 4, flat 36) | checks run 2 |
+| Cells | about 78,000 a tile, 30,000 top | tile 57,533 synthesized, top 35,414 | sign-off runs 2 and 3 |
+| Testbench coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 2 and 3 |
+| Mutants | 85% of all, 70% of control | tile 29/30, 20/20; cluster 28/30, 19/20 | mutant runs after the bench additions |
 
 ## Documents
 
