@@ -233,6 +233,17 @@ checks:
 	exit $$status
 
 # ============================================================================
+# Checks on bad inputs
+# ============================================================================
+# Each target check runs once on an input made faulty on purpose (a turned
+# macro, a wide channel, a moved clock buffer, SLVT cells, a 256x64 macro, a
+# register out of reset, a cut chain, a scan enable tied low, a fast clock,
+# tile pins left whole) and must fail on it.
+.PHONY: checks-faults
+checks-faults:
+	CHECKS_PLATFORM=$(CHECKS_PLATFORM) CHECKS_TIMER="$(CHECKS_TIMER)" scripts/checks/faults.sh build/checks/faults
+
+# ============================================================================
 # Whole sign-off
 # ============================================================================
 # Both levels are rebuilt first, then each gets its own full run, one after
