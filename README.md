@@ -103,3 +103,14 @@ run. Results are in `build/ci/`.
 `make signoff` rebuilds both levels and runs the whole sign-off command on the
 tile and then the cluster, followed by the project's own target checks (`make
 checks`). Only its SIGNOFF PASS at both levels signs the design off.
+
+`make checks` covers what the sign-off command does not measure: insertion
+delay, skew, SLVT share, utilization, channels, the withdrawn macro, the
+four-state reset simulation, scan shift through every chain, flat timing
+across the hierarchy, and the top's static drop with each tile's current
+drawn along its supply pins (`make checks-top-ir`). That last check stands in
+for the sign-off command's drop item at the cluster, which stays open as a
+tool item in `signoff/pending`, and it needs both whole sign-off runs first,
+since it takes their power figures. `make checks-faults` runs each of these
+checks once on an input made faulty on purpose and passes only if every one
+fails there ([runs/checks_3_faults.rst](runs/checks_3_faults.rst)).
