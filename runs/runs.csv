@@ -17,3 +17,4 @@ cluster_5,irc_cluster,2026-12-21,final,7.4,0.0,0.0,0,0,177440,72.9,62558,scan_en
 signoff_2,irc_tile,2026-12-21,signoff,15.7,0.0,5.4,0,0,29028,62.8,68326,whole sign-off run from an empty build folder: SIGNOFF PASS; figures recorded in runs/signoff.csv
 cluster_6,irc_cluster,2026-12-21,final,,,,0,0,177440,72.9,62727,M8 and M9 straps of each rail every 5.2 um; bump feed points; top drop 5.41% in the sign-off model and 1.41% with tile current along its pins
 signoff_3,irc_cluster,2026-12-21,signoff,16.7,0.0,6.1,0,0,177568,72.9,62727,first whole cluster sign-off run: SIGNOFF OPEN with ir alone (tool item); figures recorded in runs/signoff.csv
+signoff_4,both,2026-12-21,signoff,15.7/16.7,0.0,5.4/6.1,0,0,29028/177568,62.8/72.9,68326/62727,whole runs on the final testbench: tile SIGNOFF PASS; cluster SIGNOFF OPEN with ir alone (tool item)

@@ -39,6 +39,8 @@ cluster 496 x 358 um.
 The figures below come from commit 3c378c0 (the tile's sign-off run 2, the
 cluster's sign-off run 3, checks run 2 and the testbench's workload run) and,
 for mutants, from commit 17f818b ([runs/mutants_1_bench.rst](runs/mutants_1_bench.rst)).
+Both whole runs were repeated at commit 9a39241 with the final testbench and
+gave the same verdicts and figures ([runs/signoff_4_final.rst](runs/signoff_4_final.rst)).
 Figures that rest on the typical-only SRAM views are estimates.
 
 ## Targets and results
