@@ -42,8 +42,8 @@ EQ_BUDGET_irc_cluster  ?= 1200
 # A layout whose synthesis is older than any of its RTL files fails at once,
 # because the RTL changed after synthesis and no proof could hold.
 define eq_level
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $$(PLATFORM_STAMP)
+.PHONY: equiv-$(1)
+equiv-$(1): $$(PLATFORM_STAMP)
 	@mkdir -p $(EQ_DIR); work=$$$$(readlink -f $(EQ_DIR))/$(1); \
 	rm -rf $$$$work/in; mkdir -p $$$$work/in; \
 	netlist="$$(EQ_NETLIST_$(1))"; \
@@ -102,7 +102,7 @@ EQ_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,
 
 $(foreach level,$(EQ_LEVELS),$(eval $(call eq_level,$(level))))
 
-.PHONY: eqcheck
-eqcheck: $(addprefix eqcheck-,$(EQ_LEVELS))
+.PHONY: equiv
+equiv: $(addprefix equiv-,$(EQ_LEVELS))
 
 endif
