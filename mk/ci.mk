@@ -152,8 +152,8 @@ ci-slack:
 # ============================================================================
 ci-equiv:
 	@status=0; \
-	$(MAKE) --no-print-directory eqcheck-irc_tile || status=1; \
-	$(MAKE) --no-print-directory eqcheck-irc_cluster || status=1; \
+	$(MAKE) --no-print-directory equiv-irc_tile || status=1; \
+	$(MAKE) --no-print-directory equiv-irc_cluster || status=1; \
 	exit $$status
 
 # ============================================================================
