@@ -38,3 +38,9 @@ The cluster's clock trunk and leaf buffers were placed again with the new
 grid, which moved the latest tile sink by 21 ps; the tiles' own trees are
 unchanged. The drop check is new; cluster run 6 describes it and its run
 with the tile pins left whole, which failed at 5.44% as it should.
+
+The clock check's macro offset, which has no limit, moved with the trunk: the
+b store macro u_store.g_macro[0].u_b.u_macro is now clocked 36.2 ps after the
+registers in its fan-in (17.4 ps in checks run 1), against the plan's rule
+that macro clock pins sit at the early end of the window. Setup and hold are
+met on it at both corners, and it stays listed as open.
