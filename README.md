@@ -35,6 +35,9 @@ cluster 496 x 358 um.
   `--only bench,coverage,mutants` after the bench additions). The four
   survivors are believed equivalent and are listed with their reasons in the
   plan (section 7.2); no tool proved them so.
+- One b store macro is clocked 36 ps after the registers that feed it
+  ([runs/checks_2_final.rst](runs/checks_2_final.rst)). Timing is met, but the
+  plan's rule that macro clocks sit at the early end of the window is not.
 
 The figures below come from commit 3c378c0 (the tile's sign-off run 2, the
 cluster's sign-off run 3, checks run 2 and the testbench's workload run) and,
