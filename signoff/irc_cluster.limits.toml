@@ -71,3 +71,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_fp32_products_per_cycle"
 min = 32.0
+
+# Outline set at RTL freeze: two rows of tiles, the 104 um band, channel and margins
+[[goal]]
+figure = "die_area_um2"
+max = 177568

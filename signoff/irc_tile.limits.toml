@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.025]
+
+# Outline set at RTL freeze from 63% utilization (236 x 123 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 29028
