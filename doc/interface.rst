@@ -323,6 +323,38 @@ ring write and a running operation  A write to ``OP`` or to a configuration
                                     register ends with ERR and no effect.
 ==================================  ============================================
 
+4.7 Throughput
+--------------
+
+A throughput figure is the work of one operation divided by a number of ``clk``
+cycles, counted at the cluster ports with both ends of the window included.
+The figures that the testbench prints are listed below. A run fails when its
+figure falls below the required value.
+
+=================================  ============================  ==============================  ========  ========
+Figure                             Work                          Cycles                          Required  Run
+=================================  ============================  ==============================  ========  ========
+``fp32_products_per_cycle``        8 products for each result    first to last result beat with  32        workload
+                                   carried in the window         ``res_keep = 1111``
+``fp64_fmas_per_cycle``            ``1024 * N`` FMAs, ``N = 8``  first accepted panel beat to    none      resid
+                                                                 the ``res_last`` beat
+``fp64_sustained_fmas_per_cycle``  ``1024 * N`` FMAs,            as for ``fp64_fmas_per_cycle``  3.8       resid
+                                   ``N = 128``
+=================================  ============================  ==============================  ========  ========
+
+The FP32 window starts once every lane carries results and ends with the last
+beat that carries all four, so the fill of the first panels and the drain of
+the last are left out. With the stream never idle, the residual window holds
+the ``256 * N`` stream beats, followed by the sweep of the last panels and the
+drain of their results. In bench run resid that tail is 884 cycles at both
+values of ``N`` (2,932 and 33,652 cycles in all). The stream limits both
+residual figures to 4, and the sustained pass needs ``N`` of at least 68 to
+stay above 3.8.
+
+RESID cannot show the tiles' FP64 issue peak of 8 FMAs a cycle (two in each
+tile). A tile sweeps the 1,024 FMAs of a panel in 512 cycles and is given a new
+panel every 1,024 cycles, so no more than two tiles issue at a time.
+
 5. Registers
 ============
 

@@ -335,9 +335,9 @@ def workload():
 
 
 def resid():
-    """FP64 residual, then b store reloaded alone and the residual repeated."""
+    """FP64 residuals: b store reloaded alone, cancellation, and a long pass for the sustained rate."""
     rng = random.Random(202)
-    case = Case("resid", 60000)
+    case = Case("resid", 100000)
     columns = 8
     load(case, 0, [rand64(rng, -2, 2) for _ in range(columns)])
     load(case, 2, [rand64(rng, -2, 2) for _ in range(1024)], figure=2)
@@ -449,6 +449,18 @@ def resid():
     case.configure(panels=1)
     case.start(OP_RESID, fp64_panels(rng, 4, lambda t, p, r: [d(-10000.0) if t == 3 and r == 200 else 0,
                                                               0, 0, 0]))
+    case.read(REG_NORM_HI)
+    case.read(REG_NORM_LO)
+
+    # The last panels' sweep and drain add about 900 cycles after the final
+    # beat, so 32 panels a tile keep the rate within 3% of the stream's 4.
+    case.note("sustained residual over 128 columns")
+    columns = 128
+    load(case, 0, [rand64(rng, -2, 2) for _ in range(columns)])
+    load(case, 2, [rand64(rng, -2, 2) for _ in range(1024)])
+    case.configure(panels=columns // 4)
+    case.start(OP_RESID, fp64_panels(rng, columns, lambda t, p, r: [rand64(rng, -3, 3) for _ in range(4)]))
+    case.emit("fig_fp64_long", columns, 3800)
     case.read(REG_NORM_HI)
     case.read(REG_NORM_LO)
     case.finish()

@@ -596,6 +596,7 @@ module irc_tb;
     logic [31:0] previous_stamp;
     int          lineno;
     real         figure;
+    logic [63:0] cycles;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -789,6 +790,14 @@ module irc_tb;
         figure = 1024.0 * args[0] / (last_beat_cycle - stream_first + 1);
         $display("FIGURE fp64_fmas_per_cycle %0.3f", figure);
         $display("fp64 window: cycles %0d to %0d for %0d columns", stream_first, last_beat_cycle, args[0]);
+      end else if (command == "fig_fp64_long") begin
+        cycles = last_beat_cycle - stream_first + 1;
+        figure = 1024.0 * args[0] / cycles;
+        $display("FIGURE fp64_sustained_fmas_per_cycle %0.3f", figure);
+        $display("fp64 sustained window: %0d FMAs, 1024 rows by %0d columns, in %0d cycles (%0d to %0d)",
+                 1024 * args[0], args[0], cycles, stream_first, last_beat_cycle);
+        if (stream_first == 0 || 1000.0 * figure < args[1])
+          fail($sformatf("sustained FP64 FMAs per cycle %0.3f below %0.3f", figure, args[1] / 1000.0));
       end else if (command == "fig_beats") begin
         figure = 1.0 * stream_accepted / (stream_final - stream_first + 1);
         case (args[0])

@@ -4,7 +4,7 @@
 `timescale 1ns/1ps
 
 module irc_tb_stream #(
-  parameter int BEATS_MAX = 16384
+  parameter int BEATS_MAX = 65536
 ) (
   input  logic         clk,
   input  logic [63:0]  cycle,
