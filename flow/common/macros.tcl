@@ -135,10 +135,6 @@ proc leaf_clock_buffers {root_net} {
   return [lsort -unique $leaves]
 }
 
-# Each macro gets a buffer of its own beside its nearest leaf buffer, fed
-# from the net two levels above the leaves. The macros stand apart from the
-# logic, and the wire to them makes up the missing level, which puts them
-# near the early end of the registers' window.
 proc driver_input_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [is_clock_buffer [$iterm getInst]]} {
@@ -148,41 +144,98 @@ proc driver_input_net {net} {
   return $net
 }
 
-proc reconnect_macro_clocks {pins buffer_master} {
+# Each macro clock pin gets a buffer of its own at the pin, hung on the
+# register tree one or two levels above the leaf nearest to the pin. The pin
+# loads the buffer with about 25 fF, so the level and the buffer are chosen
+# per macro from the timing, to clock the macro close to the given lead
+# before the mean of the registers that drive its inputs. Every choice is
+# timed for all macros at once, and each macro keeps its best. The clocks
+# must be propagated when this runs.
+proc set_macro_clock_choice {entry level master} {
+  lassign $entry macro buffer taps
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [dict get $taps $level]
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc hang_macro_clocks {pins root_net lead choices} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set joined 0
+  set leaves [leaf_clock_buffers $root_net]
+  set first_master [lindex $choices 0 1]
+  set macro_buffers {}
   foreach pin $pins {
-    lassign $pin iterm root_net
+    set iterm [lindex $pin 0]
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    foreach buffer [leaf_clock_buffers $root_net] {
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $buffer
-        set best_distance $distance
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
       }
     }
-    if {$best eq ""} {
-      $iterm connect $root_net
-      continue
+    if {$nearest eq ""} {
+      error "no leaf clock buffer below [$root_net getName]"
     }
-    set feed [driver_input_net [[$best findITerm A] getNet]]
+    set level_one [[$nearest findITerm A] getNet]
+    set level_two [driver_input_net $level_one]
 
-    set name "[[$iterm getInst] getName]_clkbuf"
-    set driver [odb::dbInst_create $block $master $name]
+    set macro [[$iterm getInst] getName]
+    set name "${macro}_clkbuf"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $first_master] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
-    [$driver findITerm A] connect $feed
-    [$driver findITerm Y] connect $net
+    [$buffer findITerm A] connect $level_one
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lassign [$best getLocation] bx by
-    $driver setLocation $bx $by
-    $driver setPlacementStatus PLACED
-    incr joined
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $macro $buffer [list 1 $level_one 2 $level_two]]
   }
   global_connect
-  puts "Clock: $joined of [llength $pins] macro clock pins driven from two levels above the leaves"
+  estimate_parasitics -placement
+
+  # Mean clock arrival at the registers that start the paths into each macro
+  set register_mean [dict create]
+  foreach entry $macro_buffers {
+    set macro [lindex $entry 0]
+    set arrivals {}
+    foreach start [get_fanin -to [get_pins "$macro/addr_in* $macro/wd_in* $macro/we_in $macro/ce_in"] \
+        -startpoints_only -only_cells] {
+      set clock_pin [get_pins -quiet [get_full_name $start]/CLK]
+      if {[llength $clock_pin] == 1} {
+        lappend arrivals [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no registers drive $macro"
+    }
+    dict set register_mean $macro [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+
+  set best [dict create]
+  foreach choice $choices {
+    lassign $choice level master
+    foreach entry $macro_buffers {
+      set_macro_clock_choice $entry $level $master
+    }
+    estimate_parasitics -placement
+    foreach entry $macro_buffers {
+      set macro [lindex $entry 0]
+      set macro_lead [expr {[dict get $register_mean $macro] - [get_property [get_pins $macro/clk] arrival_max_rise]}]
+      set miss [expr {abs($macro_lead - $lead)}]
+      if {![dict exists $best $macro] || $miss < [lindex [dict get $best $macro] 0]} {
+        dict set best $macro [list $miss $level $master $macro_lead]
+      }
+    }
+  }
+  foreach entry $macro_buffers {
+    lassign [dict get $best [lindex $entry 0]] miss level master macro_lead
+    set_macro_clock_choice $entry $level $master
+    set_dont_touch [get_cells [[lindex $entry 1] getName]]
+    puts [format "Clock: %s level %d %s, %.1f ps before its registers" [lindex $entry 0] $level $master $macro_lead]
+  }
 }

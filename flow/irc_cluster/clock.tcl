@@ -112,14 +112,17 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -max_skew $clock_max_skew
-reconnect_macro_clocks $macro_clocks $macro_clock_buffer
-detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
 set_test_ports
 set_propagated_clock [all_clocks]
+
+# The store macros hang on the top's register tree below the tap, so the
+# tap's delay line moves them with their registers.
+hang_macro_clocks $macro_clocks $tap_net $macro_clock_lead $macro_clock_choices
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

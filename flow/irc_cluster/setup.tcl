@@ -21,12 +21,9 @@ add_macro_view [file join $tile_view_dir irc_tile.lef] $tile_liberty
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The outline follows from the tile size read from its LEF in the floorplan.
-set west_margin        8.0
-set east_margin        6.0
-set edge_margin        4.0
-set tile_channel       10.0
-set band_height        104.0
+# The outline follows from the tile size read from its LEF in the floorplan,
+# and the margins, channel and band of the frame.
+source [file join $flow_dir common frame.tcl]
 
 # ----------------------------------------------------------------------------
 # Band macros
@@ -56,8 +53,22 @@ set hold_margin        0.010
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     60
-set macro_clock_buffer BUFx4_ASAP7_75t_L
 set routing_adjustment 0.25
+
+# Store macro clock buffers: level above the leaves and cell, tried in this
+# order for a lead (ps) ahead of the macro's registers at SS, as in the tiles.
+# The registers that feed the stores hang on later leaves than the one next
+# to each macro, so the leaves' input nets alone leave the macros late, and
+# strong buffers two levels up are tried as well. Here those moved by under
+# 5 ps once routed.
+set macro_clock_lead   20.0
+set macro_clock_choices {
+  {1 BUFx12f_ASAP7_75t_SL}
+  {2 BUFx4_ASAP7_75t_L}
+  {2 BUFx8_ASAP7_75t_L}
+  {2 BUFx12f_ASAP7_75t_L}
+  {2 BUFx12f_ASAP7_75t_SL}
+}
 
 # ----------------------------------------------------------------------------
 # Clock trunk and long nets

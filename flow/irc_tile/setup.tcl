@@ -12,26 +12,43 @@ kit_macro fakeram7_128x64
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The width follows from the target utilization, counted as standard cells,
-# taps and macros over the core, of the placed and scan-inserted netlist. The
-# placed cell area is that of the last placement of the current netlist, and
-# the margin on it is held for the timing fixes still to come (RTL and
-# synthesis changes that add logic), so that the outline never grows.
+# The core area follows from the target utilization, counted as standard
+# cells, taps and macros over the core, of the placed and scan-inserted
+# netlist. The placed cell area is that of the last placement of the current
+# netlist, and the margin on it is held for the timing fixes still to come
+# (RTL and synthesis changes that add logic), so that the outline never grows.
 set target_utilization 0.63
 set placed_cell_area   10660.4
 set fix_margin         0.02
 set bank_macro_area    361.152
 set bank_macro_count   20
 set row_height         0.27
-set tile_height        123.0
+set frozen_tile_area   29028.0
 
 # The core stops short of the port edge, so the M5 straps end clear of the
 # M5 pins (end-of-line keep-out).
 set port_edge_margin   1.08
 
-set core_height [expr {floor(($tile_height - $port_edge_margin) / $row_height) * $row_height}]
-set used_area   [expr {$placed_cell_area * (1 + $fix_margin) + $bank_macro_count * $bank_macro_area}]
-set tile_width  [expr {ceil($used_area / $target_utilization / $core_height)}]
+set used_area [expr {$placed_cell_area * (1 + $fix_margin) + $bank_macro_count * $bank_macro_area}]
+set core_area [expr {$used_area / $target_utilization}]
+
+# The shape follows from the cluster's aspect ratio. Two tiles side by side
+# with the frame's margins and channel, over two tiles, the band and the edge
+# margins, give
+#   2 w + frame_x = aspect (2 (c + port_edge_margin) + frame_y)
+# for tile width w and core height c, so with w c equal to the core area,
+#   aspect c^2 + offset c - core_area = 0.
+source [file join $flow_dir common frame.tcl]
+set frame_x [expr {$west_margin + $tile_channel + $east_margin}]
+set frame_y [expr {$band_height + 2 * $edge_margin}]
+set offset  [expr {$cluster_aspect * ($port_edge_margin + $frame_y / 2) - $frame_x / 2}]
+set core_height_exact [expr {(sqrt($offset * $offset + 4 * $cluster_aspect * $core_area) - $offset) / (2 * $cluster_aspect)}]
+set core_height [expr {round($core_height_exact / $row_height) * $row_height}]
+set tile_height [expr {$core_height + $port_edge_margin}]
+set tile_width  [expr {ceil($core_area / $core_height)}]
+if {$tile_width * $tile_height > $frozen_tile_area} {
+  error [format "tile outline %.2f x %.2f um exceeds the frozen %.0f um2" $tile_width $tile_height $frozen_tile_area]
+}
 
 # ----------------------------------------------------------------------------
 # Macro columns
@@ -71,14 +88,18 @@ set clock_max_skew     40
 
 # Macro clock buffers: level above the leaves and cell, tried in this order.
 # The macros are clocked this far (ps) ahead of their registers at SS, for
-# the 50 ps hold time of their typical-only views.
-set macro_clock_lead   30.0
+# the 50 ps hold time of their typical-only views, and must stay within
+# 40 ps of them and inside the tile's 60 ps window. Two levels up only the
+# weakest buffer is tried: strong buffers there read 20 to 30 ps earlier once
+# routed than the placement estimate gave, the weak one and the leaves'
+# input nets within 10 ps.
+set macro_clock_lead   20.0
 set macro_clock_choices {
   {1 BUFx12f_ASAP7_75t_SL}
   {1 BUFx12f_ASAP7_75t_L}
+  {1 BUFx8_ASAP7_75t_L}
+  {1 BUFx4_ASAP7_75t_L}
   {2 BUFx4_ASAP7_75t_L}
-  {2 BUFx8_ASAP7_75t_L}
-  {2 BUFx12f_ASAP7_75t_L}
 }
 
 # ----------------------------------------------------------------------------
