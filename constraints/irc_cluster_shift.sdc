@@ -29,8 +29,9 @@ if {$::clock_tree_built} {
 # Mode
 # ============================================================================
 
-# Shift mode holds the shift enable on and the reset synchronizers bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the reset synchronizers bypassed. The shift enable is not
+# held: it is timed as a shift input below, so its tree has a setup and a
+# hold check.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================

@@ -21,13 +21,6 @@ if {$::clock_tree_built} {
 }
 
 # ============================================================================
-# Mode
-# ============================================================================
-
-# Shift mode holds the shift enable on.
-set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
 # Derates
 # ============================================================================
 
@@ -54,7 +47,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Shift ports get 3.0 ns outside, and keep the 40 ps minimum of the tile.
+# Shift ports, the scan enable among them, get 3.0 ns outside and keep the
+# 40 ps minimum of the tile. The enable is timed here rather than held, so
+# its tree to every scan flop has a setup and a hold check.
 set_input_delay  {*}$core -max 3000 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 40   [all_inputs -no_clocks]
 set_output_delay {*}$core -max 3000 [all_outputs]

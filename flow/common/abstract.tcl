@@ -21,6 +21,10 @@ if {$::env(VIEW_CORNER) eq "lef"} {
 # A view made before routing still has an ideal clock
 set ::clock_tree_built [expr {$::env(VIEW_SOURCE) ni {2_floorplan 3_place}}]
 read_constraints 1
+
+# The view keeps the scan enable's arcs, which the functional constraints
+# hold off, so that the level above can time the enable in shift mode.
+unset_case_analysis [get_ports scan_en]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
