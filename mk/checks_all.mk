@@ -236,9 +236,10 @@ checks:
 # Checks on bad inputs
 # ============================================================================
 # Each target check runs once on an input made faulty on purpose (a turned
-# macro, a wide channel, a moved clock buffer, SLVT cells, a 256x64 macro, a
-# register out of reset, a cut chain, a scan enable tied low, a fast clock,
-# tile pins left whole) and must fail on it.
+# macro, a wide channel, a wide cluster, a late macro clock, a moved clock
+# buffer, SLVT cells, a 256x64 macro, a register out of reset, a cut chain, a
+# scan enable tied low, a fast clock, tile pins left whole) and must fail on
+# it.
 .PHONY: checks-faults
 checks-faults:
 	CHECKS_PLATFORM=$(CHECKS_PLATFORM) CHECKS_TIMER="$(CHECKS_TIMER)" scripts/checks/faults.sh build/checks/faults

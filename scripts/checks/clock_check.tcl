@@ -17,6 +17,10 @@ set tile_skew_limit_ps    60.0
 set cluster_skew_limit_ps 120.0
 set skew_clock            clk
 
+# A macro clock pin arrives no later than the registers that drive the
+# macro, and at most this much ahead of them.
+set macro_lead_limit_ps   40.0
+
 # ============================================================================
 # Reporting
 # ============================================================================
@@ -270,6 +274,12 @@ dict for {clock names} $by_clock {
   lassign [spread $names] low high skew
   item "skew_ps $clock" [expr {$skew <= $level_skew_limit ? "pass" : "fail"}] \
     [format %.1f $skew] $level_skew_limit [format "%d sinks, latency %.1f to %.1f" [llength $names] $low $high]
+  set registers [lmap name $names {expr {[dict exists $macro_pins $name] ? [continue] : $name}}]
+  if {[llength $registers] > 0 && [llength $registers] < [llength $names]} {
+    lassign [spread $registers] low high skew
+    item "register_skew_ps $clock" info [format %.1f $skew] - \
+      [format "%d registers without macros, latency %.1f to %.1f" [llength $registers] $low $high]
+  }
 }
 
 if {[llength $blocks] > 0 && [dict exists $by_clock $skew_clock]} {
@@ -379,6 +389,12 @@ if {[llength $offsets] > 0} {
     [format "%d macros, %.1f to %.1f, mean %.1f, %d without driving registers, latest %s" [llength $offsets] \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
     [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $unmatched $latest_macro]
+  set late [llength [lmap offset $offsets {expr {$offset > 0.0 ? 1 : [continue]}}]]
+  set early [llength [lmap offset $offsets {expr {$offset < -$macro_lead_limit_ps ? 1 : [continue]}}]]
+  item macro_clock_late [expr {$late == 0 ? "pass" : "fail"}] $late 0 \
+    [format "macros clocked after their registers, latest %+.1f ps (%s)" [tcl::mathfunc::max {*}$offsets] $latest_macro]
+  item macro_clock_lead [expr {$early == 0 ? "pass" : "fail"}] $early 0 \
+    [format "macros clocked more than %.0f ps ahead, earliest %+.1f ps" $macro_lead_limit_ps [tcl::mathfunc::min {*}$offsets]]
 } elseif {[dict size $macro_pins] > 0} {
   item macro_clock_offset_ps fail - - "no driving register found for [dict size $macro_pins] macros"
 }

@@ -28,6 +28,18 @@ verdict() {
     fi
 }
 
+# item_verdict NAME ITEM LOG: caught when the named item of a check reads FAIL
+item_verdict() {
+    local name=$1 item=$2 log=$3 line
+    line=$(grep -E "^  $item +" "$log" | head -n 1)
+    if [[ "$line" =~ ^\ +$item\ +FAIL ]]; then
+        echo "FAULT $name CAUGHT $(echo $line)"
+    else
+        echo "FAULT $name MISSED ${line:-no $item item}"
+        missed=1
+    fi
+}
+
 cannot_build() {
     echo "FAULT $1 MISSED the bad input could not be made: $2"
     missed=1
@@ -75,6 +87,45 @@ if [ $? -eq 0 ]; then
     fi
 else
     cannot_build channel_width "no placement of u_tile1"
+fi
+
+# ============================================================================
+# Aspect: the cluster drawn 20 um wider
+# ============================================================================
+def=$out/cluster_wide.def
+python3 - build/irc_cluster/6_final.def "$def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = re.compile(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", re.M)
+text, count = pattern.subn(lambda m: "DIEAREA ( 0 0 ) ( %d %s ) ;" % (int(m.group(1)) + 20000, m.group(2)), text, count=1)
+sys.exit(0 if count == 1 and open(sys.argv[2], "w").write(text) else 1)
+EOF
+if [ $? -eq 0 ]; then
+    CHECK_DEF=$def PLATFORM_DIR=$platform CHECK_LEFS=build/irc_tile/abstract/irc_tile.lef \
+      $timer scripts/checks/floorplan_check.tcl > "$out/aspect.log" 2>&1
+    item_verdict aspect_ratio aspect_ratio "$out/aspect.log"
+else
+    cannot_build aspect_ratio "no DIEAREA in the cluster DEF"
+fi
+
+# ============================================================================
+# Macro clock: one bank macro's clock buffer moved 150 um away
+# ============================================================================
+def=$out/tile_macro_clock_late.def
+python3 - build/irc_tile/6_final.def "$def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+name = re.escape(r"u_bank\[0\].u_unit.g_macro\[0\].u_sram.u_macro_clkbuf")
+pattern = re.compile(r"(- " + name + r" \S+ \+ \w+ \( )(-?\d+) (-?\d+)( \))")
+text, count = pattern.subn(lambda m: "%s%d %s%s" % (m.group(1), int(m.group(2)) + 150000, m.group(3), m.group(4)), text, count=1)
+sys.exit(0 if count == 1 and open(sys.argv[2], "w").write(text) else 1)
+EOF
+if [ $? -eq 0 ]; then
+    CHECK_DEF=$def PLATFORM_DIR=$platform CHECK_LEVEL=irc_tile \
+      $timer scripts/checks/clock_check.tcl > "$out/macro_clock.log" 2>&1
+    item_verdict macro_clock_late macro_clock_late "$out/macro_clock.log"
+else
+    cannot_build macro_clock_late "no clock buffer of bank 0's low macro in the tile"
 fi
 
 # ============================================================================

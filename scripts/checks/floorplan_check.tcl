@@ -14,6 +14,7 @@ set tile_orientation_by_row {0 R0 1 R0 2 MX 3 MX}
 set tile_pin_layer          M5
 set top_layer_by_level      {irc_tile M6 irc_cluster M7}
 set tile_channel_limit      12.0
+set cluster_aspect_range    {1.25 1.35}
 set corner_span_limit       50.0
 set tile_chain_count        8
 set top_chain_count         4
@@ -188,6 +189,21 @@ if {$level eq "irc_tile"} {
     $utilization $tile_utilization_limit
 } else {
   item utilization_pct info $utilization - "no limit at the cluster"
+}
+
+# ============================================================================
+# Aspect ratio
+# ============================================================================
+# Die width over height; the accelerator's cluster slots have the cluster's
+# shape, so the tile's own ratio is only reported.
+set aspect [format %.3f [expr {double([$die dx]) / [$die dy]}]]
+lassign $cluster_aspect_range aspect_low aspect_high
+set outline [format "%.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+if {$level eq "irc_cluster"} {
+  item aspect_ratio [expr {$aspect >= $aspect_low && $aspect <= $aspect_high ? "pass" : "fail"}] \
+    $aspect "$aspect_low-$aspect_high" $outline
+} else {
+  item aspect_ratio info $aspect - $outline
 }
 
 # ============================================================================
