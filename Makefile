@@ -205,4 +205,11 @@ images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/picture/3_place.png)
 bumps: $(BUILD)/irc_cluster/6_final.odb
 	python3 scripts/bump_points.py $(BUILD)/irc_cluster/6_final.def signoff/irc_cluster.bumps.toml
 
+# The tile's feed points where the cluster's M7 straps cross its M6 supply
+# pins, written from the routed cluster DEF and the tile abstract.
+.PHONY: feeds
+feeds: $(BUILD)/irc_cluster/6_final.odb $(BUILD)/irc_tile/abstract/irc_tile.lef
+	python3 scripts/tile_feed_points.py $(BUILD)/irc_cluster/6_final.def \
+	  $(BUILD)/irc_tile/abstract/irc_tile.lef signoff/irc_tile.feeds.toml
+
 FORCE:

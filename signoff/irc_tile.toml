@@ -1,7 +1,7 @@
 # ============================================================================
 # irc_tile.toml : tile sign-off configuration
 # ============================================================================
-include = "signoff/irc_tile.limits.toml"
+include = ["signoff/irc_tile.limits.toml", "signoff/irc_tile.feeds.toml"]
 design  = "designs/irc_tile.json"
 
 [files]
@@ -69,8 +69,8 @@ reason = "scan flops replace plain ones and the eight chains are stitched by the
 # Power
 # ============================================================================
 
-# Feed points follow the cluster's M7 straps over the tile and are added once
-# the cluster grid is drawn.
+# Feed points are where the cluster's M7 straps cross the tile's M6 supply
+# pins (make feeds), included above.
 [power]
 macro_mw.fakeram7_128x64 = 3.0
 
