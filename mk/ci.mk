@@ -6,12 +6,30 @@
 # Settings
 # ============================================================================
 CI_DIR      ?= build/ci
-CI_THREADS  ?= 8
 CI_LEVELS   := irc_tile irc_cluster
-CI_STEPS    := synth function layout gate slack equiv early floorplan reset
 CI_SIGNOFF  ?= signoff run
 OPENROAD    ?= openroad
-OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(CI_THREADS)
+
+# The layout runs at the thread count that every layout is made with, so
+# that CI reproduces it exactly. Steps that run beside it take fewer threads,
+# and at most CI_JOBS steps run at once on the machine's 15 cores.
+CI_THREADS      ?= 8
+CI_STEP_THREADS ?= 4
+CI_JOBS         ?= 5
+OPENROAD_RUN     = $(OPENROAD) -exit -no_init -threads $(CI_STEP_THREADS)
+
+# Steps and the steps each one needs
+CI_STEPS := synth $(addprefix function-,$(CI_LEVELS)) layout $(addprefix gate-,$(CI_LEVELS)) \
+  $(addprefix slack-,$(CI_LEVELS)) equiv $(addprefix early-,$(CI_LEVELS)) floorplan reset
+ci_needs_synth    :=
+ci_needs_layout   := synth
+ci_needs_equiv    := layout
+ci_needs_floorplan := layout
+ci_needs_reset    :=
+$(foreach level,$(CI_LEVELS),$(eval ci_needs_function-$(level) := synth))
+$(foreach level,$(CI_LEVELS),$(eval ci_needs_gate-$(level) := layout))
+$(foreach level,$(CI_LEVELS),$(eval ci_needs_slack-$(level) := layout))
+$(foreach level,$(CI_LEVELS),$(eval ci_needs_early-$(level) := layout))
 
 # Last layout stage per level: both levels have routed, so both run
 # through detailed routing to the finished layout that sign-off reads.
@@ -42,22 +60,46 @@ ci_block_liberty_ff_irc_cluster := build/irc_tile/abstract/irc_tile_ff.lib
 # ============================================================================
 # Whole run
 # ============================================================================
-# Every step runs, one after another, even after a failure, so that one run
-# reports all of them. A step that depends on a failed one fails in turn.
+# Every step runs, even after a failure, so that one run reports all of
+# them; independent steps run side by side. A step whose needed step failed
+# fails in turn without running. Each step's output is kept in its log and
+# printed when it ends.
+CI_STEP_DIR := $(CI_DIR)/steps
+
+# ci_step_rules: step
+define ci_step_rules
+$(CI_STEP_DIR)/$(1).verdict: $(addprefix $(CI_STEP_DIR)/,$(addsuffix .verdict,$(ci_needs_$(1))))
+	@mkdir -p $(CI_STEP_DIR)
+	@start=$$$$(date +%s); \
+	if grep -qs FAIL $$(filter %.verdict,$$^) /dev/null; then \
+	  echo "needs $(ci_needs_$(1)), which failed" > $(CI_STEP_DIR)/$(1).log; verdict=FAIL; \
+	elif $$(MAKE) --no-print-directory ci-$(1) > $(CI_STEP_DIR)/$(1).log 2>&1; then verdict=PASS; \
+	else verdict=FAIL; fi; \
+	line=$$$$(printf 'ci: %-20s %-4s %6d s' $(1) $$$$verdict $$$$(( $$$$(date +%s) - start ))); \
+	{ echo "ci: ==== $(1)"; cat $(CI_STEP_DIR)/$(1).log; echo "$$$$line"; } ; \
+	echo "$$$$line" > $$@
+endef
+
+$(foreach step,$(CI_STEPS),$(eval $(call ci_step_rules,$(step))))
+
+.PHONY: ci ci-steps
 ci:
-	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/steps.txt
-	@status=0; \
+	@rm -rf $(CI_STEP_DIR)
+	@mkdir -p $(CI_STEP_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps; \
+	echo "ci: ==== summary"; \
+	status=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: ==== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  line=$$(printf 'ci: %-10s %-4s %6d s' $$step $$verdict $$(( $$(date +%s) - start ))); \
-	  echo "$$line"; echo "$$line" >> $(CI_DIR)/steps.txt; \
+	  if [ -f $(CI_STEP_DIR)/$$step.verdict ]; then cat $(CI_STEP_DIR)/$$step.verdict; \
+	  else printf 'ci: %-20s FAIL no verdict\n' $$step; status=1; fi; \
 	done; \
-	echo "ci: ==== summary"; cat $(CI_DIR)/steps.txt; \
+	if cat $(CI_STEP_DIR)/*.verdict | grep -q FAIL; then status=1; fi; \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; \
 	exit $$status
+
+ci-steps: $(addprefix $(CI_STEP_DIR)/,$(addsuffix .verdict,$(CI_STEPS)))
 
 # ============================================================================
 # 1. Platform and synthesis
@@ -76,18 +118,21 @@ ci_verdict = verdict=$$(grep '^SIGNOFF ' $(1) | tail -n 1); \
   echo "ci: $(1): $${verdict:-no verdict}"; \
   case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) true ;; *) false ;; esac
 
-ci-function:
+# ci_function_rules: level, output name
+define ci_function_rules
+.PHONY: ci-function-$(1)
+ci-function-$(1):
 	@mkdir -p $(CI_DIR)
-	@status=0; \
-	for level in $(CI_LEVELS); do \
-	  case $$level in irc_tile) name=tile_function ;; *) name=cluster_function ;; esac; \
-	  echo "ci: function of $$level"; \
-	  $(CI_SIGNOFF) signoff/$$level.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants \
-	    --out $(CI_DIR)/$$name > $(CI_DIR)/$$name.log 2>&1 || status=1; \
-	  cat $(CI_DIR)/$$name.log; \
-	  { $(call ci_verdict,$(CI_DIR)/$$name.log); } || status=1; \
-	done; \
-	exit $$status
+	@echo "ci: function of $(1)"
+	@$(CI_SIGNOFF) signoff/$(1).toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/$(2) > $(CI_DIR)/$(2).log 2>&1; \
+	status=$$$$?; \
+	cat $(CI_DIR)/$(2).log; \
+	{ $$(call ci_verdict,$(CI_DIR)/$(2).log); } && [ $$$$status -eq 0 ]
+endef
+
+$(eval $(call ci_function_rules,irc_tile,tile_function))
+$(eval $(call ci_function_rules,irc_cluster,cluster_function))
 
 # ============================================================================
 # 3. Layout at full size
@@ -135,17 +180,19 @@ $(foreach level,$(CI_LEVELS),$(eval $(call ci_gate_rules,$(level))))
 # ============================================================================
 # Slack, by the sign-off command's own check
 # ============================================================================
-ci-slack:
+define ci_slack_rules
+.PHONY: ci-slack-$(1)
+ci-slack-$(1):
 	@mkdir -p $(CI_DIR)
-	@status=0; \
-	for level in $(CI_LEVELS); do \
-	  echo "ci: slack of $$level"; \
-	  $(CI_SIGNOFF) signoff/$$level.toml -j $(CI_THREADS) --only slack \
-	    --out $(CI_DIR)/$${level}_slack > $(CI_DIR)/$${level}_slack.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' $(CI_DIR)/$${level}_slack.log; \
-	  { $(call ci_verdict,$(CI_DIR)/$${level}_slack.log); } || status=1; \
-	done; \
-	exit $$status
+	@echo "ci: slack of $(1)"
+	@$(CI_SIGNOFF) signoff/$(1).toml -j $(CI_STEP_THREADS) --only slack \
+	  --out $(CI_DIR)/$(1)_slack > $(CI_DIR)/$(1)_slack.log 2>&1; \
+	status=$$$$?; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' $(CI_DIR)/$(1)_slack.log; \
+	{ $$(call ci_verdict,$(CI_DIR)/$(1)_slack.log); } && [ $$$$status -eq 0 ]
+endef
+
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_slack_rules,$(level))))
 
 # ============================================================================
 # 5. Equivalence of the last netlist with the RTL
@@ -159,17 +206,19 @@ ci-equiv:
 # ============================================================================
 # 6. Early sign-off on the placed layouts
 # ============================================================================
-ci-early:
+define ci_early_rules
+.PHONY: ci-early-$(1)
+ci-early-$(1):
 	@mkdir -p $(CI_DIR)
-	@status=0; \
-	for level in $(CI_LEVELS); do \
-	  echo "ci: early sign-off of $$level on build/$$level/3_place.def"; \
-	  $(CI_SIGNOFF) signoff/$$level.toml -j $(CI_THREADS) --early build/$$level/3_place.def \
-	    --out $(CI_DIR)/$${level}_early > $(CI_DIR)/$${level}_early.log 2>&1 || status=1; \
-	  cat $(CI_DIR)/$${level}_early.log; \
-	  { $(call ci_verdict,$(CI_DIR)/$${level}_early.log); } || status=1; \
-	done; \
-	exit $$status
+	@echo "ci: early sign-off of $(1) on build/$(1)/3_place.def"
+	@$(CI_SIGNOFF) signoff/$(1).toml -j $(CI_STEP_THREADS) --early build/$(1)/3_place.def \
+	  --out $(CI_DIR)/$(1)_early > $(CI_DIR)/$(1)_early.log 2>&1; \
+	status=$$$$?; \
+	cat $(CI_DIR)/$(1)_early.log; \
+	{ $$(call ci_verdict,$(CI_DIR)/$(1)_early.log); } && [ $$$$status -eq 0 ]
+endef
+
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_early_rules,$(level))))
 
 # ============================================================================
 # 7. Floorplan, scan and reset checks
