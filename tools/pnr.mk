@@ -6,6 +6,7 @@ PNR_MK_INCLUDED := 1
 
 PNR         ?= laypnr
 PNR_THREADS ?= 8
-PNR_RUN      = $(PNR) -exit
+PNR_HOOKS   ?= tools/pnr_hooks.tcl
+PNR_RUN      = PNR_HOOKS=$(abspath $(PNR_HOOKS)) $(PNR) -exit
 
 endif
