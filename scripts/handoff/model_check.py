@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+# ============================================================================
+# model_check.py : timing view against its level's port timing
+# ============================================================================
+import argparse
+import math
+import os
+import sys
+from collections import defaultdict
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty  # noqa: E402
+
+SETUP_TYPES = {"setup_rising": "setup", "recovery_rising": "setup",
+               "hold_rising": "hold", "removal_rising": "hold"}
+OUTPUT_TYPES = {"rising_edge"}
+CLOCK_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
+QUANTITIES = ("setup", "hold", "output_max", "output_min")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Level timing
+# ----------------------------------------------------------------------------
+def read_timing(path):
+    clocks = {}
+    ports = {}
+    rows = []
+    with open(path) as source:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "clock":
+                clocks[fields[1]] = fields[2]
+            elif fields[0] == "port":
+                ports[fields[1]] = {"direction": fields[2], "clock": fields[3] == "1",
+                                    "values": [float(value) for value in fields[4:]]}
+            elif fields[0] == "path":
+                (_, kind, port, transition, side, launch, launch_edge, capture, role, endpoint,
+                 start, arrival, clock_delay, margin, crpr, slack) = fields
+                rows.append({"kind": kind, "port": port, "transition": transition, "side": side,
+                             "launch": launch, "launch_edge": float(launch_edge), "capture": capture,
+                             "role": role, "endpoint": endpoint, "start": float(start),
+                             "arrival": float(arrival), "clock_delay": float(clock_delay),
+                             "margin": float(margin), "crpr": float(crpr), "slack": float(slack)})
+    if not ports:
+        raise CheckError(f"{path} lists no ports")
+    return clocks, ports, rows
+
+
+def level_values(clocks, ports, rows):
+    """{(port, quantity, clock port, transition): {value, margin, crpr, ...}} from
+    the path ends, each the worst over the ends of that port."""
+    found = {}
+    underated = {}
+    unknown = []
+
+    def keep(key, value, margin, crpr, larger):
+        entry = found.get(key)
+        if entry is None:
+            found[key] = {"value": value, "margin": margin, "crpr": crpr}
+            return
+        if (value > entry["value"]) == larger and value != entry["value"]:
+            entry["value"] = value
+        entry["margin"] = min(entry["margin"], margin)
+        entry["crpr"] = max(entry["crpr"], crpr)
+
+    unclocked = 0
+    for row in rows:
+        crpr = abs(row["crpr"])
+        margin = row["slack"] - crpr
+        if row["kind"] == "input":
+            clock_port = clocks.get(row["capture"])
+            data = row["arrival"] - row["start"]
+            # A bound with no capture clock ends at a plain pin, which no
+            # check of a timing view can stand for.
+            if row["role"] == "path_delay" and row["capture"] == "-":
+                unclocked += 1
+                continue
+            if row["role"] == "path_delay":
+                row["role"] = "setup" if row["side"] == "max" else "hold"
+            if row["role"] in ("setup", "recovery"):
+                value = data - row["clock_delay"] + row["margin"]
+                keep((row["port"], "setup", clock_port, row["transition"]), value, margin, crpr, True)
+            elif row["role"] in ("hold", "removal"):
+                value = row["clock_delay"] - data + row["margin"]
+                keep((row["port"], "hold", clock_port, row["transition"]), value, margin, crpr, True)
+            else:
+                unknown.append(f"{row['port']} {row['transition']} {row['side']}: {row['role']} end at {row['endpoint']}")
+        elif row["kind"] in ("output", "output_underated"):
+            if row["role"] != "output":
+                unknown.append(f"{row['port']} {row['transition']} {row['side']}: {row['role']} end")
+                continue
+            clock_port = clocks.get(row["launch"])
+            quantity = "output_max" if row["side"] == "max" else "output_min"
+            value = row["arrival"] - row["launch_edge"]
+            key = (row["port"], quantity, clock_port, row["transition"])
+            if row["kind"] == "output":
+                keep(key, value, margin, crpr, row["side"] == "max")
+            else:
+                previous = underated.get(key)
+                if previous is None or (value > previous) == (row["side"] == "max"):
+                    underated[key] = value
+    for key, value in underated.items():
+        if key in found:
+            found[key]["derated"] = found[key]["value"]
+            found[key]["value"] = value
+    return found, unknown, unclocked
+
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+def model_values(library_path, level, clocks, ports):
+    library = liberty.read(library_path)
+    cells = [cell for cell in library.children("cell") if cell.name == level]
+    if len(cells) != 1:
+        raise CheckError(f"{library_path} has no cell {level}")
+    templates = liberty.templates(library)
+    pins = liberty.cell_pins(cells[0])
+    clock_ports = set(clocks.values())
+
+    def slew(port, transition):
+        if port not in ports or ports[port]["direction"] != "input":
+            raise CheckError(f"pin {port} is no input of the level")
+        return ports[port]["values"][0 if transition == "rise" else 1]
+
+    found = {}
+    bends = []
+    unsupported = []
+    skipped = 0
+    for name, pin in sorted(pins.items()):
+        groups = pin.children("timing")
+        edges = defaultdict(list)
+        for timing in groups:
+            kind = timing.attribute("timing_type", "combinational")
+            related = timing.attribute("related_pin")
+            if kind in CLOCK_TYPES:
+                skipped += 1
+            elif kind in SETUP_TYPES:
+                if related not in clock_ports:
+                    unsupported.append(f"{name}: {kind} to {related}, which is no clock port")
+                    continue
+                for transition in ("rise", "fall"):
+                    table = timing.children(f"{transition}_constraint")
+                    if not table:
+                        continue
+                    point = {"related_pin_transition": slew(related, "rise"),
+                             "constrained_pin_transition": slew(name, transition)}
+                    value = liberty.Table(table[0], templates).lookup(point)
+                    key = (name, SETUP_TYPES[kind], related, transition)
+                    found[key] = max(found.get(key, -math.inf), value)
+            elif kind in OUTPUT_TYPES:
+                edges[related].append(timing)
+            else:
+                unsupported.append(f"{name}: {kind} arc from {related}")
+        for related, timings in edges.items():
+            if related not in clock_ports:
+                unsupported.append(f"{name}: rising_edge from {related}, which is no clock port")
+                continue
+            if name not in ports or ports[name]["direction"] != "output":
+                raise CheckError(f"pin {name} is no output of the level")
+            # The view writes its early arcs in the groups with an sdf_cond.
+            # A lone group serves both sides.
+            early = [timing for timing in timings if timing.attribute("sdf_cond")]
+            late = [timing for timing in timings if not timing.attribute("sdf_cond")]
+            load = float(pin.attribute("capacitance", "0")) + ports[name]["values"][0]
+            for quantity, chosen in (("output_max", late or early), ("output_min", early or late)):
+                for transition in ("rise", "fall"):
+                    point = {"input_net_transition": slew(related, "rise"),
+                             "total_output_net_capacitance": load}
+                    values = []
+                    for timing in chosen:
+                        table = timing.children(f"cell_{transition}")
+                        if table:
+                            table = liberty.Table(table[0], templates)
+                            values.append(table.lookup(point))
+                            bends.append(table.bend("total_output_net_capacitance", point))
+                    if values:
+                        pick = max if quantity == "output_max" else min
+                        found[(name, quantity, related, transition)] = pick(values)
+    return found, unsupported, skipped, max(bends, default=0.0), set(pins)
+
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+def compare(model, level):
+    rows = []
+    sides = {(port, clock_port): set() for port, _, clock_port, _ in level}
+    for port, quantity, clock_port, _ in level:
+        sides[(port, clock_port)].add(quantity)
+    for key in sorted(set(model) | set(level)):
+        port, quantity, clock_port, transition = key
+        row = {"port": port, "quantity": quantity, "clock": clock_port, "transition": transition,
+               "model": model.get(key), "level": None, "mismatch": None,
+               "level_margin": None, "model_margin": None, "crpr": None, "note": "", "exempt": False}
+        entry = level.get(key)
+        if entry is not None:
+            row["level"] = entry["value"]
+            row["level_margin"] = entry["margin"]
+            row["crpr"] = entry["crpr"]
+        if row["model"] is None:
+            row["note"] = "no arc in the model"
+        elif entry is None:
+            # The view is written without the level's exceptions. A check
+            # whose other side the level does time is one of them (a false
+            # path on one side), and the view is only stricter there.
+            other = {"setup": "hold", "hold": "setup"}.get(quantity)
+            if other and other in sides.get((port, clock_port), set()):
+                row["exempt"] = True
+            else:
+                row["note"] = "no path in the level"
+        else:
+            difference = row["model"] - row["level"]
+            row["mismatch"] = abs(difference)
+            # Budget margins: the model takes the level's place at the port.
+            # Clock-to-output values get the level's own derate first.
+            if quantity == "output_max":
+                scale = entry["derated"] / entry["value"] if entry.get("derated") and entry["value"] else 1.0
+                row["model_margin"] = entry["margin"] - difference * scale
+            elif quantity == "output_min":
+                scale = entry["derated"] / entry["value"] if entry.get("derated") and entry["value"] else 1.0
+                row["model_margin"] = entry["margin"] + difference * scale
+            else:
+                row["model_margin"] = entry["margin"] - difference
+        rows.append(row)
+    return rows
+
+
+def signed(value):
+    return "-" if value is None else f"{value:+.2f}"
+
+
+def plain(value):
+    return "-" if value is None else f"{value:.2f}"
+
+
+def write_report(path, rows):
+    with open(path, "w") as report:
+        report.write("port\ttransition\tquantity\tclock\tmodel_ps\tlevel_ps\tmismatch_ps"
+                     "\tmodel_margin_ps\tlevel_margin_ps\tcrpr_ps\tnote\n")
+        for row in rows:
+            report.write("\t".join([row["port"], row["transition"], row["quantity"], row["clock"] or "-",
+                                    plain(row["model"]), plain(row["level"]), plain(row["mismatch"]),
+                                    signed(row["model_margin"]), signed(row["level_margin"]),
+                                    plain(row["crpr"]),
+                                    row["note"] or ("exempt in the level" if row["exempt"] else "")]) + "\n")
+
+
+def worst(rows, field, pick):
+    candidates = [row for row in rows if row[field] is not None]
+    return pick(candidates, key=lambda row: row[field]) if candidates else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a level's Liberty view with its port timing.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--timing", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--tolerance", type=float, required=True, help="largest mismatch in ps")
+    parser.add_argument("--free-ports", nargs="*", default=[],
+                        help="ports the view frees from case analysis, left out of the budgets")
+    arguments = parser.parse_args()
+    name = f"handoff_model_{arguments.level}_{arguments.corner}"
+    tolerance = f"{arguments.tolerance:g}"
+
+    try:
+        clocks, ports, paths = read_timing(arguments.timing)
+        level, unknown_ends, unclocked = level_values(clocks, ports, paths)
+        model, unsupported, skipped, bend, pins = model_values(arguments.liberty, arguments.level, clocks, ports)
+    except (OSError, ValueError, liberty.LibertyError, CheckError) as error:
+        print(f"MODEL {arguments.level} {arguments.corner} cannot run: {error}")
+        print(f"CHECK {name} FAIL cannot-run {tolerance}")
+        return 1
+
+    rows = compare(model, level)
+    write_report(arguments.report, rows)
+
+    problems = [f"{problem} (unparsed arc)" for problem in unsupported]
+    problems += [f"{end} (unparsed path end)" for end in unknown_ends]
+    problems += [f"{port}: port without a pin in the model" for port in sorted(set(ports) - pins)]
+    problems += [f"{pin}: pin without a port in the level" for pin in sorted(pins - set(ports))]
+    problems += [f"{row['port']} {row['transition']} {row['quantity']}: {row['note']}"
+                 for row in rows if row["note"]]
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    if len(problems) > 20:
+        print(f"  ... {len(problems) - 20} more in {arguments.report}")
+
+    compared = [row for row in rows if row["mismatch"] is not None]
+    figures = []
+    for quantity in QUANTITIES:
+        chosen = worst([row for row in compared if row["quantity"] == quantity], "mismatch", max)
+        figures.append(f"{quantity} {plain(chosen['mismatch']) if chosen else '-'}")
+    largest = worst(compared, "mismatch", max)
+    budgeted = [row for row in compared if row["port"] not in arguments.free_ports]
+    inputs = [row for row in budgeted if row["quantity"] in ("setup", "hold")]
+    outputs = [row for row in budgeted if row["quantity"] in ("output_max", "output_min")]
+    exempt = sum(1 for row in rows if row["exempt"])
+    budget = []
+    for label, group in (("in", inputs), ("out", outputs)):
+        model_worst = worst(group, "model_margin", min)
+        level_worst = worst(group, "level_margin", min)
+        port = model_worst["port"] if model_worst else "-"
+        budget.append(f"budget_{label} {signed(model_worst and model_worst['model_margin'])}"
+                      f"/{signed(level_worst and level_worst['level_margin'])} ({port})")
+    crpr = worst(compared, "crpr", max)
+    where = (f"{largest['port']} {largest['transition']} {largest['quantity']}" if largest else "-")
+    print(f"MODEL {arguments.level} {arguments.corner} values {len(compared)} {' '.join(figures)} "
+          f"{' '.join(budget)} crpr {plain(crpr and crpr['crpr'])} bend {bend:.2f} "
+          f"clock_arcs {skipped} unclocked_ends {unclocked} exempt {exempt} worst {plain(largest and largest['mismatch'])} ({where})")
+
+    if problems or not compared:
+        figure = plain(largest['mismatch']) if largest else "no-values"
+        print(f"CHECK {name} FAIL {figure} {tolerance}")
+        return 1
+    verdict = "PASS" if largest["mismatch"] <= arguments.tolerance else "FAIL"
+    print(f"CHECK {name} {verdict} {largest['mismatch']:.2f} {tolerance}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
