@@ -54,7 +54,7 @@ endef
 # ============================================================================
 # Layout stages
 # ============================================================================
-COMMON_TCL := $(filter-out flow/common/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
+COMMON_TCL := $(filter-out flow/common/abstract.tcl,$(sort $(wildcard flow/common/*.tcl))) $(PNR_HOOKS)
 
 stage_script_2_floorplan := floorplan
 stage_script_3_place     := place

@@ -34,7 +34,7 @@ set spef [file join $result_dir $::env(VIEW_SOURCE).spef]
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {[design_is_routed]} {
-  extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  extract_routed [file join $platform_dir rcx_patterns.rules]
 } else {
   estimate_parasitics -placement
 }

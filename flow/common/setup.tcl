@@ -14,6 +14,9 @@ file mkdir $report_dir
 
 set_thread_count $::env(THREADS)
 
+# Layout tool commands beyond OpenROAD's
+source $::env(PNR_HOOKS)
+
 # ----------------------------------------------------------------------------
 # Platform
 # ----------------------------------------------------------------------------

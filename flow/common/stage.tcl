@@ -28,3 +28,24 @@ proc write_netlist {name} {
   write_verilog [file join $result_dir $name.v]
   write_verilog -include_pwr_gnd [file join $result_dir $name.pg.v]
 }
+
+# Input port buffers stay as placed and sized: repair may otherwise remove
+# one and leave the port driving logic directly.
+proc keep_port_buffers {} {
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend kept [$inst getName]
+      }
+    }
+  }
+  if {[llength $kept] > 0} {
+    set_dont_touch [get_cells $kept]
+  }
+  puts "Ports: [llength $kept] input buffers kept"
+}

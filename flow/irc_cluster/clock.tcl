@@ -91,7 +91,7 @@ foreach net $trunk_nets {
 }
 set_dont_touch $trunk_insts
 set_dont_touch $trunk_nets
-set_net_routing -layers $trunk_layers $trunk_nets
+keep_nets_on_layers $trunk_layers $trunk_nets
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
@@ -110,8 +110,8 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

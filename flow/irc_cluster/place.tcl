@@ -76,7 +76,7 @@ foreach tile [macros_of_master irc_tile] {
     }
     set_dont_touch [chain_insts $name]
     set_dont_touch $chain_net_names
-    set_net_routing -layers $long_net_layers $chain_net_names
+    keep_nets_on_layers $long_net_layers $chain_net_names
   }
 }
 
@@ -95,6 +95,7 @@ global_placement -density $place_density -timing_driven -incremental
 
 # Every input that switches gets a buffer at its pin
 buffer_ports -inputs
+keep_port_buffers
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -20,8 +20,8 @@ foreach net [[ord::get_db_block] getNets] {
     lappend port_chain_nets $name
   }
 }
-set_net_routing -layers $trunk_layers $trunk_nets
-set_net_routing -layers $long_net_layers $port_chain_nets
+keep_nets_on_layers $trunk_layers $trunk_nets
+keep_nets_on_layers $long_net_layers $port_chain_nets
 
 # ----------------------------------------------------------------------------
 # Global routing and repair
@@ -39,7 +39,7 @@ global_route
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc [file join $report_dir 5_route_drc.rpt] -verbose 0
-check_wiring
+check_routed_wires
 
 report_stage 5_route
 save_stage 5_route

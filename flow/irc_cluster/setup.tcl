@@ -50,6 +50,9 @@ set tap_distance       25
 set place_density      0.60
 set setup_margin       0.0
 set hold_margin        0.010
+# The final repair on extracted parasitics leaves this much hold slack (ps),
+# because the sign-off extraction reads a few ps apart from the flow's.
+set eco_hold_margin    6.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     60

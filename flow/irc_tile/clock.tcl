@@ -9,8 +9,8 @@ restore_stage 3_place
 # Clock tree
 # ----------------------------------------------------------------------------
 set macro_clocks [disconnect_macro_clocks $bank_macro]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -33,7 +33,7 @@ report_clock_latency -include_internal_latency
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_missed_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -10,8 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 set rules [file join $platform_dir rcx_patterns.rules]
-repair_routed_timing -extract_args "-ext_model_file $rules" -hold_margin $hold_margin \
-  -hold_args -hold_missed_only
+repair_routed $rules $hold_margin
 
 # ----------------------------------------------------------------------------
 # Fill and checks
@@ -19,7 +18,7 @@ repair_routed_timing -extract_args "-ext_model_file $rules" -hold_margin $hold_m
 filler_placement $fill_masters
 global_connect
 check_placement
-check_wiring
+check_routed_wires
 drt::check_drc -output_file [file join $report_dir 6_final_drc.rpt]
 
 # ----------------------------------------------------------------------------
@@ -27,6 +26,6 @@ drt::check_drc -output_file [file join $report_dir 6_final_drc.rpt]
 # ----------------------------------------------------------------------------
 save_stage 6_final
 write_netlist 6_final
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed $rules
 write_spef [file join $result_dir 6_final.spef]
 report_stage 6_final

@@ -105,8 +105,12 @@ puts "Scan: [llength $ordered] flops in [dict size $gate_flops] clock branches"
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 # Every input drives a buffer first, so that repair never leaves a port
-# driving logic directly.
+# driving logic directly. The scan enable is released from its case analysis
+# for this, because the buffering skips held inputs.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs
+set_case_analysis 0 [get_ports scan_en]
+keep_port_buffers
 
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement

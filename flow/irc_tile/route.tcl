@@ -14,7 +14,7 @@ global_route -congestion_report_file [file join $report_dir 5_route_congestion.r
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_missed_hold $hold_margin
 detailed_placement
 check_placement
 global_route
@@ -23,7 +23,7 @@ global_route
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc [file join $report_dir 5_route_drc.rpt] -verbose 0
-check_wiring
+check_routed_wires
 
 report_stage 5_route
 save_stage 5_route
