@@ -182,8 +182,8 @@ A second reading of the plan found four more cases. They are listed below.
 3. Changes after the review
 ===========================
 
-Two floorplan changes followed from runs and were worked through in the same
-way. They are listed below.
+The floorplan and clock changes that followed from runs and from the target
+checks were worked through in the same way. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +198,8 @@ way. They are listed below.
      - A 92 um band with the 84 um store macros in one column: 1,620 nets cross
        the column against 1,586 tracks, and global routing overflows.
      - serious
-     - The band is 104 um (2,264 tracks, 72% used). The cluster becomes
-       1.39:1 instead of about 1.3:1.
+     - The band is 104 um (2,264 tracks, 72% used). The cluster became
+       1.39:1, which F3 corrects.
      - Cluster run 1 (routability at placement), cluster run 4 (routed, no
        overflow).
    * - F2
@@ -209,3 +209,44 @@ way. They are listed below.
      - The outline is 236 x 123 um from the placed cell area and a 2% margin
        (62.3% placed).
      - Tile run 1, and the floorplan check on every placed tile.
+   * - F3
+     - The 236 x 123 um tile gives a 496 x 358 um cluster, 1.39:1, against the
+       required rectangle of about 1.3:1. The accelerator's cluster slots have
+       the required shape, so a wider cluster does not fit them.
+     - serious
+     - The tile is reshaped at the same area from the cluster's aspect ratio:
+       227 x 127.71 um (28,990 um2), cluster 478 x 367.42 um, 1.301:1. The
+       645 tile pins use 42% of the M5 slots of the narrower centre, and the
+       macro columns keep 14.3 um above their top row.
+     - The floorplan check's aspect item (1.25 to 1.35) on every placed and
+       routed cluster, seen failing on a cluster 20 um wider; the outline run
+       record.
+   * - F4
+     - The top hung each store macro's clock on one BUFx4 beside the nearest
+       leaf. The registers that feed the stores hang on later leaves, so one b
+       store macro was clocked 36 ps after them, against its 50 ps hold time.
+     - moderate
+     - Each macro clock buffer, at both levels, is chosen from the timing at
+       the clock tree stage for a 20 ps lead. The clock check fails a macro
+       clocked after the mean of its registers or more than 40 ps ahead.
+     - The clock check's macro items on both levels, seen failing on the
+       earlier layout and on a tile with one macro clock buffer moved away.
+   * - F5
+     - The top's insertion share of 260 ps is short of the routed trunk, which
+       reaches the tile clock pins in 272 to 276 ps, although the total of
+       519 ps meets the 650 ps limit.
+     - minor
+     - The top's share is 300 ps, with the tile's 340 ps within the limit.
+     - The clock check's insertion item (flat, clock pin to every flop and
+       macro) and its tile clock pin figures.
+   * - F6
+     - Both levels held ``scan_en`` by case analysis in both modes, so the
+       enable tree to every scan flop was timed in no mode.
+     - moderate
+     - In shift mode ``scan_en`` is an input with its 3.0 ns budget at both
+       levels, and the tile's timing views keep its arcs. Only the ring
+       chain's 140 enable pins stay held in shift mode, because from the
+       ``clk``-timed port they cross into ``ring_clk``, and a crossing is
+       bounded to one core period.
+     - Sign-off slack in shift mode at SS and FF, both levels; the scan enable
+       run record.

@@ -184,18 +184,23 @@ tile ports                           521.7        521.7
 The clock enters at the south-west corner, where the accelerator's clock spine
 ends. The top's tree runs up an 8 um west margin to the band centre and branches
 to the four tile clock pins, at the middle of each tile's port edge, and to the
-top's own sinks. Tile 3's clock pin lies about 550 um from the corner, so the
-trunk uses LVT buffers of the BUFx12f class on M6 and M7 with a non-default rule.
+top's own sinks. Tile 3's clock pin lies about 590 um from the corner along the
+trunk, so the trunk uses LVT buffers of the BUFx12f class on M6 and M7 with a
+non-default rule.
 
-The insertion delay budget is 260 ps in the top and 340 ps in the tile, derates
-included, against the 650 ps limit. The skew limit is 60 ps inside a tile (flops
+The insertion delay budget is 300 ps in the top and 340 ps in the tile, derates
+included, against the 650 ps limit. The top's share was planned at 260 ps. The
+routed trunk reaches the tile pins in 272 to 276 ps over its 590 um, so the share
+is set at 300 ps, which leaves 10 ps with the tile's 340 ps. The skew limit is 60 ps inside a tile (flops
 and macro clock pins) and 120 ps across the cluster. Top registers that drive
 tile pins and the tile's port registers stay within 40 ps of each other, so the
 spine's back-to-back paths hold without long buffer chains.
 
 The SRAM views are typical only and ask 50 ps of hold at every corner. Macro
-clock pins therefore sit at the early end of the tile's skew window, up to 40 ps
-before the registers that drive them, which the read cycle's slack absorbs. Hold
+clock pins therefore sit at the early end of the tile's skew window, never after
+the mean clock arrival at the registers that drive them and at most 40 ps before
+it, which the read cycle's slack absorbs. Each macro's clock buffer is chosen
+from the timing at the clock tree stage for a 20 ps lead, at both levels. Hold
 padding goes before the fork of a bank's shared write bus and outside the pin
 channels. The estimates allow about 2,500 hold cells per tile and 1,000 in the
 top.
@@ -216,15 +221,22 @@ synchronizer's first stage. Clock gates are ICG cells whose test enable is
 5.1 Tile
 --------
 
-The tile outline comes from 63% utilization, counted as standard cells, taps and
+The tile's area comes from 63% utilization, counted as standard cells, taps and
 macros over the core at the placed, scan-inserted netlist. The plan's estimate
 (78,000 cells at about 0.115 um2, 9,000 um2, with 7,224 um2 of macros) gave
 210 x 123 um. The measured placed netlist has 10,660 um2 of cells and taps, and
 with the 7,223 um2 of macros and a 2% margin for later timing fixes the core
-needs 28,700 um2. The height stays at 123 um (five macro rows of 21.6 um, the
-row gaps and the port-edge margin), so the outline is 236 x 123 um, placed at
-62.3%. The derivation is repeated in the tile's setup script, and the outline
-never grows after RTL freeze.
+needs 28,725 um2.
+
+The tile's shape comes from the cluster's aspect ratio. The cluster is two tiles
+wide plus the 8 um west margin, the 10 um channel and the 6 um east margin, and
+two tiles high plus the 104 um band and two 4 um edge margins. Each tile adds a
+1.08 um port-edge margin to its core height ``c``. For a 1.3:1 cluster the tile
+width ``w`` is then ``1.3 c + 62.2`` um, and with ``w c`` equal to the core area
+the core height is 126.64 um, rounded to 469 rows of 0.27 um (126.63 um). The
+outline is 227 x 127.71 um (28,990 um2), within the 29,028 um2 frozen at RTL
+freeze, and the cluster is 478 x 367.42 um, 1.301:1. The derivation is repeated
+in the tile's setup script, and the tile's area never grows.
 
 The macros stand in two column pairs, one at the west edge and one at the east
 edge, five rows each. Each row is one bank: its low macro (MY) and high macro
@@ -264,10 +276,11 @@ across the column (M6 over the macros, M2, M4 and M6 beside them) number 1,586,
 97% used, and the first global route failed there. At 104 um they number 2,264,
 72% used, and the cluster routes with no overflow.
 
-With the 236 um tile the outline is 496 x 358 um, 1.39:1 against the plan's
-1.3:1. The width is two tiles, the 10 um channel, the 8 um west margin and the
-core margins. The height is two tiles and the band. A band of about 127 um would
-restore 1.3:1, which routing does not need, so the outline is left at 1.39:1.
+The first tile outline (236 x 123 um) gave a cluster of 496 x 358 um, 1.39:1,
+against the required 1.3:1. The tile was then reshaped at the same area
+(section 5.1), so the cluster is 478 x 367.42 um, 1.301:1, with the same band,
+channel and margins. The project's floorplan check holds the cluster's width
+over height to 1.25 to 1.35.
 
 ``clk``, the resets and the ring pins sit on the south edge at the south-west
 corner. The panel stream and ``scan_in`` are on the west edge within the band,
@@ -292,8 +305,11 @@ accelerator: each rail's bumps form a 40 um square grid, and the VDD and VSS
 grids are staggered by half a pitch in both directions. A bump's feed point
 lies on the nearest M9 strap of its rail at the bump's height. ``make bumps``
 writes these points from the routed layout into the sign-off configuration;
-that gives 117 VDD and 96 VSS points on the 496 x 358 um outline. The tile's
-drop is computed from its M6 supply pins, where the top's M7 straps join it.
+that gives 108 VDD and 108 VSS points on the 478 x 367.42 um outline. The tile's
+drop is computed with feed points where the top's M7 straps cross the tile's M6
+supply pins, 504 for each rail, which ``make feeds`` writes from the routed
+cluster and the tile abstract. The crossings of tiles 1 and 3 lie 0.576 um east
+of those of tiles 0 and 2, and the points of tile 0 are used.
 
 The four tiles draw about 610 mW of the cluster's 673 mW (the workload run's
 figures), and all of it crosses the M8 and M9 mesh sideways from a bump. With

@@ -62,8 +62,8 @@ set routing_adjustment 0.25
 # order for a lead (ps) ahead of the macro's registers at SS, as in the tiles.
 # The registers that feed the stores hang on later leaves than the one next
 # to each macro, so the leaves' input nets alone leave the macros late, and
-# strong buffers two levels up are tried as well. Here those moved by under
-# 5 ps once routed.
+# strong buffers two levels up are tried as well. Here those moved by 5 to
+# 11 ps once routed.
 set macro_clock_lead   20.0
 set macro_clock_choices {
   {1 BUFx12f_ASAP7_75t_SL}
