@@ -355,6 +355,32 @@ RESID cannot show the tiles' FP64 issue peak of 8 FMAs a cycle (two in each
 tile). A tile sweeps the 1,024 FMAs of a panel in 512 cycles and is given a new
 panel every 1,024 cycles, so no more than two tiles issue at a time.
 
+The tile testbench measures the issue rate at the ports of one tile, where a
+panel can be written as soon as the tile frees a buffer. Every port is sampled
+at the rising edge of ``clk``, as the tile's port registers take it, and both
+ends of the window are included. The figure is listed below.
+
+============================  ====================  =====================================  ========  =========
+Figure                        Work                  Cycles                                 Required  Run
+============================  ====================  =====================================  ========  =========
+``tile_fp64_fmas_per_cycle``  ``1024 * P`` FMAs,    first cycle after the ``cmd_valid``    1.95      tile_rate
+                              ``P = 24`` panels     pulse, the last row of panel 0 and
+                                                    the second half of vector 0 have all
+                                                    been taken, to the ``rs_buf_free``
+                                                    pulse that releases panel ``P - 1``
+============================  ====================  =====================================  ========  =========
+
+In bench run tile_rate every panel is written as soon as a buffer is free, and
+vectors and credits are returned at once. Each panel then takes 512 cycles, and
+the window holds 183 cycles more than ``512 * P`` (12,471 cycles in all). Three
+of them fall in the first panel and 180 in the last, whose last column waits for
+the write-backs to drain and then issues at the pace of its eight result
+credits. The figure is 1.971, and ``P`` must be at least 14 to stay above 1.95.
+
+The cluster's FP64 issue rate is four times the tile's, the required 8 FMAs a
+cycle, while all four tiles hold resident panels. The cluster's panel stream
+fills one tile at a time and does not sustain that state.
+
 5. Registers
 ============
 

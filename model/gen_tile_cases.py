@@ -714,8 +714,27 @@ def case_random():
     case.finish()
 
 
+def case_rate():
+    case = TileCase("tile_rate", 505, 40000)
+    rng = case.rng
+
+    # The first and last panels add about 180 cycles to the window, which 24
+    # panels of 512 cycles bring down to about 1.5 percent of it.
+    panels = 24
+    case.b_copy_load(random_b(rng))
+    case.quiet(8)
+
+    case.note("panels written ahead, vectors and credits at once")
+    case.timing()
+    case.resid(panels, random_column(rng), [rand64(rng, -3, 3) for _ in range(4 * panels)])
+    case.emit("fig_fp64", 1950)
+    case.quiet(50)
+    case.finish()
+
+
 if __name__ == "__main__":
     case_panel()
     case_resid()
     case_mixed()
     case_random()
+    case_rate()

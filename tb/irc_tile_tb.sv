@@ -526,6 +526,49 @@ module irc_tile_tb;
   end
 
   // ==========================================================================
+  // FP64 issue window
+  // ==========================================================================
+
+  // Sampled as the tile's port registers take them. The window opens in the
+  // cycle after the command, panel 0's last row and vector 0's second half
+  // have all been taken, and closes with the last panel's buffer release.
+  logic [63:0] window_command = 0;
+  logic [63:0] window_panel = 0;
+  logic [63:0] window_vector = 0;
+  logic [63:0] window_release = 0;
+  int          window_rows = 0;
+  int          window_halves = 0;
+  int          window_releases = 0;
+
+  always @(posedge clk) begin
+    if (cmd_valid === 1'b1) begin
+      window_command  <= cycle;
+      window_panel    <= 0;
+      window_vector   <= 0;
+      window_release  <= 0;
+      window_rows     = 0;
+      window_halves   = 0;
+      window_releases = 0;
+    end else if (op_active && !op_abort) begin
+      if (pw_valid === 1'b1 && pw_kind === 1'b0) begin
+        window_rows++;
+        if (window_rows == ROWS)
+          window_panel <= cycle;
+      end
+      if (bc_valid === 1'b1 && bc_slot === 1'b1) begin
+        window_halves++;
+        if (window_halves == 1)
+          window_vector <= cycle;
+      end
+      if (rs_buf_free === 1'b1) begin
+        window_releases++;
+        if (window_releases == op_panels)
+          window_release <= cycle;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -638,6 +681,9 @@ module irc_tile_tb;
     logic [127:0] command;
     logic [31:0]  args [12];
     int           lineno;
+    logic [63:0]  window_first;
+    int           window_cycles;
+    real          figure;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "tile_panel";
@@ -706,6 +752,17 @@ module irc_tile_tb;
       end else if (command == "abort") begin
         abort_after  = args[0];
         abort_cycles = args[1];
+      end else if (command == "fig_fp64") begin
+        window_first  = window_command > window_panel ? window_command : window_panel;
+        window_first  = (window_first > window_vector ? window_first : window_vector) + 1;
+        window_cycles = int'(window_release - window_first + 1);
+        figure        = 1024.0 * op_panels / window_cycles;
+        $display("FIGURE tile_fp64_fmas_per_cycle %0.3f", figure);
+        $display("tile fp64 window: %0d FMAs, 256 rows by %0d columns, in %0d cycles (%0d to %0d), %s",
+                 1024 * op_panels, 4 * op_panels, window_cycles, window_first, window_release,
+                 "from the cycle after the command, panel 0 and vector 0 are taken to the last buffer release");
+        if (window_panel == 0 || window_vector == 0 || window_release == 0 || 1000.0 * figure < args[0])
+          fail($sformatf("tile FP64 FMAs per cycle %0.3f below %0.3f", figure, args[0] / 1000.0));
       end else if (command == "quiet") begin
         clk_wait(args[0]);
       end else if (command == "seed") begin
