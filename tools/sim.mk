@@ -60,7 +60,7 @@ bench-fast: $(BENCH_FILELIST)
 
 TILE_BENCH_DESIGN ?= designs/irc_tile.json
 TILE_BENCH_DIR    ?= build/tilebench
-TILE_BENCH_RUNS   ?= panel resid mixed random
+TILE_BENCH_RUNS   ?= panel resid mixed random rate
 
 TILE_BENCH_FILELIST := $(TILE_BENCH_DIR)/tile_bench.f
 
