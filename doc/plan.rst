@@ -348,31 +348,37 @@ with the model. Together the twelve runs take about 31 s in Verilator.
 ------------------------
 
 The sign-off command's mutant draw leaves four mutants alive that no stimulus
-within the port rules was found to tell apart from the design. None was
-proved equivalent by a tool, so they are listed here as weaknesses of the
-testbench, with the reason each is believed to be equivalent.
+within the port rules tells apart from the design. Three of them were proved
+equivalent with SymbiYosys (``make formal-mutants``, record in
+``runs/mutants_2_proof.rst``). Each proof is a miter of the real unit and a
+mutated copy made at run time, and each miter was also run once against a
+mutant that changes the outputs, where it gave a counterexample. The fourth
+is still believed equivalent, for the reason given below.
 
-=====================================  ==================================================
-mutant                                 reason it is not seen at the ports
-=====================================  ==================================================
-LZC input bit 59 taken as zero         The bit can lead only for a sum below the
-(tile, FMA 1)                          product's last bit. With a nonzero product
-                                       that needs both operands subnormal, and the
-                                       addend then leads far higher.
-LZC level-0 zero flag of input bits    Changes the count only when no bit at or
-40 and 41 inverted (tile 2, FMA 1)     above 42 is set, which again needs a sum
-                                       below the product's last bit, or a zero
-                                       sum, whose count is not used.
-Norm takes tile 3's done outside       The norm's per-tile records are cleared at
-RESID                                  every operation start, and NORM and
-                                       CONVERGED are written only when a RESID
-                                       ends with every tile reported.
-Result queue reads tile 0's last flag  In RESID the four lanes of an entry are
-from tile 2 (tile 1's from tile 3)     written at once with one tile's last flag
-                                       and read from one head entry, so the flags
-                                       of the selected and the right tile agree.
-=====================================  ==================================================
+The mutants and their state are listed below.
 
+=====================================  ========  ==========================================
+mutant                                 state     proof or reason
+=====================================  ========  ==========================================
+LZC level-0 zero flag of input bits    proved    FMA miter, k-induction. A nonzero sum
+59:58 takes bit 59 as zero (tile,                always has a bit at or above LZC input
+FMA 1)                                           bit 94, or is the product's sticky bit
+                                                 with the exponent marker at bit 254.
+LZC level-0 zero flag of input bits    proved    Same miter and reason. The FMA sits in
+41:40 inverted (tile 2, FMA 1)                   the same environment in every tile.
+Norm takes tile 3's done outside       proved    Controller and norm miter, k-induction.
+RESID                                            The norm is cleared at every start, and
+                                                 only a RESID that ends reads it.
+Result queue reads tile 0's last flag  believed  In RESID the four lanes of an entry are
+from tile 2 (tile 1's from tile 3)     equiv.    written at once with one tile's last flag
+                                                 and read from one head entry, so the flags
+                                                 of the selected and the right tile agree.
+                                                 The queues are empty at every start. Both
+                                                 proof attempts ran out of time.
+=====================================  ========  ==========================================
+
+The FMA proofs assume only two facts of the slice product of an issue, that
+it lies below 2^106 and that it is at least 2^52 when one operand is normal
+and the other is not zero. Without them the miter finds a counterexample.
 The tile bench puts the leading one of an FMA sum at every position from
-input bit 94 to 254, which is every position that a sum can reach; the LZC
-cases above lie below that range.
+input bit 94 to 254, which is every position that a nonzero sum can reach.

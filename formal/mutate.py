@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# ============================================================================
+# mutate.py : mutated unit copies for the equivalence miters
+# ============================================================================
+import argparse
+import pathlib
+import re
+import sys
+
+# Each change is an exact text match in the source, so a changed RTL line
+# stops the run instead of silently proving something else.
+LZC_PAIR = "group_zero[group] = group_zero[2*group+1] & group_zero[2*group];"
+LZC_INPUT = "group_zero[bit_index]  = ~value[bit_index];"
+NORM_MAX = "max_norm  <= (pair_q[1] > pair_q[0]) ? pair_q[1] : pair_q[0];"
+HEAD_LAST = "assign resid_head_last = head_last[current_tile_q];"
+LAST_BEAT = "beat_last                 = resid_head_last && (current_tile_q == 2'(TILES - 1));"
+
+MUTANTS = {
+    # Level-0 zero flag of value bits 59:58 with bit 59 taken as zero
+    "lzc_pair59": ("irc_fma64_lzc.sv", LZC_PAIR,
+                   "group_zero[group] = ((level == 0 && group == 29) ? 1'b1 : group_zero[2*group+1])"
+                   " & group_zero[2*group];"),
+    # Level-0 zero flag of value bits 41:40 inverted
+    "lzc_pair40": ("irc_fma64_lzc.sv", LZC_PAIR,
+                   "group_zero[group] = (level == 0 && group == 20) ?"
+                   " ~(group_zero[2*group+1] & group_zero[2*group]) :"
+                   " (group_zero[2*group+1] & group_zero[2*group]);"),
+    # Input zero flag of value bit 116 stuck at 0
+    "lzc_bit116": ("irc_fma64_lzc.sv", LZC_INPUT,
+                   "group_zero[bit_index]  = (bit_index == 116) ? 1'b0 : ~value[bit_index];"),
+    # Tile 3's done reaches the norm outside RESID (gating in the miter)
+    "norm_done3": ("irc_norm.sv", None, None),
+    # Bit 26 of the max-norm register stuck at 1
+    "norm_bit26": ("irc_norm.sv", NORM_MAX,
+                   "max_norm  <= ((pair_q[1] > pair_q[0]) ? pair_q[1] : pair_q[0]) | (63'(1) << 26);"),
+    # RESID head last flag read from tile current_tile_q ^ 2
+    "head_last_tile": ("irc_res_out.sv", HEAD_LAST,
+                       "assign resid_head_last = head_last[current_tile_q ^ 2'b10];"),
+    # RESID final beat marked on tile 2's last result
+    "last_beat_tile2": ("irc_res_out.sv", LAST_BEAT,
+                        "beat_last                 = resid_head_last && current_tile_q[1];"),
+}
+
+# Unit modules and the modules that instantiate them
+PARENTS = {
+    "irc_fma64_lzc.sv": ["irc_fma64.sv"],
+    "irc_norm.sv": [],
+    "irc_res_out.sv": [],
+}
+
+# Connection that the norm miter repeats from the top
+CLUSTER_NORM_LINE = ".tile_done    (tile_rs_done & {TILES{resid_mode}}),"
+
+
+def rename(text, own, names):
+    if not re.search(r"^module %s\b" % own, text, re.M):
+        sys.exit("mutate.py: module %s not found" % own)
+    for name in names:
+        text = re.sub(r"\b%s\b" % name, name + "_mutant", text)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    rtl = pathlib.Path(args.rtl)
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    unit_file, original, replacement = MUTANTS[args.mutant]
+    files = [unit_file] + PARENTS[unit_file]
+    modules = [name[:-3] for name in files]
+
+    unit = (rtl / unit_file).read_text()
+    if original is not None:
+        if unit.count(original) != 1:
+            sys.exit("mutate.py: %s: expected one match of '%s'" % (unit_file, original))
+        unit = unit.replace(original, replacement)
+    (out / ("mutant_" + unit_file)).write_text(rename(unit, modules[0], modules))
+
+    for parent in PARENTS[unit_file]:
+        text = (rtl / parent).read_text()
+        (out / ("mutant_" + parent)).write_text(rename(text, parent[:-3], modules))
+
+    if unit_file == "irc_norm.sv" and CLUSTER_NORM_LINE not in (rtl / "irc_cluster.sv").read_text():
+        sys.exit("mutate.py: irc_cluster.sv no longer connects the norm as the miter does")
+
+    print("mutate.py: %s -> %s" % (args.mutant, ", ".join("mutant_" + name for name in files)))
+
+
+if __name__ == "__main__":
+    main()
