@@ -307,7 +307,7 @@ lies on the nearest M9 strap of its rail at the bump's height. ``make bumps``
 writes these points from the routed layout into the sign-off configuration;
 that gives 108 VDD and 108 VSS points on the 478 x 367.42 um outline. The tile's
 drop is computed with feed points where the top's M7 straps cross the tile's M6
-supply pins, 504 for each rail, which ``make feeds`` writes from the routed
+supply pins, 1,008 for each rail, which ``make feeds`` writes from the routed
 cluster and the tile abstract. The crossings of tiles 1 and 3 lie 0.576 um east
 of those of tiles 0 and 2, and the points of tile 0 are used.
 
@@ -316,8 +316,10 @@ figures), and all of it crosses the M8 and M9 mesh sideways from a bump. With
 straps of 1.6 um at a 20 um pitch for each rail, the four store macros alone
 (41 mW with the estimate) dropped the top by 2.2%, so M8 and M9, which carry
 nothing else, have a 1.6 um strap of each rail every 5.2 um. The top's M7
-straps (0.544 um, one of each rail every 10.8 um) cross each tile's M6 pins
-with a via array at every crossing.
+straps (0.544 um, one of each rail every 5.4 um) cross each tile's M6 pins
+with a via array at every crossing. Those crossings are the tile's feed
+points, and at a 10.8 um pitch the tile's drop from them reached 1.08%, above
+its 1% share, at the macros farthest along the M6 pins from a crossing.
 
 The sign-off command's drop analysis draws a hardened block's current at the
 centre of each of the block's supply pin shapes. A tile's supply pins are M6

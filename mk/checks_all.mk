@@ -252,9 +252,11 @@ checks-faults:
 # the command's own folders, where the cluster's levels check finds the
 # tile's run and the drop check finds both. Only SIGNOFF PASS counts; an open
 # or partial verdict fails the target.
-SIGNOFF_CMD  ?= signoff run
-SIGNOFF_JOBS ?= 4
-SIGNOFF_OUT  ?= build/signoff
+SIGNOFF_CMD   ?= signoff run
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_OUT   ?= build/signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, to be committed
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -263,7 +265,7 @@ signoff:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  echo "signoff: ==== $$level"; \
-	  $(SIGNOFF_CMD) signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	  $(SIGNOFF_CMD) signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -n 1); \
 	  echo "signoff: $$level: $${verdict:-no verdict}"; \

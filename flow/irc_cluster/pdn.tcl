@@ -20,7 +20,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0
+# Each M7 strap of a rail feeds the tiles below through a via array at every
+# crossing with a tile's M6 supply pins. At a 10.8 um pitch the tile's drop
+# from those crossings to its macros was 1.08%, above its 1% share.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 5.4  -offset 1.0
 # M8 and M9 carry only power and take the bumps' current sideways, so their
 # straps cover most of each layer: 1.6 um wide with the 1.0 um spacing that
 # wide wires need. Each rail has a strap every 5.2 um.
