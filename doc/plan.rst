@@ -35,17 +35,27 @@ platform copy that still names the withdrawn macro.
 1.2 Size
 --------
 
-The sizing parameter ``SLICES`` (slices per tile) is 8. The requirements accept
-4 or 8, and throughput scales with it. The planned sizes are listed below; the
-measured figures of each run are in runs/.
+The sizing parameter ``SLICES`` (slices per tile) is 8, the largest that the
+requirements accept, and throughput scales with it. The planned sizes are
+listed below beside the measured ones. Synthesized counts are standard cells
+without macros. Placed counts are the cells of the placed and of the finished
+layout, taps, clock tree, repair and hold buffers included, fill left out.
 
-==========  ===============  =========  ===========================
-Level       Cells (planned)  Macros     Macro content
-==========  ===============  =========  ===========================
-tile        78,000           20         8 panel banks, 2 residual banks
-top         30,000           4          x and b stores
-cluster     about 340,000    84
-==========  ===============  =========  ===========================
+==========  =========  ===========  ==========  ==========  ======  ===========================
+Level       Planned    Synthesized  Placed      Finished    Macros  Macro content
+==========  =========  ===========  ==========  ==========  ======  ===========================
+tile        78,000     57,533       67,283      68,740      20      8 panel banks, 2 residual
+                                                                    banks
+top         30,000     35,414       53,480      63,202      4       x and b stores
+cluster     340,000    265,546      322,612     338,162     84      four tiles and the top
+==========  =========  ===========  ==========  ==========  ======  ===========================
+
+The measured counts come from the layout of sign-off run 5 (synthesis, and the
+placement and final stage summaries). Of the top's 53,480 placed cells, 12,177
+are tap cells of the rows in the band and margins and 5,891 are buffers of the
+ports, the scan chains and repair. The finished top holds 15,604 buffers, the
+clock tree and hold repair among them. The tile's placed count holds 3,895
+taps and 2,060 buffers, its finished count 3,578 buffers.
 
 2. Tile
 =======
