@@ -82,6 +82,14 @@ scheme = "qualified"
 from   = ["u_ring.u_node.req_write", "u_ring.u_node.req_index", "u_ring.u_node.req_wdata"]
 reason = "access descriptor held stable by the ring side while req is high"
 
+# In shift mode scan_en is timed rather than held, so the crossing check
+# takes it as 0 and meets the functional crossings with test_mode at 1.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.u_node.req_write", "u_ring.u_node.req_index", "u_ring.u_node.req_wdata"]
+modes  = ["shift"]
+reason = "same logic as the qualified func crossing, with test_mode bypassing the reset synchronizers in the path of the qualifying enable; the ring side holds the descriptor while req is high, and the tester keeps the ring idle during scan tests"
+
 # Core to ring handshake and reset status
 [[crossing]]
 scheme = "synchroniser"
