@@ -169,13 +169,53 @@ checks-flat:
 	$(call simulation_check,flat,flat-timing)
 
 # ============================================================================
+# Cluster drop with the tiles' current spread along their supply pins
+# ============================================================================
+# The sign-off command's drop analysis draws each tile's current at the
+# centres of its supply pin shapes. This check repeats the analysis of the
+# cluster's grid with the same power, resistances and feed points, and each
+# tile pin cut into pieces of one M5 pitch, where the tile's via stacks take
+# the current down (scripts/checks/top_ir.tcl). Instance power comes from the
+# cluster's sign-off power check, the tile's power from the tile's own run and
+# the SRAM figures from the cluster's configuration. TOP_IR_SPLIT_UM = 0 keeps
+# the pins whole and gives the sign-off command's figure.
+TOP_IR_RUN      ?= build/signoff/irc_cluster
+TOP_IR_TILE_RUN ?= build/signoff/irc_tile
+TOP_IR_SPLIT_UM ?= 5.4
+TOP_IR_LIMIT    ?= 2.0
+
+.PHONY: checks-top-ir
+checks-top-ir:
+	@mkdir -p $(CHECKS_OUT)/top_ir
+	@macro_mw=$$(python3 -c 'import json, sys, tomllib; \
+	  tile = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	  tile = tile["value"] if isinstance(tile, dict) else tile; \
+	  sram = tomllib.load(open(sys.argv[2], "rb"))["power"]["macro_mw"]; \
+	  print(" ".join(["%s=%s" % kv for kv in sram.items()] + ["irc_tile=%s" % tile]))' \
+	  $(TOP_IR_TILE_RUN)/report.json signoff/irc_cluster.toml 2> $(CHECKS_OUT)/top_ir.log); \
+	PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_DEF=build/irc_cluster/6_final.def TILE_LEF=$(TILE_LEF) \
+	POWER_TSV=$(TOP_IR_RUN)/power/instances.tsv MACRO_MW="$$macro_mw" \
+	SOURCES_TOML=signoff/irc_cluster.bumps.toml SPLIT_UM=$(TOP_IR_SPLIT_UM) OUT_DIR=$(CHECKS_OUT)/top_ir \
+	VOLTS=0.7 LIMIT_PCT=$(TOP_IR_LIMIT) \
+	$(CHECKS_TIMER) scripts/checks/top_ir.tcl >> $(CHECKS_OUT)/top_ir.log 2>&1; \
+	status=$$?; \
+	grep -E '^(tile supply|sheet|power:|note:|V[DS][DS]:|  drop|error:)' $(CHECKS_OUT)/top_ir.log; \
+	line=$$(grep '^CHECK ' $(CHECKS_OUT)/top_ir.log | tail -n 1); \
+	set -- $${line:-CHECK top_ir FAIL no-result 0}; \
+	line="CHECK top_ir $$3 $$4 $$5"; \
+	[ $$status -eq 0 ] || line="CHECK top_ir FAIL $$4 $$5"; \
+	echo "$$line"; echo "$$line" >> $(CHECKS_OUT)/results.txt; \
+	case "$$line" in "CHECK top_ir PASS "*) true ;; *) false ;; esac
+
+# ============================================================================
 # All checks
 # ============================================================================
 # Every check runs, even after a failure. Each prints one CHECK line or
 # more, and a check that printed none counts as failed.
 CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(CHECK_STAGES),checks-floorplan-$(level)-$(stage))) \
   checks-channel $(addprefix checks-clock-,$(CHECK_LEVELS)) $(addprefix checks-vt-,$(CHECK_LEVELS)) \
-  checks-no-256x64 checks-reset-x checks-scan-irc_tile checks-scan-irc_cluster checks-scan-flat checks-flat
+  checks-no-256x64 checks-reset-x checks-scan-irc_tile checks-scan-irc_cluster checks-scan-flat checks-flat \
+  checks-top-ir
 
 .PHONY: checks
 checks:
@@ -198,7 +238,8 @@ checks:
 # Each target check runs once on an input made faulty on purpose (a turned
 # macro, a wide channel, a wide cluster, a late macro clock, a moved clock
 # buffer, SLVT cells, a 256x64 macro, a register out of reset, a cut chain, a
-# scan enable tied low, a fast clock) and must fail on it.
+# scan enable tied low, a fast clock, tile pins left whole) and must fail on
+# it.
 .PHONY: checks-faults
 checks-faults:
 	CHECKS_PLATFORM=$(CHECKS_PLATFORM) CHECKS_TIMER="$(CHECKS_TIMER)" scripts/checks/faults.sh build/checks/faults

@@ -252,6 +252,12 @@ else
     cannot_build flat_timing "no 869.5 ps clk in the cluster's func constraints"
 fi
 
+# ============================================================================
+# Top drop: tile pins left whole, as the sign-off command reads them
+# ============================================================================
+make --no-print-directory checks-top-ir TOP_IR_SPLIT_UM=0 CHECKS_OUT="$out/top_ir" > "$out/top_ir.log" 2>&1
+verdict top_ir $? "$out/top_ir.log"
+
 if [ $missed -eq 0 ]; then
     echo "faults: every check failed on its bad input"
 else
