@@ -233,8 +233,9 @@ checks were worked through in the same way. They are listed below.
        earlier layout and on a tile with one macro clock buffer moved away.
    * - F5
      - The top's insertion share of 260 ps is short of the routed trunk, which
-       reaches the tile clock pins in 272 to 276 ps, although the total of
-       519 ps meets the 650 ps limit.
+       reached the tile clock pins in 272 to 276 ps (outline run 1) and 260 to
+       261 ps in the release layout, although the total of 505 to 519 ps
+       meets the 650 ps limit.
      - minor
      - The top's share is 300 ps, with the tile's 340 ps within the limit.
      - The clock check's insertion item (flat, clock pin to every flop and

@@ -200,7 +200,8 @@ non-default rule.
 
 The insertion delay budget is 300 ps in the top and 340 ps in the tile, derates
 included, against the 650 ps limit. The top's share was planned at 260 ps. The
-routed trunk reaches the tile pins in 272 to 276 ps over its 590 um, so the share
+routed trunk reaches the tile pins in 260 to 261 ps over its 590 um (sign-off
+run 5, up to 276 ps in earlier layouts), so the share
 is set at 300 ps, which leaves 10 ps with the tile's 340 ps. The skew limit is 60 ps inside a tile (flops
 and macro clock pins) and 120 ps across the cluster. Top registers that drive
 tile pins and the tile's port registers stay within 40 ps of each other, so the
@@ -350,11 +351,14 @@ left whole it gives the sign-off command's 5.41%.
 
 The cluster testbench runs eight directed and random runs against the
 reference model (``workload``, ``resid``, ``vecload``, ``special``,
-``backpressure``, ``reset``, ``ring``, ``panel``), and the tile testbench four
+``backpressure``, ``reset``, ``ring``, ``panel``), and the tile testbench five
 more at the tile's own ports (``tile_panel``, ``tile_resid``, ``tile_mixed``,
-``tile_random``). Each run has a watchdog, every operation of the tile runs
-has a cycle budget, and every result, residual, register and flag is compared
-with the model. Together the twelve runs take about 31 s in Verilator.
+``tile_random``, ``tile_rate``). Each run has a watchdog, every operation of
+the tile runs has a cycle budget, and every result, residual, register and
+flag is compared with the model. ``resid`` ends with a residual pass of 1,024
+rows by 128 columns for the sustained FP64 figure, and ``tile_rate`` measures
+a tile's FP64 issue rate over 24 resident panels (interface document, section
+4.7). Together the thirteen runs take about 38 s in Verilator.
 
 7.2 Mutants that survive
 ------------------------

@@ -18,3 +18,7 @@ signoff_2,irc_tile,2026-12-21,signoff,15.7,0.0,5.4,0,0,29028,62.8,68326,whole si
 cluster_6,irc_cluster,2026-12-21,final,,,,0,0,177440,72.9,62727,M8 and M9 straps of each rail every 5.2 um; bump feed points; top drop 5.41% in the sign-off model and 1.41% with tile current along its pins
 signoff_3,irc_cluster,2026-12-21,signoff,16.7,0.0,6.1,0,0,177568,72.9,62727,first whole cluster sign-off run: SIGNOFF OPEN with ir alone (tool item); figures recorded in runs/signoff.csv
 signoff_4,both,2026-12-21,signoff,15.7/16.7,0.0,5.4/6.1,0,0,29028/177568,62.8/72.9,68326/62727,whole runs on the final testbench: tile SIGNOFF PASS; cluster SIGNOFF OPEN with ir alone (tool item)
+outline_1,irc_tile,2026-12-21,final,23.5,0.0,4.6,0,0,28990,62.9,68740,tile 227 x 127.71 um from the cluster's 1.3:1 aspect; macro clock buffers chosen per macro; skew 36.8 ps with macros
+outline_1,irc_cluster,2026-12-21,final,18.6,0.0,7.2,0,0,175627,73.5,61885,cluster 478 x 367.42 um (1.301); store macros 27 to 32 ps ahead of their registers; slack by the sign-off command's slack check
+shift_1,both,2026-12-21,signoff,5882/4341,0.0,20.0/51.0,0,0,28990/175627,62.9/73.5,68740/61885,scan_en timed in shift mode; slack and hold of the enable tree at SS and FF; ring chain enable held
+tile_3,irc_tile,2026-12-21,signoff,,,,0,0,28990,62.9,68740,tile drop fed at the cluster's M7 crossings: 1.079% at a 10.8 um strap pitch; cluster M7 straps every 5.4 um
