@@ -67,3 +67,6 @@ longest path         all steps   synthesis, then the cluster's function step
 
 The cluster's function step (design, bench, coverage and mutants) now sets
 the time, 678 s after synthesis. The run was not repeated on an idle machine.
+Beside the cluster's whole sign-off run it used enough memory that the kernel
+killed that sign-off run (sign-off run 5, third attempt), so a whole sign-off
+and a CI run should not share this machine.

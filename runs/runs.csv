@@ -22,3 +22,6 @@ outline_1,irc_tile,2026-12-21,final,23.5,0.0,4.6,0,0,28990,62.9,68740,tile 227 x
 outline_1,irc_cluster,2026-12-21,final,18.6,0.0,7.2,0,0,175627,73.5,61885,cluster 478 x 367.42 um (1.301); store macros 27 to 32 ps ahead of their registers; slack by the sign-off command's slack check
 shift_1,both,2026-12-21,signoff,5882/4341,0.0,20.0/51.0,0,0,28990/175627,62.9/73.5,68740/61885,scan_en timed in shift mode; slack and hold of the enable tree at SS and FF; ring chain enable held
 tile_3,irc_tile,2026-12-21,signoff,,,,0,0,28990,62.9,68740,tile drop fed at the cluster's M7 crossings: 1.079% at a 10.8 um strap pitch; cluster M7 straps every 5.4 um
+ci_1,both,2026-12-21,ci,,,,,,,,,CI steps side by side with pinned threads: clean run 718 s against 2005 s
+signoff_5,both,2026-12-21,signoff,23.5/17.1,0.0,4.6/6.2,0,0,28990/175627,62.9/73.6,68740/63202,release run from a clean checkout: tile SIGNOFF PASS; cluster open on the ir tool item alone; figures recorded in runs/signoff.csv
+checks_4,both,2026-12-21,checks,11.7,0.0,6.3,0,0,28990/175627,62.9/73.6,68740/63202,target checks of the release layout: all pass; aspect 1.301; insertion 504.5 ps; macros 3.0 to 36.2 ps ahead; flat slack shown

@@ -12,16 +12,24 @@ SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``. The layouts it built are identical,
 byte for byte, to those of the working build (tile and cluster DEF, netlists
 and the tile's timing views), as they were for every earlier rebuild today.
 
-Two files changed in the clone while it ran, both before the check that reads
-them, and neither touches the layouts:
+The tile's whole run passed. The cluster's whole run took four attempts in
+the same folder, on the same layouts:
 
-* ``signoff/pending`` lost its only row (commit c14f07e). A run of the
-  cluster's drop check alone had passed at 1.15%, and the sign-off command
-  1.6d reported that nothing failed under the tool row any more.
-* The cluster's first whole run failed its crossings check in shift mode
-  (below), which commit 40ccedc mends in the cluster's sign-off configuration.
-  That run was stopped, and the cluster's whole run and the target checks
-  were repeated in the same folder on the same layouts.
+1. The first failed its crossings check in shift mode (below). It was stopped,
+   and commit 40ccedc mends the cluster's sign-off configuration.
+2. The second passed every check but ``ir`` and read SIGNOFF FAIL, because
+   the pending list held no row for it. Commit c14f07e had removed the row
+   after a run of the drop check alone passed at 1.15%, but that run had found
+   no passing tile run and drew no tile current. The row was restored with
+   the new figures (commit 9d6ca84) before the third attempt.
+3. The third was killed by the kernel for want of memory after 7 minutes,
+   while the CI proof of CI run 1 ran on the same machine.
+4. The fourth ran alone and gave the verdict below.
+
+The clone thus ran at commit 9d6ca84 from the second cluster attempt on. The
+files that changed after 7772b08 are the cluster's sign-off configuration, the
+pending list, the target check makefile and the checks' fault script; none
+touches the layouts.
 
 The first cluster run failed here::
 
@@ -40,8 +48,7 @@ Results
 -------
 
 The whole runs of both levels gave the figures below. The cluster's figures
-are those of its repeated run; its first run gave the same figures where it
-got to them.
+are those of its fourth attempt; the second gave the same figures.
 
 =====================  ==============  ===============
 item                   tile            cluster
@@ -70,10 +77,6 @@ the pins cut into 5.4 um pieces::
    FAIL  ir           0 of 2 items passed, 1238 s
          fail drop/VDD: 3.3306 % (at most 2), 23.3 mV at u_tile0 (35.211, 96.56)
          fail drop/VSS: 4.1197 % (at most 2), 28.8 mV at u_tile0 (44.154, 85.623)
-
-Before the tile run a run of the cluster's drop check alone had passed at
-1.15%. That run found no passing tile run, so it drew no tile current, which
-is why the pending row was first removed and then restored.
 
 Both runs wrote their figures to ``runs/signoff.csv`` (``--record``).
 
