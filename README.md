@@ -105,6 +105,7 @@ The known open items are listed below.
 | Ring chain enable in shift mode | 140 enable pins held | the clk-timed `scan_en` crosses into `ring_clk` there, and a crossing is bounded to one core period |
 | SRAM figures | 3 and 7 mW, typical views | the memory release gives estimates only; power, drop and macro timing rest on them |
 | Delivered constraints | need the sign-off command's `sdc.tcl` | the port budgets count from the mean register clock arrival that its helper gives |
+| Scan outputs through the cluster's view | `scan_out[1]`, `[3]`, `[7]`, `[19]` 3.2 to 7.7 ps short of the 390 ps func budget at SS | a timing view carries no clock reconvergence credit (20.1 ps on these paths); the cluster itself meets the budget |
 
 ## Documents
 
@@ -148,7 +149,11 @@ SIGNOFF PASS at both levels signs the design off.
 `make checks` covers what the sign-off command does not measure: the cluster's
 aspect ratio, insertion delay, skew, the macro clock rule, SLVT share,
 utilization, channels, the withdrawn macro, the four-state reset simulation,
-scan shift through all 36 chains and flat timing across the hierarchy.
+scan shift through all 36 chains, flat timing across the hierarchy, and the
+top's static drop with each tile's current drawn along its supply pins
+(`make checks-top-ir`). That last check stands in for the sign-off command's
+drop item at the cluster, which stays open as a tool item in
+`signoff/pending`, and it reads the power of both whole sign-off runs.
 `make checks-faults` runs each of these checks once on an input made faulty on
 purpose and passes only if every one fails there. `make formal-mutants`
 proves three of the sign-off command's surviving mutants equivalent to the
