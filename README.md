@@ -34,7 +34,7 @@ placed over all levels and 84 macros.
 
 The figures below come from sign-off run 5 ([runs/signoff_5_release.rst](runs/signoff_5_release.rst)),
 a clean checkout of commit 7772b08 with an empty build folder, brought to
-commit 9d6ca84 while it ran (sign-off configuration and pending list only),
+commit 9d6ca84 while it ran (sign-off configuration, pending list and target check scripts),
 and its target checks ([runs/checks_4_release.rst](runs/checks_4_release.rst)).
 Later commits change only documents and run records. Figures that rest on the typical-only SRAM views are estimates.
 
