@@ -2,39 +2,41 @@ name,figure,value
 irc_cluster,bench_cycles,4777
 irc_cluster,bench_fp32_products_per_cycle,32
 irc_cluster,bench_fp64_fmas_per_cycle,2.794
+irc_cluster,bench_fp64_sustained_fmas_per_cycle,3.895
 irc_cluster,bench_load_b_beats_per_cycle,1
 irc_cluster,bench_load_b_copy_beats_per_cycle,0.503
 irc_cluster,bench_load_x_beats_per_cycle,1
 irc_cluster,bench_update_beats_per_cycle,0.503
-irc_cluster,cell_area_um2,7188.11
-irc_cluster,core_area_um2,177440
-irc_cluster,die_area_um2,177568
+irc_cluster,cell_area_um2,7197.33
+irc_cluster,core_area_um2,175505
+irc_cluster,die_area_um2,175627
 irc_cluster,excepted_endpoints,2276
 irc_cluster,exceptions,16
-irc_cluster,hold_slack_ns,0.006106
+irc_cluster,hold_slack_ns,0.006194
 irc_cluster,max_delays_ns,0.8695
 irc_cluster,period_ns,0.8695
-irc_cluster,power_mw,673.288
-irc_cluster,setup_slack_ns,0.016702
+irc_cluster,power_mw,673.203
+irc_cluster,setup_slack_ns,0.017117
 irc_cluster,synth_cells,35414
-irc_cluster,timed_endpoints,41066
-irc_cluster,wire_length_um,689043
+irc_cluster,timed_endpoints,49969
+irc_cluster,wire_length_um,663980
 irc_tile,bench_cycles,4777
 irc_tile,bench_fp32_products_per_cycle,32
 irc_tile,bench_fp64_fmas_per_cycle,2.794
+irc_tile,bench_fp64_sustained_fmas_per_cycle,3.895
 irc_tile,bench_load_b_beats_per_cycle,1
 irc_tile,bench_load_b_copy_beats_per_cycle,0.503
 irc_tile,bench_load_x_beats_per_cycle,1
 irc_tile,bench_update_beats_per_cycle,0.503
-irc_tile,cell_area_um2,10702.6
-irc_tile,core_area_um2,28735.3
-irc_tile,die_area_um2,29028
+irc_tile,cell_area_um2,10741.7
+irc_tile,core_area_um2,28740.2
+irc_tile,die_area_um2,28990.2
 irc_tile,excepted_endpoints,0
-irc_tile,exceptions,2
-irc_tile,hold_slack_ns,0.005408
+irc_tile,exceptions,1
+irc_tile,hold_slack_ns,0.004633
 irc_tile,period_ns,0.8695
-irc_tile,power_mw,152.434
-irc_tile,setup_slack_ns,0.015725
+irc_tile,power_mw,152.418
+irc_tile,setup_slack_ns,0.023483
 irc_tile,synth_cells,57533
-irc_tile,timed_endpoints,58162
-irc_tile,wire_length_um,493765
+irc_tile,timed_endpoints,72448
+irc_tile,wire_length_um,515208

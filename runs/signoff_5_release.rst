@@ -53,7 +53,7 @@ are those of its fourth attempt; the second gave the same figures.
 =====================  ==============  ===============
 item                   tile            cluster
 =====================  ==============  ===============
-verdict                SIGNOFF PASS    {{VERDICT}}
+verdict                SIGNOFF PASS    SIGNOFF OPEN
 checks passed          27              27
 open                   none            ir (tool item)
 setup slack, SS        +23.5 ps        +17.1 ps
@@ -66,7 +66,7 @@ mutants, control       20 of 20        19 of 20
 coverage               100% / 100%     100% / 100%
 DRC and router         0 / 0           0 / 0
 outline                227 x 127.71    478 x 367.42
-run time               27 min (-j 6)   51 min (-j 6)
+run time               27 min (-j 6)   41 min (-j 6)
 =====================  ==============  ===============
 
 The cluster's drop is the pending tool item: the command takes each tile's
@@ -86,3 +86,9 @@ Not run or not judged
 ``lock`` is not applicable in a clone, which has no locked copy beside it;
 the working checkout's lock check passes. The antenna check has nothing to
 judge on ASAP7. The surviving mutants are those of the plan, section 7.2.
+
+The fourth cluster attempt ended::
+
+   OPEN  ir           0 of 2 items passed, 876 s
+   PASS  mutants      4 of 4 items passed, 1778 s
+   SIGNOFF OPEN irc_cluster (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
