@@ -30,14 +30,9 @@ if {$::clock_tree_built} {
 # ============================================================================
 
 # Shift mode holds the reset synchronizers bypassed. The shift enable is not
-# held: it is timed as a shift input below, so its tree has a setup and a
-# hold check.
+# held: it is timed as a shift input against both clocks below, so its tree
+# has a setup and a hold check at the core chains and at the ring chain.
 set_case_analysis 1 [get_ports test_mode]
-
-# The enable of the ring chain alone is held at its flops. From the scan_en
-# port, which is timed against clk, it crosses into ring_clk, and a crossing
-# is bounded to one core period, which the 3.0 ns shift budget cannot meet.
-set_case_analysis 1 [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == SE"]
 
 # ============================================================================
 # Derates
@@ -92,6 +87,10 @@ set_input_delay  {*}$ring -min 0    $ring_inputs
 set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 
+# Shift enable at the ring chain
+set_input_delay  {*}$ring -max 3000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring -min 0    -add_delay [get_ports scan_en]
+
 # ============================================================================
 # Crossings and asynchronous inputs
 # ============================================================================
@@ -105,6 +104,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 869.5 -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is not checked across the synchronizers.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# scan_en carries one input delay for each clock, and each delay is checked
+# at the registers of its own clock. The pairs that cross, its clk delay at
+# the ring chain and its ring_clk delay at the core chains and tiles, are no
+# path of the tester, which times the enable against each clock alone.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # With the synchronizers bypassed the reset pins reach every register, so
 # they are bounded to one core period rather than given a port budget.
