@@ -31,7 +31,7 @@ report_clock_latency -include_internal_latency
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_missed_hold $hold_margin
 detailed_placement

@@ -101,6 +101,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 remove_dangling_ties
 puts "Scan: [llength $ordered] flops in [dict size $gate_flops] clock branches"
 
+# Strong scan output drivers. In the cluster the outputs of two tiles run
+# about 350 um to the east edge under the 390 ps func budget, and the
+# cluster's timing view has no clock reconvergence credit to spend there.
+set scan_out_drivers {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $driver swapMaster [[ord::get_db] findMaster $scan_out_buffer]
+      lappend scan_out_drivers [$driver getName]
+    }
+  }
+}
+if {[llength $scan_out_drivers] != $scan_chains} {
+  error "found [llength $scan_out_drivers] scan output drivers for $scan_chains chains"
+}
+set_dont_touch [get_cells $scan_out_drivers]
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
@@ -114,7 +133,7 @@ keep_port_buffers
 
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 improve_placement
 check_placement

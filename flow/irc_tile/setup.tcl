@@ -69,6 +69,16 @@ set signal_layers      M2-M6
 set clock_layers       M4-M6
 set tap_distance       25
 set scan_chains        8
+set scan_out_buffer    BUFx12f_ASAP7_75t_L
+
+# Func constraints hold scan_en at 0, which leaves its tree without slews,
+# so repair would never size it. Each electrical repair releases the enable
+# for its own run, and the timing repairs still see it held.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Placement and repair
