@@ -1,6 +1,9 @@
 # ============================================================================
 # eco.tcl : cluster repair after routing, fill and final views
 # ============================================================================
+# The typical corner joins the two of the earlier stages, because sign-off
+# and the timing views judge hold there too.
+set flow_corners {ss tt ff}
 source [file join [file dirname [info script]] setup.tcl]
 
 restore_stage 5_route 1
@@ -12,6 +15,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 set rules [file join $platform_dir rcx_patterns.rules]
 repair_routed $rules $eco_hold_margin
+
+# ----------------------------------------------------------------------------
+# Input port hold at every corner
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+set padded [pad_input_hold [all_inputs -no_clocks] clk 0.0 $port_hold_target \
+  $port_hold_cell $port_hold_delays $port_hold_setup_floor]
+if {$padded > 0} {
+  route_port_padding [list -output_drc [file join $report_dir 6_final_padding_drc.rpt] -verbose 0]
+} else {
+  global_route -end_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Fill and checks

@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join $flow_dir common stage.tcl]
+source [file join $flow_dir common ports.tcl]
 source [file join $flow_dir common reports.tcl]
 source [file join $flow_dir common macros.tcl]
 source [file join $flow_dir common scan.tcl]
@@ -53,6 +54,15 @@ set hold_margin        0.010
 # The final repair on extracted parasitics leaves this much hold slack (ps),
 # because the sign-off extraction reads a few ps apart from the flow's.
 set eco_hold_margin    6.0
+
+# Input port hold after the final repair (ps). Every input path keeps this
+# much hold margin at each corner as the timing views read it. The cell
+# delays are the least that a delay cell adds there, and no cell goes where
+# setup would fall below the floor.
+set port_hold_target      12.0
+set port_hold_cell        BUFx2_ASAP7_75t_L
+set port_hold_delays      {ss 15.0 tt 10.0 ff 7.0}
+set port_hold_setup_floor 30.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     60

@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join $flow_dir common stage.tcl]
+source [file join $flow_dir common ports.tcl]
 source [file join $flow_dir common reports.tcl]
 source [file join $flow_dir common macros.tcl]
 source [file join $flow_dir common scan.tcl]
@@ -88,6 +89,15 @@ set place_density      0.70
 # misses the margin, without the padding of ends that meet it narrowly.
 set setup_margin       0.0
 set hold_margin        6.0
+
+# Input port hold after the final repair (ps). Every input path keeps this
+# much hold margin at each corner as the timing views read it. The cell
+# delays are the least that a delay cell adds there, and no cell goes where
+# setup would fall below the floor.
+set port_hold_target      12.0
+set port_hold_cell        BUFx2_ASAP7_75t_L
+set port_hold_delays      {ss 15.0 tt 10.0 ff 7.0}
+set port_hold_setup_floor 30.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
