@@ -68,9 +68,6 @@ handoff-views-$(1): $(HANDOFF_LEVEL_TARGETS) | $(if $(filter irc_cluster,$(1)),h
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $$(BUILD)/$(1)/abstract/$(1)_$$$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib || exit 1; \
 	done
-	@for mode in $(HANDOFF_MODES); do \
-	  cp constraints/$(1)_$$$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc || exit 1; \
-	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  start=$$$$(date +%s); \
 	  log=$(HANDOFF_WORK)/logs/spef_$(1)_$$$$corner.log; \
@@ -86,54 +83,69 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views_rules,$(level))))
 # ============================================================================
 # Timing model check
 # ============================================================================
-# model_check: level, corner, Liberty, name of the result
-# The level is timed on the hand-off netlist and SPEF with the hand-off's
-# func SDC, read as the timing view reads it. A session that fails leaves a
-# FAIL line, so that every level and corner is reported.
+# model_check: level, corner, mode, Liberty, name of the result
+# The level is timed on the hand-off netlist and SPEF with the working
+# constraints of the mode, read as the timing view reads it. In func mode the
+# view is compared with that timing and its budget margins are judged, in
+# shift mode only the margins. The func budgets leave out the free ports.
+# Each level, mode and corner is timed in a folder of its own. A session that
+# fails leaves FAIL lines, so that every check is reported.
 define model_check
-mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_WORK)/$(1)_$(2); \
-cp $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_WORK)/$(1)_$(2)/$(1).sdc; \
-record=$(HANDOFF_WORK)/check/$(1)_$(2).timing.tsv; \
-log=$(HANDOFF_WORK)/logs/timing_$(1)_$(2).log; \
-result=$(HANDOFF_WORK)/check/$(4).txt; \
+work=$(HANDOFF_WORK)/$(1)_$(3)_$(2); \
+mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_WORK)/logs $$work; \
+cp constraints/$(1)_$(3).sdc $$work/$(1).sdc; \
+record=$(HANDOFF_WORK)/check/$(5).timing.tsv; \
+log=$(HANDOFF_WORK)/logs/timing_$(5).log; \
+result=$(HANDOFF_WORK)/check/$(5).txt; \
 start=$$(date +%s); \
 rm -f $$record; \
-if $(call handoff_env,$(1),$(2)) HANDOFF_FREE_PORTS="$(HANDOFF_FREE_PORTS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+if $(call handoff_env,$(1),$(2)) RESULT_DIR=$$work SYNTH_DIR=$$work HANDOFF_MODE=$(3) \
+   HANDOFF_FREE_PORTS="$(HANDOFF_FREE_PORTS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef HANDOFF_TIMING=$$record \
    $(PNR_RUN) scripts/handoff/port_timing.tcl > $$log 2>&1; then \
-  python3 scripts/handoff/model_check.py --level $(1) --corner $(2) --liberty $(3) --timing $$record \
-    --report $(HANDOFF_WORK)/check/$(4).tsv --tolerance $(HANDOFF_TOLERANCE_PS) \
-    --free-ports $(HANDOFF_FREE_PORTS) > $$result; \
+  python3 scripts/handoff/model_check.py --level $(1) --corner $(2) --mode $(3) --liberty $(4) \
+    --timing $$record $(if $(filter func,$(3)),--report $(HANDOFF_WORK)/check/$(5).tsv) \
+    --budget-report $(HANDOFF_WORK)/check/$(5).budget.tsv --tolerance $(HANDOFF_TOLERANCE_PS) \
+    --free-ports $(if $(filter func,$(3)),$(HANDOFF_FREE_PORTS)) > $$result; \
 else \
-  { echo "MODEL $(1) $(2) cannot run: the timing session failed, log in $$log"; \
-    echo "CHECK handoff_model_$(1)_$(2) FAIL cannot-run $(HANDOFF_TOLERANCE_PS)"; } > $$result; \
+  { $(if $(filter func,$(3)),echo "MODEL $(1) $(2) cannot run: the timing session failed (log $$log)"; \
+    echo "CHECK handoff_model_$(1)_$(2) FAIL cannot-run $(HANDOFF_TOLERANCE_PS)";) \
+    echo "BUDGET $(1) $(3) $(2) cannot run: the timing session failed (log $$log)"; \
+    echo "CHECK handoff_budget_$(1)_$(3)_$(2) FAIL cannot-run 0"; } > $$result; \
 fi; \
 cat $$result; \
-echo "[handoff] $(1) $(2) model check $$(( $$(date +%s) - start )) s"
+echo "[handoff] $(1) $(3) $(2) model check $$(( $$(date +%s) - start )) s"
 endef
 
-# check_rules: level, corner, check before it
+# check_rules: level, mode, corner, check before it
 # The checks run one after the other, to stay within the thread budget.
 define check_rules
-.PHONY: handoff-check-$(1)-$(2)
-handoff-check-$(1)-$(2): handoff | $(3)
-	@$$(call model_check,$(1),$(2),$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib,$(1)_$(2))
+.PHONY: handoff-check-$(1)-$(2)-$(3)
+handoff-check-$(1)-$(2)-$(3): handoff | $(4)
+	@$$(call model_check,$(1),$(3),$(2),$(HANDOFF_DIR)/$(1)/$(1)_$(3).lib,$(1)_$(2)_$(3))
 endef
 
-HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)-$(corner)))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach mode,$(HANDOFF_MODES),$(level)-$(mode)-$(corner))))
+HANDOFF_COMPARISONS := $(filter $(foreach level,$(HANDOFF_LEVELS),$(level)-func-%),$(HANDOFF_CHECKS))
 
 handoff_previous :=
 $(foreach check,$(HANDOFF_CHECKS),\
-  $(eval $(call check_rules,$(firstword $(subst -, ,$(check))),$(lastword $(subst -, ,$(check))),$(handoff_previous)))\
+  $(eval $(call check_rules,$(word 1,$(subst -, ,$(check))),$(word 2,$(subst -, ,$(check))),$(word 3,$(subst -, ,$(check))),$(handoff_previous)))\
   $(eval handoff_previous := handoff-check-$(check)))
 
+# Every comparison and every budget check must pass.
 handoff-check: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 	@cat $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_WORK)/check/$(subst -,_,$(check)).txt) \
-	  | grep -E '^(MODEL|CHECK) ' > $(HANDOFF_WORK)/check/summary.txt
+	  | grep -E '^(MODEL|BUDGET|CHECK) ' > $(HANDOFF_WORK)/check/summary.txt
 	@echo "[handoff] model check summary"
 	@cat $(HANDOFF_WORK)/check/summary.txt
-	@test $$(grep -c '^CHECK handoff_model_.* PASS ' $(HANDOFF_WORK)/check/summary.txt) \
-	  -eq $(words $(HANDOFF_CHECKS))
+	@summary=$(HANDOFF_WORK)/check/summary.txt; \
+	compared=$$(grep -c '^CHECK handoff_model_.* PASS ' $$summary); \
+	judged=$$(grep -c '^CHECK handoff_budget_.* PASS ' $$summary); \
+	failed=$$(grep -c '^CHECK .* FAIL ' $$summary); \
+	echo "[handoff] comparisons passed $$compared of $(words $(HANDOFF_COMPARISONS)), budget checks passed $$judged of $(words $(HANDOFF_CHECKS)), $$failed FAIL"; \
+	test $$compared -eq $(words $(HANDOFF_COMPARISONS)) -a $$judged -eq $(words $(HANDOFF_CHECKS)) -a $$failed -eq 0
 
 # ============================================================================
 # Fault run
@@ -141,12 +153,19 @@ handoff-check: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 # A copy of one view with an arc shifted must fail the check on that arc.
 HANDOFF_FAULT_LIBERTY := $(HANDOFF_WORK)/fault/$(HANDOFF_FAULT_LEVEL)_$(HANDOFF_FAULT_CORNER).lib
 
+# A second copy must fail the budget check. The clock-to-output arcs of a
+# tile scan output at SS, with 58 ps of func margin in release 1.0 and more
+# since its driver was enlarged, are lengthened by 200 ps.
+HANDOFF_LATE_PIN     := scan_out[2]
+HANDOFF_LATE_PS      := 200
+HANDOFF_LATE_LIBERTY := $(HANDOFF_WORK)/fault/$(HANDOFF_FAULT_LEVEL)_$(HANDOFF_FAULT_CORNER)_late.lib
+
 handoff-check-fault: handoff
 	@mkdir -p $(HANDOFF_WORK)/fault
 	@python3 scripts/handoff/fault_liberty.py \
 	  $(HANDOFF_DIR)/$(HANDOFF_FAULT_LEVEL)/$(HANDOFF_FAULT_LEVEL)_$(HANDOFF_FAULT_CORNER).lib \
 	  $(HANDOFF_FAULT_LIBERTY) --shift $(HANDOFF_FAULT_SHIFT_PS) | tee $(HANDOFF_WORK)/fault/fault.txt
-	@$(call model_check,$(HANDOFF_FAULT_LEVEL),$(HANDOFF_FAULT_CORNER),$(HANDOFF_FAULT_LIBERTY),fault)
+	@$(call model_check,$(HANDOFF_FAULT_LEVEL),$(HANDOFF_FAULT_CORNER),func,$(HANDOFF_FAULT_LIBERTY),fault)
 	@pin=$$(awk '/^FAULT / { print $$2 }' $(HANDOFF_WORK)/fault/fault.txt); \
 	if grep -Eq '^CHECK handoff_model_.* FAIL [0-9.]+ ' $(HANDOFF_WORK)/check/fault.txt \
 	   && grep -Fq " worst " $(HANDOFF_WORK)/check/fault.txt \
@@ -155,5 +174,160 @@ handoff-check-fault: handoff
 	else \
 	  echo "handoff-check-fault: the shifted arc of $$pin was not caught"; exit 1; \
 	fi
+	@python3 scripts/handoff/liberty.py \
+	  $(HANDOFF_DIR)/$(HANDOFF_FAULT_LEVEL)/$(HANDOFF_FAULT_LEVEL)_$(HANDOFF_FAULT_CORNER).lib \
+	  $(HANDOFF_LATE_LIBERTY) --pin '$(HANDOFF_LATE_PIN)' --by $(HANDOFF_LATE_PS)
+	@$(call model_check,$(HANDOFF_FAULT_LEVEL),$(HANDOFF_FAULT_CORNER),func,$(HANDOFF_LATE_LIBERTY),late_fault)
+	@result=$(HANDOFF_WORK)/check/late_fault.txt; \
+	worst=$$(grep '^BUDGET ' $$result); \
+	case "$$worst" in \
+	  *" worst -"*"($(HANDOFF_LATE_PIN) "*" output_max "*) caught=1 ;; \
+	  *) caught=0 ;; \
+	esac; \
+	if [ $$caught = 1 ] && grep -Eq '^CHECK handoff_budget_.* FAIL -[0-9.]+ 0$$' $$result; then \
+	  echo "handoff-check-fault: the budget check fails on the lengthened output $(HANDOFF_LATE_PIN), as it must"; \
+	else \
+	  echo "handoff-check-fault: the lengthened output $(HANDOFF_LATE_PIN) was not caught by the budget check"; exit 1; \
+	fi
+
+# ============================================================================
+# Delivered constraints
+# ============================================================================
+# Every SDC of the hand-off stands alone. The reference pins that the working
+# constraints take from the sign-off helper are resolved on the routed netlist
+# and SPEF, in one session per level, mode and corner, and written as pins.
+HANDOFF_SDC_WORK          := $(HANDOFF_WORK)/sdc
+HANDOFF_SDC_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_STA               ?= sta
+
+# Largest port slack difference allowed between the working and delivered
+# SDC, in ps. For the working SDC the timer's helper picks its own register
+# near the mean, not always the layout tool's, and the two differ by tenths
+# of a ps.
+HANDOFF_SDC_TOLERANCE_PS := 1
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-fault handoff-sdc-slacks handoff-sdc-fault-slacks
+
+handoff: handoff-sdc
+
+handoff-sdc: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
+	@mkdir -p $(HANDOFF_SDC_WORK) $(HANDOFF_WORK)/logs
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  start=$$(date +%s); \
+	  name=$${level}_$${mode}_$${corner}; \
+	  log=$(HANDOFF_WORK)/logs/sdc_$$name.log; \
+	  rm -f $(HANDOFF_DIR)/$$level/$$name.sdc; \
+	  $(call handoff_env,$${level},$${corner}) RESULT_DIR=$(HANDOFF_SDC_WORK)/$$name SYNTH_DIR=$(HANDOFF_SDC_WORK)/$$name \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF_DIR)/$$level/$${level}_$$corner.spef \
+	  HANDOFF_SDC_SOURCE=constraints/$${level}_$$mode.sdc HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$$level/$$name.sdc \
+	  HANDOFF_SDC_RECORD=$(HANDOFF_SDC_WORK)/$$name.reference.tsv \
+	  $(PNR_RUN) scripts/handoff/delivered_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^REFERENCE ' $$log | cut -d ' ' -f 2-; \
+	  echo "[handoff] $$name SDC $$(( $$(date +%s) - start )) s"; \
+	done; done; done
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+# The port slacks of each level, mode and corner are timed twice, with the
+# working SDC and with the delivered one, both read as written. The kit cells
+# are read as flow/common/setup.tcl reads them, then the macro and tile views.
+handoff_sdc_liberty_irc_tile    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+handoff_sdc_liberty_irc_cluster = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_DIR)/irc_tile/irc_tile_$(1).lib
+
+# port_slacks: level, corner, SDC, slack list
+# A session that fails leaves no list, and the comparison reports it.
+define port_slacks
+mkdir -p $(dir $(4)) $(HANDOFF_WORK)/logs; \
+log=$(HANDOFF_WORK)/logs/slacks_$(notdir $(basename $(4))).log; \
+start=$$(date +%s); \
+rm -f $(4); \
+if LEVEL=$(1) VIEW_CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LIBERTY="$(call handoff_sdc_liberty_$(1),$(2))" \
+   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
+   HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) \
+   $(HANDOFF_STA) -no_splash -threads 1 -exit scripts/handoff/port_slacks.tcl > $$log 2>&1; then \
+  echo "[handoff] $(notdir $(4)) $$(( $$(date +%s) - start )) s"; \
+else \
+  echo "[handoff] $(notdir $(4)) cannot run: the timing session failed (log $$log)"; \
+fi
+endef
+
+# slack_rules: level, mode, corner
+define slack_rules
+$(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).working.tsv:
+	@$$(call port_slacks,$(1),$(3),constraints/$(1)_$(2).sdc,$$@)
+
+$(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).delivered.tsv:
+	@$$(call port_slacks,$(1),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$$@)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call slack_rules,$(level),$(mode),$(corner))))))
+
+HANDOFF_SDC_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_SDC_CHECK_CORNERS),$(level)_$(mode)_$(corner))))
+handoff_sdc_pairs := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_SDC_CHECK_CORNERS),--pair "$(level) $(mode) $(corner)" \
+  $(addprefix $(HANDOFF_SDC_WORK)/slacks/$(level)_$(mode)_$(corner),.working.tsv .delivered.tsv))))
+
+handoff-sdc-slacks: $(foreach check,$(HANDOFF_SDC_CHECKS),\
+  $(addprefix $(HANDOFF_SDC_WORK)/slacks/$(check),.working.tsv .delivered.tsv))
+
+# The sessions are single-threaded, so as many run at once as the thread
+# budget allows.
+handoff-sdc-check: handoff-sdc
+	@rm -rf $(HANDOFF_SDC_WORK)/slacks
+	@$(MAKE) --no-print-directory -j$(HANDOFF_THREADS) handoff-sdc-slacks
+	@result=$(HANDOFF_SDC_WORK)/check.txt; \
+	python3 scripts/handoff/sdc_compare.py --tolerance $(HANDOFF_SDC_TOLERANCE_PS) $(handoff_sdc_pairs) > $$result; \
+	status=$$?; \
+	echo "[handoff] delivered SDC check"; \
+	cat $$result; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Fault
+# ----------------------------------------------------------------------------
+# A copy of one delivered SDC, with the clk reference pin moved to the
+# register farthest from the mean arrival, must fail the comparison.
+HANDOFF_SDC_FAULT_LEVEL  := irc_tile
+HANDOFF_SDC_FAULT_MODE   := func
+HANDOFF_SDC_FAULT_CORNER := ss
+HANDOFF_SDC_FAULT_CLOCK  := clk
+HANDOFF_SDC_FAULT        := $(HANDOFF_SDC_FAULT_LEVEL)_$(HANDOFF_SDC_FAULT_MODE)_$(HANDOFF_SDC_FAULT_CORNER)
+HANDOFF_SDC_FAULT_DIR    := $(HANDOFF_SDC_WORK)/fault
+HANDOFF_SDC_FAULT_SOURCE := constraints/$(HANDOFF_SDC_FAULT_LEVEL)_$(HANDOFF_SDC_FAULT_MODE).sdc
+HANDOFF_SDC_FAULT_COPY   := $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).sdc
+
+$(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).working.tsv:
+	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_SOURCE),$@)
+
+$(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).fault.tsv:
+	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_COPY),$@)
+
+handoff-sdc-fault-slacks: $(addprefix $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT),.working.tsv .fault.tsv)
+
+handoff-sdc-fault: handoff-sdc
+	@rm -rf $(HANDOFF_SDC_FAULT_DIR)
+	@mkdir -p $(HANDOFF_SDC_FAULT_DIR)
+	@python3 scripts/handoff/fault_sdc.py \
+	  $(HANDOFF_DIR)/$(HANDOFF_SDC_FAULT_LEVEL)/$(HANDOFF_SDC_FAULT).sdc \
+	  $(HANDOFF_SDC_WORK)/$(HANDOFF_SDC_FAULT).reference.tsv \
+	  $(HANDOFF_SDC_FAULT_COPY) --clock $(HANDOFF_SDC_FAULT_CLOCK) --tolerance $(HANDOFF_SDC_TOLERANCE_PS)
+	@$(MAKE) --no-print-directory -j$(HANDOFF_THREADS) handoff-sdc-fault-slacks
+	@result=$(HANDOFF_SDC_FAULT_DIR)/compare.txt; \
+	python3 scripts/handoff/sdc_compare.py --name handoff_sdc_fault --tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
+	  --pair "$(HANDOFF_SDC_FAULT_LEVEL) $(HANDOFF_SDC_FAULT_MODE) $(HANDOFF_SDC_FAULT_CORNER)" \
+	  $(addprefix $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT),.working.tsv .fault.tsv) > $$result; \
+	cat $$result; \
+	if grep -Eq '^CHECK handoff_sdc_fault FAIL [0-9.]+ ' $$result \
+	   && grep -Eq '^SDC .* over [1-9][0-9]* missing 0 FAIL$$' $$result; then \
+	  echo "handoff-sdc-fault: the comparison fails on the moved $(HANDOFF_SDC_FAULT_CLOCK) reference pin, as it must"; \
+	else \
+	  echo "handoff-sdc-fault: the moved $(HANDOFF_SDC_FAULT_CLOCK) reference pin was not caught"; exit 1; \
+	fi
+
+handoff-check: handoff-sdc-check
+handoff-check-fault: handoff-sdc-fault
 
 endif

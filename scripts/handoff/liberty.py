@@ -1,8 +1,10 @@
 # ============================================================================
 # liberty.py : Liberty reader and table lookup
 # ============================================================================
+import argparse
 import bisect
 import re
+import sys
 
 TOKEN = re.compile(r'\s*(?:("(?:[^"\\]|\\.)*")|([(){}:;,])|([^\s(){}:;,"]+))')
 
@@ -234,3 +236,76 @@ def cell_pins(cell):
         elif group.kind in ("bus", "bundle"):
             pending += group.groups
     return pins
+
+
+# ----------------------------------------------------------------------------
+# Faulted copies
+# ----------------------------------------------------------------------------
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+
+def spans(text, start, end, kind):
+    """(arguments, body start, body end) of every group of kind in text[start:end]."""
+    pattern = re.compile(rf"\b{kind}\s*\(([^)]*)\)\s*\{{")
+    position = start
+    while True:
+        match = pattern.search(text, position, end)
+        if not match:
+            return
+        depth, cursor = 1, match.end()
+        while depth:
+            if cursor >= end:
+                raise LibertyError(f"group {kind}({match.group(1)}) is not closed")
+            depth += {"{": 1, "}": -1}.get(text[cursor], 0)
+            cursor += 1
+        yield match.group(1).strip().strip('"'), match.end(), cursor - 1
+        position = cursor
+
+
+def lengthen(text, pin, picoseconds):
+    """Text with every delay table of the pin's rising_edge arcs raised by
+    picoseconds, and the number of tables changed. Nothing else of the text
+    changes."""
+    found = [(start, end) for name, start, end in spans(text, 0, len(text), "pin") if name == pin]
+    if len(found) != 1:
+        raise LibertyError(f"expected one pin {pin}, found {len(found)}")
+    edits = []
+    for _, start, end in spans(text, *found[0], "timing"):
+        if not re.search(r'timing_type\s*:\s*"?rising_edge"?\s*;', text[start:end]):
+            continue
+        for kind in ("cell_rise", "cell_fall"):
+            for _, table_start, table_end in spans(text, start, end, kind):
+                values = re.compile(r"values\s*\(([^;]*?)\)\s*;").search(text, table_start, table_end)
+                if not values:
+                    raise LibertyError(f"{pin}: {kind} table without values")
+                raised = NUMBER.sub(lambda number: f"{float(number.group(0)) + picoseconds:g}", values.group(1))
+                edits.append((values.start(1), values.end(1), raised))
+    if not edits:
+        raise LibertyError(f"pin {pin} has no rising_edge delay table")
+    for first, last, raised in sorted(edits, reverse=True):
+        text = text[:first] + raised + text[last:]
+    return text, len(edits)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy a Liberty file with one output's clock-to-output arcs lengthened.")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--pin", required=True)
+    parser.add_argument("--by", type=float, required=True, help="ps added to every delay of the arcs")
+    arguments = parser.parse_args()
+    try:
+        with open(arguments.source) as source:
+            text, tables = lengthen(source.read(), arguments.pin, arguments.by)
+    except (OSError, LibertyError) as error:
+        sys.stderr.write(f"liberty: {error}\n")
+        return 1
+    with open(arguments.target, "w") as target:
+        target.write(text)
+    print(f"FAULT {arguments.pin} rising_edge delays lengthened by {arguments.by:+g} ps "
+          f"in {tables} tables of {arguments.target}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

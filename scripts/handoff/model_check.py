@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# model_check.py : timing view against its level's port timing
+# model_check.py : timing view against its level's timing and budgets
 # ============================================================================
 import argparse
 import math
@@ -27,15 +27,25 @@ class CheckError(Exception):
 # Level timing
 # ----------------------------------------------------------------------------
 def read_timing(path):
+    header = {}
     clocks = {}
     ports = {}
     rows = []
+    complete = False
     with open(path) as source:
         for line in source:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "clock":
+            if complete:
+                raise CheckError(f"{path} goes on after its end line")
+            if fields[0] == "end":
+                complete = True
+            elif fields[0] in ("level", "corner", "mode"):
+                header[fields[0]] = fields[1]
+            elif fields[0] == "clock":
                 clocks[fields[1]] = fields[2]
             elif fields[0] == "port":
+                if len(fields) < 3 or len(fields) != {"input": 6, "output": 5}.get(fields[2]):
+                    raise CheckError(f"{path} has an unreadable port line: {line.strip()[:60]!r}")
                 ports[fields[1]] = {"direction": fields[2], "clock": fields[3] == "1",
                                     "values": [float(value) for value in fields[4:]]}
             elif fields[0] == "path":
@@ -46,9 +56,13 @@ def read_timing(path):
                              "role": role, "endpoint": endpoint, "start": float(start),
                              "arrival": float(arrival), "clock_delay": float(clock_delay),
                              "margin": float(margin), "crpr": float(crpr), "slack": float(slack)})
+            else:
+                raise CheckError(f"{path} has an unreadable line: {line.strip()[:60]!r}")
+    if not complete:
+        raise CheckError(f"{path} is cut short, it has no end line")
     if not ports:
         raise CheckError(f"{path} lists no ports")
-    return clocks, ports, rows
+    return header, clocks, ports, rows
 
 
 def level_values(clocks, ports, rows):
@@ -68,7 +82,7 @@ def level_values(clocks, ports, rows):
         entry["margin"] = min(entry["margin"], margin)
         entry["crpr"] = max(entry["crpr"], crpr)
 
-    unclocked = 0
+    unclocked = []
     for row in rows:
         crpr = abs(row["crpr"])
         margin = row["slack"] - crpr
@@ -78,7 +92,7 @@ def level_values(clocks, ports, rows):
             # A bound with no capture clock ends at a plain pin, which no
             # check of a timing view can stand for.
             if row["role"] == "path_delay" and row["capture"] == "-":
-                unclocked += 1
+                unclocked.append(row)
                 continue
             if row["role"] == "path_delay":
                 row["role"] = "setup" if row["side"] == "max" else "hold"
@@ -256,38 +270,11 @@ def worst(rows, field, pick):
     return pick(candidates, key=lambda row: row[field]) if candidates else None
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Compare a level's Liberty view with its port timing.")
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--corner", required=True)
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--timing", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--tolerance", type=float, required=True, help="largest mismatch in ps")
-    parser.add_argument("--free-ports", nargs="*", default=[],
-                        help="ports the view frees from case analysis, left out of the budgets")
-    arguments = parser.parse_args()
+def report_comparison(arguments, rows, problems, skipped, unclocked, bend):
     name = f"handoff_model_{arguments.level}_{arguments.corner}"
     tolerance = f"{arguments.tolerance:g}"
-
-    try:
-        clocks, ports, paths = read_timing(arguments.timing)
-        level, unknown_ends, unclocked = level_values(clocks, ports, paths)
-        model, unsupported, skipped, bend, pins = model_values(arguments.liberty, arguments.level, clocks, ports)
-    except (OSError, ValueError, liberty.LibertyError, CheckError) as error:
-        print(f"MODEL {arguments.level} {arguments.corner} cannot run: {error}")
-        print(f"CHECK {name} FAIL cannot-run {tolerance}")
-        return 1
-
-    rows = compare(model, level)
-    write_report(arguments.report, rows)
-
-    problems = [f"{problem} (unparsed arc)" for problem in unsupported]
-    problems += [f"{end} (unparsed path end)" for end in unknown_ends]
-    problems += [f"{port}: port without a pin in the model" for port in sorted(set(ports) - pins)]
-    problems += [f"{pin}: pin without a port in the level" for pin in sorted(pins - set(ports))]
-    problems += [f"{row['port']} {row['transition']} {row['quantity']}: {row['note']}"
-                 for row in rows if row["note"]]
+    problems = problems + [f"{row['port']} {row['transition']} {row['quantity']}: {row['note']}"
+                           for row in rows if row["note"]]
     for problem in problems[:20]:
         print(f"  {problem}")
     if len(problems) > 20:
@@ -319,10 +306,163 @@ def main():
     if problems or not compared:
         figure = plain(largest['mismatch']) if largest else "no-values"
         print(f"CHECK {name} FAIL {figure} {tolerance}")
-        return 1
+        return False
     verdict = "PASS" if largest["mismatch"] <= arguments.tolerance else "FAIL"
     print(f"CHECK {name} {verdict} {largest['mismatch']:.2f} {tolerance}")
-    return 0 if verdict == "PASS" else 1
+    return verdict == "PASS"
+
+
+# ----------------------------------------------------------------------------
+# Budget margins
+# ----------------------------------------------------------------------------
+# The level above times the view without reconvergence credit, so the margin
+# of an arc is the level's own margin less its credit, moved by the arc's
+# difference from the level, as in the comparison. In shift mode the view
+# still holds the arcs of the func constraints it was written from, while
+# the level is timed with the shift constraints. The arc values are then the
+# view's, and the period, budget and reference latency at the port come from
+# the shift session. An arc without a path in the mode, or a path without an
+# arc, has no margin and is listed as not judged. An arc with more margin
+# through the view than the level has in the mode is listed as optimistic.
+def judge(rows, unclocked, ports, clock_ports, free_ports, mode, tolerance):
+    entries = []
+    for row in rows:
+        entry = {key: row[key] for key in ("port", "transition", "quantity", "clock", "model", "level", "crpr")}
+        entry.update(margin=None, level_margin=row["level_margin"], verdict="unjudged", note="")
+        if row["port"] in free_ports:
+            entry["verdict"] = "free"
+            entry["note"] = "left out of the func budgets"
+        elif row["model"] is None:
+            entry["note"] = f"path in the {mode} timing of the level without an arc in the view"
+        elif row["exempt"]:
+            entry["note"] = f"no path on this side in the {mode} timing of the level, the other side is timed"
+        elif row["level"] is None:
+            entry["note"] = f"arc of the view without a path in the {mode} timing of the level"
+        else:
+            entry["margin"] = row["model_margin"]
+            entry["verdict"] = "pass" if entry["margin"] >= 0 else "FAIL"
+            if entry["margin"] - entry["level_margin"] > tolerance:
+                entry["note"] = "optimistic, more margin than the level's own"
+        entries.append(entry)
+
+    for row in unclocked:
+        entries.append({"port": row["port"], "transition": row["transition"],
+                        "quantity": "setup" if row["side"] == "max" else "hold", "clock": None,
+                        "model": None, "level": None, "crpr": None, "margin": None, "level_margin": None,
+                        "verdict": "free" if row["port"] in free_ports else "unjudged",
+                        "note": f"bound to {row['endpoint']}, which has no capture clock"})
+
+    timed = {entry["port"] for entry in entries}
+    for port in sorted(set(ports) - timed - clock_ports):
+        entries.append({"port": port, "transition": "-", "quantity": "-", "clock": None,
+                        "model": None, "level": None, "crpr": None, "margin": None, "level_margin": None,
+                        "verdict": "free" if port in free_ports else "untimed",
+                        "note": f"no arc in the view and no path in the {mode} timing of the level"})
+    return entries
+
+
+def write_budget(path, entries):
+    with open(path, "w") as report:
+        report.write("port\ttransition\tquantity\tclock\tmodel_ps\tlevel_ps\tmargin_ps"
+                     "\tlevel_margin_ps\tcrpr_ps\tverdict\tnote\n")
+        for entry in entries:
+            report.write("\t".join([entry["port"], entry["transition"], entry["quantity"], entry["clock"] or "-",
+                                    plain(entry["model"]), plain(entry["level"]), signed(entry["margin"]),
+                                    signed(entry["level_margin"]), plain(entry["crpr"]),
+                                    entry["verdict"], entry["note"]]) + "\n")
+
+
+def report_budget(arguments, entries, parse_problems, skipped):
+    name = f"handoff_budget_{arguments.level}_{arguments.mode}_{arguments.corner}"
+    label = f"{arguments.level} {arguments.mode} {arguments.corner}"
+
+    def arc(entry):
+        return f"{entry['port']} {entry['transition']} {entry['quantity']} {entry['clock'] or '-'}"
+
+    judged = [entry for entry in entries if entry["margin"] is not None]
+    short = sorted((entry for entry in judged if entry["verdict"] == "FAIL"), key=lambda entry: entry["margin"])
+    unjudged = [entry for entry in entries if entry["verdict"] == "unjudged"]
+    untimed = [entry for entry in entries if entry["verdict"] == "untimed"]
+    optimistic = [entry for entry in judged if entry["note"].startswith("optimistic")]
+    listing = [f"short: {arc(entry)} {entry['margin']:+.2f} ps" for entry in short]
+    listing += [f"not judged: {arc(entry)}: {entry['note']}" for entry in unjudged]
+    listing += [f"untimed: {entry['port']}: {entry['note']}" for entry in untimed]
+    listing += [f"optimistic: {arc(entry)} {entry['margin']:+.2f} ps through the view, "
+                f"{entry['level_margin']:+.2f} ps in the level" for entry in optimistic]
+    listing += [f"{problem}, no margin is judged" for problem in parse_problems]
+    for line in listing[:30]:
+        print(f"  {line}")
+    if len(listing) > 30:
+        print(f"  ... {len(listing) - 30} more in {arguments.budget_report}")
+
+    figures = []
+    for quantity in QUANTITIES:
+        chosen = worst([entry for entry in judged if entry["quantity"] == quantity], "margin", min)
+        figures.append(f"{quantity} {signed(chosen and chosen['margin'])}")
+    lowest = worst(judged, "margin", min)
+    arcs = sum(1 for entry in entries if entry["model"] is not None)
+    free = sum(1 for entry in entries if entry["verdict"] == "free")
+    print(f"BUDGET {label} arcs {arcs} judged {len(judged)} free {free} unjudged {len(unjudged)} "
+          f"untimed {len(untimed)} optimistic {len(optimistic)} clock_checks {skipped} {' '.join(figures)} "
+          f"worst {signed(lowest and lowest['margin'])} ({arc(lowest) if lowest else '-'})")
+
+    if parse_problems or lowest is None:
+        print(f"CHECK {name} FAIL {'unparsed' if parse_problems else 'no-values'} 0")
+        return False
+    verdict = "PASS" if lowest["margin"] >= 0 else "FAIL"
+    print(f"CHECK {name} {verdict} {lowest['margin']:+.2f} 0")
+    return verdict == "PASS"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a level's Liberty view against its port timing and budgets.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--mode", required=True, choices=("func", "shift"),
+                        help="mode of the constraints the level was timed with")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--timing", required=True)
+    parser.add_argument("--report", help="comparison table, func mode only")
+    parser.add_argument("--budget-report", required=True, help="budget margin table")
+    parser.add_argument("--tolerance", type=float, required=True, help="largest mismatch in ps")
+    parser.add_argument("--free-ports", nargs="*", default=[],
+                        help="ports the view frees from case analysis, left out of the budgets")
+    arguments = parser.parse_args()
+    comparing = arguments.mode == "func"
+    if comparing and not arguments.report:
+        parser.error("func mode needs --report")
+
+    try:
+        header, clocks, ports, paths = read_timing(arguments.timing)
+        for key, expected in (("level", arguments.level), ("corner", arguments.corner), ("mode", arguments.mode)):
+            if header.get(key) != expected:
+                raise CheckError(f"{arguments.timing} holds {key} {header.get(key, 'none')}, not {expected}")
+        level, unknown_ends, unclocked = level_values(clocks, ports, paths)
+        model, unsupported, skipped, bend, pins = model_values(arguments.liberty, arguments.level, clocks, ports)
+    except (OSError, ValueError, liberty.LibertyError, CheckError) as error:
+        if comparing:
+            print(f"MODEL {arguments.level} {arguments.corner} cannot run: {error}")
+            print(f"CHECK handoff_model_{arguments.level}_{arguments.corner} FAIL cannot-run {arguments.tolerance:g}")
+        print(f"BUDGET {arguments.level} {arguments.mode} {arguments.corner} cannot run: {error}")
+        print(f"CHECK handoff_budget_{arguments.level}_{arguments.mode}_{arguments.corner} FAIL cannot-run 0")
+        return 1
+
+    rows = compare(model, level)
+    problems = [f"{problem} (unparsed arc)" for problem in unsupported]
+    problems += [f"{end} (unparsed path end)" for end in unknown_ends]
+    problems += [f"{port}: port without a pin in the model" for port in sorted(set(ports) - pins)]
+    problems += [f"{pin}: pin without a port in the level" for pin in sorted(pins - set(ports))]
+
+    passed = True
+    if comparing:
+        write_report(arguments.report, rows)
+        passed = report_comparison(arguments, rows, problems, skipped, len(unclocked), bend)
+
+    entries = judge(rows, unclocked, ports, set(clocks.values()), set(arguments.free_ports),
+                    arguments.mode, arguments.tolerance)
+    write_budget(arguments.budget_report, entries)
+    passed = report_budget(arguments, entries, problems, skipped) and passed
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -33,6 +33,13 @@ set record [open $::env(HANDOFF_TIMING) w]
 puts $record "level\t$level"
 puts $record "corner\t$::env(VIEW_CORNER)"
 
+# Mode of the constraints read above
+set mode func
+if {[info exists ::env(HANDOFF_MODE)]} {
+  set mode $::env(HANDOFF_MODE)
+}
+puts $record "mode\t$mode"
+
 proc ps {seconds} {
   format %.4f [sta::time_sta_ui $seconds]
 }
@@ -130,5 +137,7 @@ port_paths output [all_outputs] to
 unset_timing_derate
 port_paths output_underated [all_outputs] to
 
+# The reader takes a record without this line as cut short
+puts $record "end"
 close $record
-puts "PORT_TIMING $level $::env(VIEW_CORNER) written to $::env(HANDOFF_TIMING)"
+puts "PORT_TIMING $level $::env(VIEW_CORNER) $mode written to $::env(HANDOFF_TIMING)"
