@@ -30,8 +30,8 @@ if {$::clock_tree_built} {
 # ============================================================================
 
 # Shift mode holds the reset synchronizers bypassed. The shift enable is not
-# held: it is timed as a shift input against both clocks below, so its tree
-# has a setup and a hold check at the core chains and at the ring chain.
+# held: it is timed as a shift input below, so its tree has a setup and a
+# hold check at the core chains, the tiles and the ring chain.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -87,30 +87,17 @@ set_input_delay  {*}$ring -min 0    $ring_inputs
 set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 
-# Shift enable at the ring chain
-set_input_delay  {*}$ring -max 3000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$ring -min 0    -add_delay [get_ports scan_en]
-
 # ============================================================================
 # Crossings and asynchronous inputs
 # ============================================================================
 
-# Functional paths between the two clock domains still pass through the
-# synchronizers in this mode, so they keep the functional one-period bound.
-set_max_delay -ignore_clock_latency 869.5 -from [get_clocks clk] -to [get_clocks ring_clk]
-# Hold is not checked across the synchronizers.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Same bound for the ring to core direction.
-set_max_delay -ignore_clock_latency 869.5 -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold is not checked across the synchronizers.
+# Both clock ports carry the tester's one shift clock in this mode, so paths
+# between clk and ring_clk are timed as paths of one clock, the scan_en tree
+# into the ring chain among them. Ring to core hold is not checked: every
+# scan flop takes SI while scan_en is high, so the functional paths from the
+# ring node capture nothing, and no chain crosses between the clocks. The
+# ring tree reaches its flops about 170 ps before the core tree reaches its.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# scan_en carries one input delay for each clock, and each delay is checked
-# at the registers of its own clock. The pairs that cross, its clk delay at
-# the ring chain and its ring_clk delay at the core chains and tiles, are no
-# path of the tester, which times the enable against each clock alone.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # With the synchronizers bypassed the reset pins reach every register, so
 # they are bounded to one core period rather than given a port budget.

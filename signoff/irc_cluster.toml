@@ -4,6 +4,11 @@
 include = ["signoff/irc_cluster.limits.toml", "signoff/irc_cluster.bumps.toml"]
 design  = "designs/irc_cluster.json"
 
+# In shift mode both clock ports carry the tester's one shift clock, and the
+# shift constraints time the two as one clock. The func constraints bound
+# them as asynchronous, so they stay unrelated there.
+related_clocks = [["clk", "ring_clk"]]
+
 [files]
 synth = "build/irc_cluster/synth/irc_cluster.v"
 def   = "build/irc_cluster/6_final.def"
@@ -81,14 +86,6 @@ reason = "four-phase request level from the ring node into clk"
 scheme = "qualified"
 from   = ["u_ring.u_node.req_write", "u_ring.u_node.req_index", "u_ring.u_node.req_wdata"]
 reason = "access descriptor held stable by the ring side while req is high"
-
-# In shift mode scan_en is timed rather than held, so the crossing check
-# takes it as 0 and meets the functional crossings with test_mode at 1.
-[[crossing]]
-scheme = "other"
-from   = ["u_ring.u_node.req_write", "u_ring.u_node.req_index", "u_ring.u_node.req_wdata"]
-modes  = ["shift"]
-reason = "same logic as the qualified func crossing, with test_mode bypassing the reset synchronizers in the path of the qualifying enable; the ring side holds the descriptor while req is high, and the tester keeps the ring idle during scan tests"
 
 # Core to ring handshake and reset status
 [[crossing]]
