@@ -199,6 +199,12 @@ handoff-check-fault: handoff
 HANDOFF_SDC_WORK          := $(HANDOFF_WORK)/sdc
 HANDOFF_SDC_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_STA               ?= sta
+HANDOFF_OPENROAD          ?= openroad
+
+# The reference pins are resolved in the sign-off command's own timer, with
+# the LEF views that let its helper leave the macros out of the mean. A plain
+# timer without them takes the macros in and picks a register up to 1.7 ps
+# away at TT.
 
 # Largest port slack difference allowed between the working and delivered
 # SDC, in ps. For the working SDC the timer's helper picks its own register
@@ -220,8 +226,8 @@ handoff-sdc: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 	  $(call handoff_env,$${level},$${corner}) RESULT_DIR=$(HANDOFF_SDC_WORK)/$$name SYNTH_DIR=$(HANDOFF_SDC_WORK)/$$name \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF_DIR)/$$level/$${level}_$$corner.spef \
 	  HANDOFF_SDC_SOURCE=constraints/$${level}_$$mode.sdc HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$$level/$$name.sdc \
-	  HANDOFF_SDC_RECORD=$(HANDOFF_SDC_WORK)/$$name.reference.tsv \
-	  $(PNR_RUN) scripts/handoff/delivered_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  HANDOFF_SDC_RECORD=$(HANDOFF_SDC_WORK)/$$name.reference.tsv PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
+	  $(HANDOFF_OPENROAD) -no_splash -exit scripts/handoff/delivered_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^REFERENCE ' $$log | cut -d ' ' -f 2-; \
 	  echo "[handoff] $$name SDC $$(( $$(date +%s) - start )) s"; \
 	done; done; done
@@ -230,12 +236,18 @@ handoff-sdc: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 # Check
 # ----------------------------------------------------------------------------
 # The port slacks of each level, mode and corner are timed twice, with the
-# working SDC and with the delivered one, both read as written. The kit cells
-# are read as flow/common/setup.tcl reads them, then the macro and tile views.
+# working SDC in the sign-off command's timer and with the delivered one in a
+# plain timer, both read as written. The kit cells are read as
+# flow/common/setup.tcl reads them, then the macro and tile views.
 handoff_sdc_liberty_irc_tile    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 handoff_sdc_liberty_irc_cluster = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_DIR)/irc_tile/irc_tile_$(1).lib
+handoff_sdc_lefs_common         = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
+  $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef))
+handoff_sdc_lefs_irc_tile       = $(handoff_sdc_lefs_common) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+handoff_sdc_lefs_irc_cluster    = $(handoff_sdc_lefs_common) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(HANDOFF_DIR)/irc_tile/irc_tile.lef
 
-# port_slacks: level, corner, SDC, slack list
+# port_slacks: level, corner, SDC, slack list, timer, LEF files
 # A session that fails leaves no list, and the comparison reports it.
 define port_slacks
 mkdir -p $(dir $(4)) $(HANDOFF_WORK)/logs; \
@@ -244,8 +256,8 @@ start=$$(date +%s); \
 rm -f $(4); \
 if LEVEL=$(1) VIEW_CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LIBERTY="$(call handoff_sdc_liberty_$(1),$(2))" \
    HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
-   HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) \
-   $(HANDOFF_STA) -no_splash -threads 1 -exit scripts/handoff/port_slacks.tcl > $$log 2>&1; then \
+   HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) HANDOFF_LEFS="$(6)" \
+   $(5) -no_splash -threads 1 -exit scripts/handoff/port_slacks.tcl > $$log 2>&1; then \
   echo "[handoff] $(notdir $(4)) $$(( $$(date +%s) - start )) s"; \
 else \
   echo "[handoff] $(notdir $(4)) cannot run: the timing session failed (log $$log)"; \
@@ -255,10 +267,10 @@ endef
 # slack_rules: level, mode, corner
 define slack_rules
 $(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).working.tsv:
-	@$$(call port_slacks,$(1),$(3),constraints/$(1)_$(2).sdc,$$@)
+	@$$(call port_slacks,$(1),$(3),constraints/$(1)_$(2).sdc,$$@,$(HANDOFF_OPENROAD),$(handoff_sdc_lefs_$(1)))
 
 $(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).delivered.tsv:
-	@$$(call port_slacks,$(1),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$$@)
+	@$$(call port_slacks,$(1),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$$@,$(HANDOFF_STA),)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -300,10 +312,10 @@ HANDOFF_SDC_FAULT_SOURCE := constraints/$(HANDOFF_SDC_FAULT_LEVEL)_$(HANDOFF_SDC
 HANDOFF_SDC_FAULT_COPY   := $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).sdc
 
 $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).working.tsv:
-	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_SOURCE),$@)
+	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_SOURCE),$@,$(HANDOFF_OPENROAD),$(handoff_sdc_lefs_$(HANDOFF_SDC_FAULT_LEVEL)))
 
 $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).fault.tsv:
-	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_COPY),$@)
+	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_COPY),$@,$(HANDOFF_STA),)
 
 handoff-sdc-fault-slacks: $(addprefix $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT),.working.tsv .fault.tsv)
 

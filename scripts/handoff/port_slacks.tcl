@@ -43,6 +43,16 @@ foreach file $liberty_files {
 # ----------------------------------------------------------------------------
 # Netlist, parasitics and constraints
 # ----------------------------------------------------------------------------
+# With LEF views the session knows the macros, as sign-off's does, and the
+# helper of the working SDC leaves them out of the mean clock arrival.
+if {[info exists ::env(HANDOFF_LEFS)] && $::env(HANDOFF_LEFS) ne ""} {
+  foreach file $::env(HANDOFF_LEFS) {
+    if {![file exists $file]} {
+      fail "no LEF file $file"
+    }
+    read_lef $file
+  }
+}
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $level
 
