@@ -129,13 +129,14 @@ else
 fi
 
 # ============================================================================
-# Clock: one tile clock buffer moved 150 um away from its sinks
+# Clock: the first tile clock buffer of the fourth level or below, moved
+# 150 um away from its sinks
 # ============================================================================
 def=$out/tile_clock_buffer_moved.def
 python3 - build/irc_tile/6_final.def "$def" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
-pattern = re.compile(r"(- clkbuf_4_0__f_clk \S+ \+ SOURCE TIMING \+ PLACED \( )(-?\d+) (-?\d+)( \))")
+pattern = re.compile(r"(- clkbuf_[4-9]_\d+_\S*clk \S+ \+ SOURCE TIMING \+ PLACED \( )(-?\d+) (-?\d+)( \))")
 def moved(m):
     x = int(m.group(2))
     x = x - 150000 if x > 150000 else x + 150000
@@ -148,7 +149,7 @@ if [ $? -eq 0 ]; then
       $timer scripts/checks/clock_check.tcl > "$out/clock.log" 2>&1
     verdict clock_skew $? "$out/clock.log"
 else
-    cannot_build clock_skew "no clkbuf_4_0__f_clk in the tile"
+    cannot_build clock_skew "no clock buffer of the fourth level or below in the tile"
 fi
 
 # ============================================================================
