@@ -44,18 +44,18 @@ layout, taps, clock tree, repair and hold buffers included, fill left out.
 ==========  =========  ===========  ==========  ==========  ======  ===========================
 Level       Planned    Synthesized  Placed      Finished    Macros  Macro content
 ==========  =========  ===========  ==========  ==========  ======  ===========================
-tile        78,000     57,533       67,283      68,740      20      8 panel banks, 2 residual
+tile        78,000     57,533       67,285      68,292      20      8 panel banks, 2 residual
                                                                     banks
-top         30,000     35,414       53,480      63,202      4       x and b stores
-cluster     340,000    265,546      322,612     338,162     84      four tiles and the top
+top         30,000     35,414       53,440      62,360      4       x and b stores
+cluster     340,000    265,546      322,580     335,528     84      four tiles and the top
 ==========  =========  ===========  ==========  ==========  ======  ===========================
 
-The measured counts come from the layout of sign-off run 5 (synthesis, and the
-placement and final stage summaries). Of the top's 53,480 placed cells, 12,177
-are tap cells of the rows in the band and margins and 5,891 are buffers of the
-ports, the scan chains and repair. The finished top holds 15,604 buffers, the
-clock tree and hold repair among them. The tile's placed count holds 3,895
-taps and 2,060 buffers, its finished count 3,578 buffers.
+The measured counts come from the layout of sign-off run 6 (synthesis, and the
+placement and final stage summaries). Of the top's placed cells, 12,177 are
+tap cells of the rows in the band and margins, and most of the rest beside
+the logic are buffers of the ports, the scan chains and repair. The finished
+counts add the clock trees, hold repair and the delay cells of the input
+ports (26 in the tile, 43 in the top).
 
 2. Tile
 =======
@@ -167,9 +167,15 @@ shift      ``clk``       10,000       25                8
 shift      ``ring_clk``  10,000       100               8
 =========  ============  ===========  ================  ================
 
-``clk`` and ``ring_clk`` are asynchronous. Every path between them goes through
-the ring handshake's synchronizers and is bounded at one ``clk`` period with a
-maximum delay that ignores clock latency.
+In func mode ``clk`` and ``ring_clk`` are asynchronous. Every path between
+them goes through the ring handshake's synchronizers and is bounded at one
+``clk`` period with a maximum delay that ignores clock latency. In shift mode
+the tester drives both ports with its one shift clock, so the two are timed as
+one clock. ``scan_en`` then reaches the ring chain as a path of that clock,
+under the same 3.0 ns budget as the core chains. Hold from ``ring_clk`` to
+``clk`` is not checked in shift mode, because every scan flop takes its scan
+input while ``scan_en`` is high and the ring's tree is about 170 ps shorter
+than the core's.
 
 4.2 Port budgets
 ----------------
@@ -188,6 +194,19 @@ scan, shift mode                     3,000        3,000
 tile ports                           521.7        521.7
 ===================================  ===========  ============
 
+The budgets count from the register whose clock arrival is nearest the mean,
+chosen at each corner. The accelerator's top-level team times the cluster
+through its timing views, which carry no clock reconvergence credit and no
+driving cell, so every port arc must meet its budget without them, at SS, TT
+and FF in both modes. Two rules in the layout serve this. The tile's scan
+outputs are driven by BUFx12f cells, because those of tiles 0 and 2 cross the
+band to the east edge under the 390 ps func budget. The final repair of both
+levels leaves every input's hold 12 ps above its bound at each corner, judged
+against that corner's reference register without the driving cell and the
+credit. The flow's sessions load several corners, and their common reference
+register lay up to 16.6 ps from the FF one. The 12 ps also cover the input
+slew, which a view takes as sharp (about 8 ps at the tile's SS corner).
+
 4.3 Clock tree
 --------------
 
@@ -200,8 +219,8 @@ non-default rule.
 
 The insertion delay budget is 300 ps in the top and 340 ps in the tile, derates
 included, against the 650 ps limit. The top's share was planned at 260 ps. The
-routed trunk reaches the tile pins in 260 to 261 ps over its 590 um (sign-off
-run 5, up to 276 ps in earlier layouts), so the share
+routed trunk reaches the tile pins in 273 to 281 ps over its 590 um (sign-off
+run 6, 260 to 276 ps in earlier layouts), so the share
 is set at 300 ps, which leaves 10 ps with the tile's 340 ps. The skew limit is 60 ps inside a tile (flops
 and macro clock pins) and 120 ps across the cluster. Top registers that drive
 tile pins and the tile's port registers stay within 40 ps of each other, so the
@@ -310,6 +329,27 @@ their drops add: 1% in the tile and 2% in the top. The SRAM views carry no power
 figures, so the drop analysis uses 3 mW per 128x64 macro and 7 mW per 256x128
 macro. Both are estimates, and every drop figure that rests on them is marked as
 an estimate.
+
+The sign-off command's power analysis adds the configuration's macro figure to
+the power that each macro's own Liberty view gives in the workload. The
+128x64 view already carries about 3.2 mW there, so each 128x64 macro counts
+about 6.2 mW and each 256x128 about 10.2 mW, and the power and drop figures of
+sign-off are conservative. The table below sets the figures of sign-off run 6
+beside the same power with the specification's macro figures alone, in mW.
+
+=============================  ==============  ===========================
+Figure                         Sign-off run 6  Specification's SRAM figures
+=============================  ==============  ===========================
+tile, 20 x 128x64 macros       124.7           60.0 (20 x 3)
+tile                           152.3           87.6 (152.3 - 124.7 + 60.0)
+top, 4 x 256x128 macros        40.9            28.0 (4 x 7)
+top logic                      22.4            22.4
+cluster                        672.4           400.8 (4 x 87.6 + 28.0 + 22.4)
+=============================  ==============  ===========================
+
+The SRAMs draw 539.6 mW of the cluster's 672.4 mW in sign-off and 268 mW on
+the specification's figures. The top's logic is the cluster's power less the
+macro power of the report (672.4 - 650.0), which counts each tile as a macro.
 
 The top's drop is computed with one feed point for each bump of the
 accelerator: each rail's bumps form a 40 um square grid, and the VDD and VSS
