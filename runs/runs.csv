@@ -25,3 +25,7 @@ tile_3,irc_tile,2026-12-21,signoff,,,,0,0,28990,62.9,68740,tile drop fed at the 
 ci_1,both,2026-12-21,ci,,,,,,,,,CI steps side by side with pinned threads: clean run 718 s against 2005 s
 signoff_5,both,2026-12-21,signoff,23.5/17.1,0.0,4.6/6.2,0,0,28990/175627,62.9/73.6,68740/63202,release run from a clean checkout: tile SIGNOFF PASS; cluster open on the ir tool item alone; figures recorded in runs/signoff.csv
 checks_4,both,2026-12-21,checks,11.7,0.0,6.3,0,0,28990/175627,62.9/73.6,68740/63202,target checks of the release layout: all pass; aspect 1.301; insertion 504.5 ps; macros 3.0 to 36.2 ps ahead; flat slack shown
+views_1,both,2026-12-22,signoff,20.7/22.5,0.0,4.1/8.2,0,0,28990/175627,62.8/73.5,68292/62360,port budgets through the timing views: release 1.0 cluster view 7.67 ps short on scan_out[1]; tile scan outputs on BUFx12f and input hold kept 12 ps at every corner; worst arc now +5.02 ps tile and +15.61 ps cluster
+shift_2,irc_cluster,2026-12-22,signoff,4545/5390,0.0,16.0/334.1,0,0,175627,73.5,62360,ring chain enable timed in shift mode with clk and ring_clk related there; core chains then ring chain; false paths on the crossed input delays had failed the constrained check
+handoff_2,both,2026-12-22,handoff,,,,,,,,,delivered SDC per level mode and corner with reference pins written out; port slacks equal to the working constraints within 0.000 ps; layout tool's pins had differed by 1.67 ps at tile TT
+signoff_6,both,2026-12-22,signoff,20.7/22.5,0.0,4.1/8.2,0,0,28990/175627,62.8/73.5,68292/62360,release 1.0.1 from a clean checkout: tile SIGNOFF PASS; cluster open on the ir tool item alone; every target and hand-off check passes; figures recorded in runs/signoff.csv

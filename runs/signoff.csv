@@ -7,19 +7,19 @@ irc_cluster,bench_load_b_beats_per_cycle,1
 irc_cluster,bench_load_b_copy_beats_per_cycle,0.503
 irc_cluster,bench_load_x_beats_per_cycle,1
 irc_cluster,bench_update_beats_per_cycle,0.503
-irc_cluster,cell_area_um2,7197.33
+irc_cluster,cell_area_um2,7135.79
 irc_cluster,core_area_um2,175505
 irc_cluster,die_area_um2,175627
-irc_cluster,excepted_endpoints,2276
-irc_cluster,exceptions,16
-irc_cluster,hold_slack_ns,0.006194
+irc_cluster,excepted_endpoints,2061
+irc_cluster,exceptions,12
+irc_cluster,hold_slack_ns,0.008157
 irc_cluster,max_delays_ns,0.8695
 irc_cluster,period_ns,0.8695
-irc_cluster,power_mw,673.203
-irc_cluster,setup_slack_ns,0.017117
+irc_cluster,power_mw,672.371
+irc_cluster,setup_slack_ns,0.022493
 irc_cluster,synth_cells,35414
-irc_cluster,timed_endpoints,49969
-irc_cluster,wire_length_um,663980
+irc_cluster,timed_endpoints,50109
+irc_cluster,wire_length_um,671458
 irc_tile,bench_cycles,4777
 irc_tile,bench_fp32_products_per_cycle,32
 irc_tile,bench_fp64_fmas_per_cycle,2.794
@@ -28,15 +28,15 @@ irc_tile,bench_load_b_beats_per_cycle,1
 irc_tile,bench_load_b_copy_beats_per_cycle,0.503
 irc_tile,bench_load_x_beats_per_cycle,1
 irc_tile,bench_update_beats_per_cycle,0.503
-irc_tile,cell_area_um2,10741.7
+irc_tile,cell_area_um2,10705.9
 irc_tile,core_area_um2,28740.2
 irc_tile,die_area_um2,28990.2
 irc_tile,excepted_endpoints,0
 irc_tile,exceptions,1
-irc_tile,hold_slack_ns,0.004633
+irc_tile,hold_slack_ns,0.00406
 irc_tile,period_ns,0.8695
-irc_tile,power_mw,152.418
-irc_tile,setup_slack_ns,0.023483
+irc_tile,power_mw,152.263
+irc_tile,setup_slack_ns,0.020741
 irc_tile,synth_cells,57533
 irc_tile,timed_endpoints,72448
-irc_tile,wire_length_um,515208
+irc_tile,wire_length_um,513107

@@ -13,10 +13,10 @@ residual max-norm. Panels enter on a 256-bit stream, results leave on a
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. Both levels are built at full
-size and routed to GDS with no router or DRC violation: four tiles of
-227 x 127.71 um and a cluster of 478 x 367.42 um (1.301:1), 338,162 cells as
-placed over all levels and 84 macros.
+Release 1.0.1 is the current release (releases are listed below). Both levels
+are built at full size and routed to GDS with no router or DRC violation:
+four tiles of 227 x 127.71 um and a cluster of 478 x 367.42 um (1.301:1),
+335,528 cells in the finished layout over all levels and 84 macros.
 
 - The tile is **signed off**: its whole run ends in SIGNOFF PASS (27 checks).
 - The cluster is **not signed off**. Its whole run ends in SIGNOFF OPEN with
@@ -26,17 +26,29 @@ placed over all levels and 84 macros.
   inside tile 0. The project's own check stands in for it
   (`make checks-top-ir`): the same analysis with each tile's current drawn
   along its M6 pins, where the via arrays under the cluster's M7 straps take
-  it, reads 1.29% and 1.35% against the top's 2% share, and with the pins left
+  it, reads 1.21% and 1.36% against the top's 2% share, and with the pins left
   whole it gives the command's figures.
 - Three of the four mutants that survive the sign-off command's draw are
   proved equivalent (`make formal-mutants`). The result queue's last-flag
   mutant is believed equivalent, with its reason in the plan (section 7.2).
 
-The figures below come from sign-off run 5 ([runs/signoff_5_release.rst](runs/signoff_5_release.rst)),
-a clean checkout of commit 7772b08 with an empty build folder, brought to
-commit 9d6ca84 while it ran (sign-off configuration, pending list and target check scripts),
-and its target checks ([runs/checks_4_release.rst](runs/checks_4_release.rst)).
-Later commits change only documents and run records. Figures that rest on the typical-only SRAM views are estimates.
+The figures below come from sign-off run 6 ([runs/signoff_6_release.rst](runs/signoff_6_release.rst)),
+a clean checkout of commit 3377111 with an empty build folder, its target checks and its
+hand-off checks, which ran at commit d3a7e42 (hand-off scripts only). Later commits change
+only documents, run records and a fault script. Figures that rest on the typical-only SRAM
+views are estimates.
+
+## Releases
+
+Each release is named by the commit whose layouts its sign-off run built.
+
+| Release | Commit | Change | Figures |
+|---|---|---|---|
+| 1.0 | 7772b08 | first release: both levels at full size, tile signed off, cluster open on the drop tool item | sign-off run 5 |
+| 1.0.1 | 3377111 | delivered SDC files that stand alone; every port arc of both timing views meets its budget; the ring chain's scan enable timed in shift mode; layouts rebuilt (tile scan output drivers, input hold at every corner, scan enable slew) | sign-off run 6 |
+
+Release 1.0.1 keeps the RTL, testbenches, model and test cases of release 1.0.
+The documents and run records of later commits describe these layouts.
 
 ## Targets and results
 
@@ -44,32 +56,42 @@ The targets of the specification and the measured results are listed below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS with 5% OCV | 1.15 GHz (869.5 ps) | tile setup +23.5 ps, hold +4.6 ps (FF); cluster setup +17.1 ps, hold +6.2 ps; flat +11.7 ps, +6.3 ps | sign-off run 5; checks run 4 |
-| Ring clock | 250 MHz | met | sign-off run 5 |
-| Scan shift | 100 MHz, 3.0 ns port budgets | tile setup +5.88 ns, hold +4.6 ps; cluster +154.8 ps, +6.2 ps; `scan_en` timed in shift mode | sign-off run 5; shift run 1 |
+| Core clock, SS with 5% OCV | 1.15 GHz (869.5 ps) | tile setup +20.7 ps, hold +4.1 ps (FF); cluster setup +22.5 ps, hold +8.2 ps; flat +13.7 ps, +6.1 ps | sign-off run 6 |
+| Ring clock | 250 MHz | met | sign-off run 6 |
+| Scan shift | 100 MHz, 3.0 ns port budgets | tile setup +6.00 ns, hold +4.1 ps; cluster +147.1 ps, +8.2 ps; `scan_en` timed to every chain, ring chain included | sign-off run 6; shift run 2 |
+| Port budgets through the timing views | every arc, SS, TT and FF, both modes | worst +5.02 ps (tile, `scan_in[5]` hold at SS), +15.61 ps (cluster, `pnl_data[24]` hold at FF) | sign-off run 6 views; views run 1 |
 | FP32 throughput | 32 products a cycle | 32.000 | bench `+test=workload` |
 | FP64 throughput | 8 FMAs a cycle | 8.000 issued while every tile holds a panel (2.000 a tile, 1.971 over a 24-panel pass); 3.895 sustained over 1,024 rows by 128 columns, against the 4 that the stream allows when each panel is used once | tile bench `tile_rate`; bench `+test=resid` |
 | Operand latency | at most 4 cycles | 4, asserted in the RTL | `a_operand_latency` |
 | Crossbar | 1 cycle register to register | 1 | RTL |
-| Insertion delay | 650 ps | 504.5 ps flat, clock pin to every flop and macro (tile alone 262.5 ps) | checks run 4 |
-| Skew | 60 ps in a tile, 120 ps across | 36.8 ps in each tile with macro pins; 78.2 ps across the cluster | checks run 4 |
-| Macro clocks | early end of the window (plan) | every one of the 84 macros 3.0 to 36.2 ps ahead of its registers (limit 0 to 40 ps) | checks run 4 |
-| SLVT share | at most 28% | tile 3.5%, top 11.1% | checks run 4 |
-| Tile utilization | 63% | 62.3% placed, 62.9% final (227 x 127.71 um) | checks run 4 |
-| Channels between tiles | at most 12 um | 10.0 um | checks run 4 |
-| Cluster shape | about 1.3:1 | 1.301 (478 x 367.42 um) | checks run 4 |
-| Layers | tiles M1-M6, top M1-M7, M8/M9 power | met | sign-off run 5 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.90% fed at the M7 crossings; top 1.35% with the tile current along its pins, 4.12% in the sign-off model (open) | sign-off run 5; checks run 4 |
-| Power | (estimate) | 673.2 mW in the workload, tiles 152.4 mW each | sign-off run 5 |
-| Macros | 84, no 256x64 | 84 (80 x 128x64, 4 x 256x128), no 256x64 | checks run 4 |
-| Scan | full scan, 36 chains | every chain shifts (tile 8, top 4, flat 36) | checks run 4 |
-| Cells | about 340,000 as placed | 338,162 in the finished layout (322,612 placed, 265,546 synthesized) | plan, section 1.2 |
-| Testbench coverage | 90% lines and branches | 100% and 100% at both levels | sign-off run 5 |
-| Mutants | 85% of all, 70% of control | tile 29/30, 20/20; cluster 28/30, 19/20 | sign-off run 5 |
+| Insertion delay | 650 ps | 534.4 ps flat, clock pin to every flop and macro (tile alone 272.8 ps) | sign-off run 6 checks |
+| Skew | 60 ps in a tile, 120 ps across | 34.1 ps in each tile with macro pins; 70.2 ps across the cluster | sign-off run 6 checks |
+| Macro clocks | early end of the window (plan) | every one of the 84 macros 4.8 to 26.7 ps ahead of its registers (limit 0 to 40 ps) | sign-off run 6 checks |
+| SLVT share | at most 28% | tile 3.0%, top 7.7% | sign-off run 6 checks |
+| Tile utilization | 63% | 62.3% placed, 62.8% final (227 x 127.71 um) | sign-off run 6 checks |
+| Channels between tiles | at most 12 um | 10.0 um | sign-off run 6 checks |
+| Cluster shape | about 1.3:1 | 1.301 (478 x 367.42 um) | sign-off run 6 checks |
+| Layers | tiles M1-M6, top M1-M7, M8/M9 power | met | sign-off run 6 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.90% fed at the M7 crossings; top 1.36% with the tile current along its pins, 4.12% in the sign-off model (open) | sign-off run 6 and its checks |
+| Power | (estimate) | 672.4 mW in the workload, tiles 152.3 mW each; 400.8 mW on the specification's SRAM figures alone (below) | sign-off run 6 |
+| Macros | 84, no 256x64 | 84 (80 x 128x64, 4 x 256x128), no 256x64 | sign-off run 6 checks |
+| Scan | full scan, 36 chains | every chain shifts (tile 8, top 4, flat 36) | sign-off run 6 checks |
+| Cells | about 340,000 as placed | 335,528 in the finished layout (322,580 placed, 265,546 synthesized) | plan, section 1.2 |
+| Testbench coverage | 90% lines and branches | 100% and 100% at both levels | sign-off run 6 |
+| Mutants | 85% of all, 70% of control | tile 29/30, 20/20; cluster 28/30, 19/20 | sign-off run 6 |
 
-## Release 1.0
+The sign-off command's power and drop figures are conservative. Its power
+analysis adds the configuration's macro figure (the specification's 3 mW per
+128x64 and 7 mW per 256x128) to each macro's own Liberty power in the
+workload, so a 128x64 macro counts about 6.2 mW and a 256x128 about 10.2 mW.
+The SRAMs then draw 539.6 mW of the cluster's 672.4 mW. On the
+specification's figures alone a tile draws 152.3 - 124.7 + 20 x 3 = 87.6 mW,
+and the cluster 672.4 - 4 x 152.3 - 40.9 + 4 x 87.6 + 4 x 7 = 400.8 mW
+(sign-off run 6; plan, section 6).
 
-Release 1.0 contains the frozen RTL, its testbenches and reference model, the
+## Release 1.0.1
+
+The release contains the frozen RTL, its testbenches and reference model, the
 constraints of both modes, the layout flow of both levels, the sign-off
 configuration and the documents. `make` builds both layouts, `make handoff`
 gathers the views that the accelerator's top-level team takes under
@@ -83,29 +105,34 @@ checks. The views are listed below.
 | Timing model, SS, TT and FF | `LEVEL_{ss,tt,ff}.lib` |
 | Final netlist | `LEVEL.v` |
 | Parasitics, SS, TT and FF | `LEVEL_{ss,tt,ff}.spef` |
-| Constraints, func and shift | `LEVEL_{func,shift}.sdc` |
+| Constraints, func and shift at SS, TT and FF | `LEVEL_{func,shift}_{ss,tt,ff}.sdc` |
 
 `build/handoff/MANIFEST.tsv` lists every file with its level, corner or mode,
 the target that made it and its SHA-256. The SRAM macros have no layout in the
 kit and stay abstracts in both GDS files. The kit has one RC model, so the
-three SPEF files of a level are one extraction. `make handoff-check` compares
-each Liberty view with its own level's port timing (setup and hold arcs,
-clock-to-output and the port budgets) and passes within 5 ps; the worst
-mismatch was 1.04 ps (cluster, SS). `make handoff-check-fault` shows the check failing on
-a view with one arc shifted by 10 ps. The integration notes
-([doc/integration.rst](doc/integration.rst)) give the pins, the clock
-contract, the budgets, resets, scan, power and the register map.
+three SPEF files of a level are one extraction. Each delivered SDC is the
+working constraints with the reference register of every port budget written
+out for its corner, so any timer that reads Tcl reads it alone.
+
+`make handoff-check` runs three checks. Each Liberty view must agree with its
+own level's port timing within 5 ps (worst 1.04 ps, cluster SS). Every port arc of each
+view must meet its budget as the level above sees it, without clock
+reconvergence credit or driving cell, at SS, TT and FF in both modes. Each
+delivered SDC must give the working constraints' port slacks within 1 ps
+(largest difference 0.000 ps). `make handoff-check-fault` shows each check
+failing on a bad input: a shifted arc, a late output and a moved reference
+pin. The integration notes ([doc/integration.rst](doc/integration.rst)) give
+the pins, the clock contract, the budgets, resets, scan, power and the
+register map.
 
 The known open items are listed below.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Cluster static drop (tool item) | 4.12% VSS, 3.33% VDD in the sign-off model; own check 1.35% and 1.29% | the sign-off command takes a hardened tile's current at its whole supply pins |
+| Cluster static drop (tool item) | 4.12% VSS, 3.33% VDD in the sign-off model; own check 1.36% and 1.21% | the sign-off command takes a hardened tile's current at its whole supply pins |
 | Result queue's last-flag mutant | survives in the cluster's draw | believed equivalent; its proof did not decide within the time box |
-| Ring chain enable in shift mode | 140 enable pins held | the clk-timed `scan_en` crosses into `ring_clk` there, and a crossing is bounded to one core period |
 | SRAM figures | 3 and 7 mW, typical views | the memory release gives estimates only; power, drop and macro timing rest on them |
-| Delivered constraints | need the sign-off command's `sdc.tcl` | the port budgets count from the mean register clock arrival that its helper gives |
-| Scan outputs through the cluster's view | `scan_out[1]`, `[3]`, `[7]`, `[19]` 3.2 to 7.7 ps short of the 390 ps func budget at SS | a timing view carries no clock reconvergence credit (20.1 ps on these paths); the cluster itself meets the budget |
+| Reset arcs through the cluster's view in shift mode | up to 620 ps more setup margin than the level's (+767 against +147 ps on `rst_n` at SS) | the view is written from the func constraints, without the reset synchronizers' bypass; the level's own shift timing stands for it |
 
 ## Documents
 
@@ -155,7 +182,8 @@ top's static drop with each tile's current drawn along its supply pins
 drop item at the cluster, which stays open as a tool item in
 `signoff/pending`, and it reads the power of both whole sign-off runs.
 `make checks-faults` runs each of these checks once on an input made faulty on
-purpose and passes only if every one fails there. `make formal-mutants`
+purpose, and then the hand-off's fault cases (`make handoff-check-fault`), and
+passes only if every one fails there. `make formal-mutants`
 proves three of the sign-off command's surviving mutants equivalent to the
 design and shows each proof failing on a mutant that the testbench kills
 ([runs/mutants_2_proof.rst](runs/mutants_2_proof.rst)); it runs outside CI.
