@@ -45,10 +45,14 @@ Each release is named by the commit whose layouts its sign-off run built.
 | Release | Commit | Change | Figures |
 |---|---|---|---|
 | 1.0 | 7772b08 | first release: both levels at full size, tile signed off, cluster open on the drop tool item | sign-off run 5 |
-| 1.0.1 | 3377111 | delivered SDC files that stand alone; every port arc of both timing views meets its budget; the ring chain's scan enable timed in shift mode; layouts rebuilt (tile scan output drivers, input hold at every corner, scan enable slew) | sign-off run 6 |
+| 1.0.1 | e12684d | delivered SDC files that stand alone; every port arc of both timing views meets its budget; the ring chain's scan enable timed in shift mode; layouts rebuilt (tile scan output drivers, input hold at every corner, scan enable slew) | sign-off run 6 |
 
 Release 1.0.1 keeps the RTL, testbenches, model and test cases of release 1.0.
-The documents and run records of later commits describe these layouts.
+Its layouts were built from commit 3377111 in sign-off run 6. Commits d3a7e42
+and e12684d changed only the hand-off's make rules and slack script and one fault script, so
+e12684d builds the same layouts and is the first commit whose hand-off checks
+and fault run pass on them. The documents and run records of later commits
+describe these layouts.
 
 ## Targets and results
 
