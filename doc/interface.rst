@@ -430,7 +430,7 @@ listed below.
 =====  ===============  ======  ======  =================================================
 Addr   Name             Domain  Access  Fields
 =====  ===============  ======  ======  =================================================
-0x00   ``ID``           ring    RO      ``0x49524301``
+0x00   ``ID``           ring    RO      ``0x49524302`` (revision 2)
 0x01   ``RING_STATUS``  ring    R/W1C   [0] overrun (sticky), [1] core in reset
 0x10   ``OP``           core    RW      [2:0] operation code; a write starts it
 0x11   ``STATUS``       core    RO      [0] busy, [1] converged, [2] framing,
@@ -443,19 +443,87 @@ Addr   Name             Domain  Access  Fields
 0x15   ``THRESH_LO``    core    RW      THRESH[31:0]
 0x16   ``NORM_HI``      core    RO      NORM[63:32] of the last RESID
 0x17   ``NORM_LO``      core    RO      NORM[31:0]
+0x18   ``CYCLES``       core    RO      ``clk`` cycles of the current or last operation
 =====  ===============  ======  ======  =================================================
 
 Every register resets to zero, except ``ID``. ``VSRC`` selects the x store (0)
 or the b store (1). Reading ``OP`` returns the last accepted operation code.
+Addresses 0x02 to 0x0F and 0x19 to 0x7F are not in the map.
 
-5.3 Access outcomes
+Release 1.0 and 1.0.1 read ``ID`` as ``0x49524301`` and have no ``CYCLES``
+register, so an access to 0x18 ends with ERR there. The revision field,
+``ID[7:0]``, tells the releases apart.
+
+5.3 Operation cycle count
+-------------------------
+
+``CYCLES`` gives the length of an operation in core cycles. It counts every
+``clk`` cycle in which ``STATUS.busy`` is set, that is every cycle in which a
+read of ``STATUS`` taken by the core would return busy. It is cleared at the
+end of the cycle in which the core accepts an ``OP`` write, and busy is set a
+few cycles later, so the count starts from zero. It is incremented at the end
+of every cycle in which busy is set and holds its value once busy falls, until
+the next accepted ``OP`` write. An ``OP`` write that ends with ERR leaves it
+unchanged.
+
+A read returns the count at the cycle in which the core takes the access,
+which is the number of busy cycles before that cycle. Reads during one
+operation therefore never decrease, and every read after busy has fallen
+returns the operation's total. A read and the end of the operation may fall in
+either order.
+
+The relations below hold at the cluster's ports and serve to check the count
+there.
+
+* busy is set before the operation's first stream beat is accepted and stays
+  set through its final stream beat (LOAD, UPDATE) or its ``res_last`` beat
+  (PANEL32, RESID). ``CYCLES`` is therefore at least the number of ``clk``
+  cycles from the first accepted beat to that final beat, both included.
+* ``CYCLES`` is at most the number of ``clk`` cycles from the first flit of the
+  ``OP`` write's request to the last flit of the response of a later ``STATUS``
+  read that returns busy clear.
+* With the stream offered before the ``OP`` write is accepted and without
+  gaps, and with ``res_ready`` held high, ``CYCLES`` exceeds the window of
+  the first relation by exactly the number of cycles listed below. The first beat is then accepted
+  four cycles after the ``OP`` write, busy having been set two cycles after
+  it, and busy falls a fixed number of cycles after the final beat. LOAD with
+  target 2 and UPDATE take their first two beats back to back and the later
+  ones every two cycles, so the figure holds for three beats or more.
+
+  ==============================  ======
+  Operation                       Excess
+  ==============================  ======
+  PANEL32                         4
+  RESID                           5
+  LOAD, target 0 or 1             8
+  LOAD, target 2, three beats     10
+  or more
+  UPDATE, three beats or more     15
+  ==============================  ======
+
+* Two PANEL32 operations with four passes that differ only in ``PANELS``,
+  each with its stream offered before the ``OP`` write is accepted and without
+  gaps, and with ``res_ready`` held high, differ in ``CYCLES`` by exactly
+  1,024 cycles for each panel a tile. The sustained rate from ``CYCLES``,
+  ``32768 * (PANELS_2 - PANELS_1) / (CYCLES_2 - CYCLES_1)`` products a cycle,
+  is then 32, because fill and drain take the same cycles in both.
+
+The counter is 32 bits wide and wraps modulo 2^32. The longest operation that
+the host does not stall is PANEL32 with 256 panels a tile and 16 passes, in
+which every tile issues 256 x 16 x 256 = 1,048,576 rows at one a cycle, about
+1.05 million cycles in all with fill and drain. This is below 2^21, and 2^32
+cycles last 3.7 s at 1.15 GHz, so the count is exact for every operation
+unless the host holds the stream or ``res_ready`` for longer than that.
+
+5.4 Access outcomes
 -------------------
 
 The accesses that end with ERR and have no effect are listed below. All others
 complete normally.
 
 * an address that is not in the map;
-* a write to a read-only register (the W1C bit of ``RING_STATUS`` aside);
+* a write to a read-only register (the W1C bit of ``RING_STATUS`` aside),
+  ``CYCLES`` included;
 * a write to ``OP``, ``PANEL_CFG``, ``LOAD_CFG`` or ``THRESH_*`` while
   ``STATUS.busy`` is set, so the registers are stable during an operation;
 * a write to ``OP`` with an unknown code, or with code 3 while ``TARGET`` is 3;
@@ -481,10 +549,11 @@ behind it is in reset. The effects are listed below.
 Reset            Effect
 ===============  ==========================================================================
 ``rst_n`` low    ``pnl_ready`` and ``res_valid`` are low. All core state, the configuration
-                 and the tiles return to their reset values. A running operation is lost.
-                 Ring accesses to core registers end with ERR and have no effect.
+                 and the tiles return to their reset values, ``CYCLES`` included. A
+                 running operation is lost. Ring accesses to core registers end with ERR
+                 and have no effect.
 ``ring_rst_n``   ``ring_out_valid`` is low and the node ignores its input. The core keeps its
-low              configuration and any running operation.
+low              configuration and any running operation, and ``CYCLES`` keeps counting it.
 ===============  ==========================================================================
 
 Both resets are asserted asynchronously and released through a two-stage
