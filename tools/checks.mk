@@ -38,7 +38,8 @@ ICG_MODEL    := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # ============================================================================
 # Each level runs in a folder of its own. The simulator exits non-zero on the
 # bench's error and on a failed RTL assertion, and the result line must read
-# PASS as well.
+# PASS as well. A fourth argument names the bench's result line where another
+# design of the same top reuses a bench.
 RESET_X_SEED ?= 1
 
 define reset_x_level
@@ -51,7 +52,7 @@ check-reset-x-$(1):
 	@cd $(CHECKS_DIR)/reset/$(1) && \
 	  $(POPPY) sim -f files.f -v $(ICG_MODEL) --top $(2) --seed $(RESET_X_SEED) > sim.log 2>&1; \
 	  status=$$$$?; \
-	  unknown=$$$$(sed -n 's/^reset_x_$(1): \([0-9]*\) unknown samples$$$$/\1/p' sim.log); \
+	  unknown=$$$$(sed -n 's/^reset_x_$(or $(4),$(1)): \([0-9]*\) unknown samples$$$$/\1/p' sim.log); \
 	  errors=$$$$(grep -c '^ERROR' sim.log); \
 	  grep '^ERROR' sim.log | sort | uniq -c | sort -rn | head -10; \
 	  if [ -z "$$$$unknown" ]; then \
