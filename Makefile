@@ -3,7 +3,7 @@
 # ============================================================================
 include tools/tools.mk
 include tools/pnr.mk
--include tools/checks.mk tools/eq.mk
+-include tools/checks.mk tools/eq.mk tools/eco.mk
 -include $(sort $(wildcard mk/*.mk))
 
 BUILD        ?= build
@@ -26,7 +26,7 @@ PICTURE_WIDTH_irc_cluster ?= 3000
 .PHONY: all FORCE platform $(LEVELS) \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place cts route final abstract picture))
 
-all: $(foreach level,$(LEVELS),$(level)-final $(level)-abstract $(level)-picture)
+all: $(foreach level,$(LEVELS),$(level)-final $(level)-abstract $(level)-picture) eco
 
 # ============================================================================
 # Platform

@@ -15,6 +15,13 @@ proc draw_picture {} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
   }
+  # Cells of a change stand out over the placement
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    gui::set_display_controls "Nets/*" visible false
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 
