@@ -183,6 +183,8 @@ TOP_IR_RUN      ?= build/signoff/irc_cluster
 TOP_IR_TILE_RUN ?= build/signoff/irc_tile
 TOP_IR_SPLIT_UM ?= 5.4
 TOP_IR_LIMIT    ?= 2.0
+TOP_IR_DEF      ?= build/irc_cluster/6_final.def
+TOP_IR_CONFIG   ?= signoff/irc_cluster.toml
 
 .PHONY: checks-top-ir
 checks-top-ir:
@@ -192,8 +194,8 @@ checks-top-ir:
 	  tile = tile["value"] if isinstance(tile, dict) else tile; \
 	  sram = tomllib.load(open(sys.argv[2], "rb"))["power"]["macro_mw"]; \
 	  print(" ".join(["%s=%s" % kv for kv in sram.items()] + ["irc_tile=%s" % tile]))' \
-	  $(TOP_IR_TILE_RUN)/report.json signoff/irc_cluster.toml 2> $(CHECKS_OUT)/top_ir.log); \
-	PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_DEF=build/irc_cluster/6_final.def TILE_LEF=$(TILE_LEF) \
+	  $(TOP_IR_TILE_RUN)/report.json $(TOP_IR_CONFIG) 2> $(CHECKS_OUT)/top_ir.log); \
+	PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_DEF=$(TOP_IR_DEF) TILE_LEF=$(TILE_LEF) \
 	POWER_TSV=$(TOP_IR_RUN)/power/instances.tsv MACRO_MW="$$macro_mw" \
 	SOURCES_TOML=signoff/irc_cluster.bumps.toml SPLIT_UM=$(TOP_IR_SPLIT_UM) OUT_DIR=$(CHECKS_OUT)/top_ir \
 	VOLTS=0.7 LIMIT_PCT=$(TOP_IR_LIMIT) \
@@ -249,8 +251,8 @@ checks-faults:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Both levels are rebuilt first, then each gets its own full run, one after
-# the other because a whole run fills most of the memory. The runs write to
+# Both levels and the ECO are rebuilt first, then each gets its own full
+# run, one after the other because a whole run fills most of the memory. The runs write to
 # the command's own folders, where the cluster's levels check finds the
 # tile's run and the drop check finds both. Only SIGNOFF PASS counts; an open
 # or partial verdict fails the target.
@@ -261,11 +263,13 @@ SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
+SIGNOFF_LEVELS := $(CHECK_LEVELS) irc_cluster_eco1
+
 signoff:
-	$(MAKE) --no-print-directory irc_tile-final irc_tile-abstract irc_cluster-final
+	$(MAKE) --no-print-directory irc_tile-final irc_tile-abstract irc_cluster-final eco-final eco-abstract
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for level in $(CHECK_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: ==== $$level"; \
 	  $(SIGNOFF_CMD) signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
@@ -274,6 +278,8 @@ signoff:
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	$(MAKE) --no-print-directory checks TOP_IR_RUN=$(SIGNOFF_OUT)/irc_cluster \
+	  TOP_IR_TILE_RUN=$(SIGNOFF_OUT)/irc_tile || status=1; \
+	$(MAKE) --no-print-directory checks-eco ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)/irc_cluster_eco1 \
 	  TOP_IR_TILE_RUN=$(SIGNOFF_OUT)/irc_tile || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status

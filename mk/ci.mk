@@ -20,12 +20,19 @@ OPENROAD_RUN     = $(OPENROAD) -exit -no_init -threads $(CI_STEP_THREADS)
 
 # Steps and the steps each one needs
 CI_STEPS := synth $(addprefix function-,$(CI_LEVELS)) layout $(addprefix gate-,$(CI_LEVELS)) \
-  $(addprefix slack-,$(CI_LEVELS)) equiv $(addprefix early-,$(CI_LEVELS)) floorplan reset
+  $(addprefix slack-,$(CI_LEVELS)) equiv $(addprefix early-,$(CI_LEVELS)) floorplan reset \
+  eco-function eco-layout eco-gate eco-slack eco-early eco-equiv
 ci_needs_synth    :=
 ci_needs_layout   := synth
 ci_needs_equiv    := layout
 ci_needs_floorplan := layout
 ci_needs_reset    :=
+ci_needs_eco-function :=
+ci_needs_eco-layout   := layout
+ci_needs_eco-gate     := eco-layout
+ci_needs_eco-slack    := eco-layout
+ci_needs_eco-early    := eco-layout
+ci_needs_eco-equiv    := eco-layout
 $(foreach level,$(CI_LEVELS),$(eval ci_needs_function-$(level) := synth))
 $(foreach level,$(CI_LEVELS),$(eval ci_needs_gate-$(level) := layout))
 $(foreach level,$(CI_LEVELS),$(eval ci_needs_slack-$(level) := layout))
@@ -237,3 +244,63 @@ ci-floorplan:
 
 ci-reset:
 	@$(MAKE) --no-print-directory check-reset-x
+
+# ============================================================================
+# 8. ECO of release 1.1 on the routed cluster
+# ============================================================================
+# The ECO runs on the cluster that the layout step routed, and is judged by
+# the same gate, early run and equivalence check as the released levels.
+CI_ECO_LEVEL := irc_cluster_eco1
+
+.PHONY: ci-eco-function ci-eco-layout ci-eco-gate ci-eco-slack ci-eco-early ci-eco-equiv
+
+ci-eco-function:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco-sources
+	@echo "ci: function of $(CI_ECO_LEVEL)"
+	@$(CI_SIGNOFF) signoff/$(CI_ECO_LEVEL).toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1; \
+	status=$$?; \
+	cat $(CI_DIR)/eco_function.log; \
+	{ $(call ci_verdict,$(CI_DIR)/eco_function.log); } && [ $$status -eq 0 ]
+
+ci-eco-layout:
+	@echo "ci: $(CI_ECO_LEVEL) on build/irc_cluster/6_final.odb"
+	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) eco-final
+	@$(MAKE) --no-print-directory eco-frozen-check
+	@cat build/$(CI_ECO_LEVEL)/patch.txt | sed -n '1,6p'
+	@cat build/$(CI_ECO_LEVEL)/reports/eco_summary.txt | sed -n '1,4p'
+
+ci-eco-gate:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: gate of $(CI_ECO_LEVEL) on 6_final"
+	@GATE_LEVEL=$(CI_ECO_LEVEL) GATE_DEF=build/$(CI_ECO_LEVEL)/6_final.def GATE_STAGE=6_final \
+	GATE_SDC=constraints/irc_cluster_func.sdc GATE_PENDING=$(CI_PENDING) PLATFORM_DIR=$(PLATFORM_DIR) \
+	GATE_DRC_REPORTS="build/$(CI_ECO_LEVEL)/reports/eco_route_drc.rpt build/$(CI_ECO_LEVEL)/reports/6_final_drc.rpt" \
+	GATE_LEFS="$(ci_block_lefs_irc_cluster)" GATE_LIBERTY_SS="$(ci_block_liberty_ss_irc_cluster)" \
+	GATE_LIBERTY_FF="$(ci_block_liberty_ff_irc_cluster)" GATE_ASYNC_INPUTS="$(call ci_async_inputs,irc_cluster)" \
+	$(OPENROAD_RUN) scripts/ci_gate.tcl > $(CI_DIR)/gate_$(CI_ECO_LEVEL).log 2>&1; \
+	status=$$?; \
+	sed -n '/^Layout gate/,$$p' $(CI_DIR)/gate_$(CI_ECO_LEVEL).log | grep -E '^(Layout gate|  [a-zA-Z_]+ +(pass|pending|FAIL) |CHECK |error:)'; \
+	grep -q '^CHECK ci_gate_$(CI_ECO_LEVEL) PASS' $(CI_DIR)/gate_$(CI_ECO_LEVEL).log && [ $$status -eq 0 ]
+
+ci-eco-slack:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: slack of $(CI_ECO_LEVEL)"
+	@$(CI_SIGNOFF) signoff/$(CI_ECO_LEVEL).toml -j $(CI_STEP_THREADS) --only slack \
+	  --out $(CI_DIR)/eco_slack > $(CI_DIR)/eco_slack.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' $(CI_DIR)/eco_slack.log; \
+	{ $(call ci_verdict,$(CI_DIR)/eco_slack.log); } && [ $$status -eq 0 ]
+
+ci-eco-early:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: early sign-off of $(CI_ECO_LEVEL) on build/$(CI_ECO_LEVEL)/6_final.def"
+	@$(CI_SIGNOFF) signoff/$(CI_ECO_LEVEL).toml -j $(CI_STEP_THREADS) --early build/$(CI_ECO_LEVEL)/6_final.def \
+	  --out $(CI_DIR)/eco_early > $(CI_DIR)/eco_early.log 2>&1; \
+	status=$$?; \
+	cat $(CI_DIR)/eco_early.log; \
+	{ $(call ci_verdict,$(CI_DIR)/eco_early.log); } && [ $$status -eq 0 ]
+
+ci-eco-equiv:
+	@$(MAKE) --no-print-directory equiv-$(CI_ECO_LEVEL)

@@ -15,9 +15,14 @@ HANDOFF_LEVELS    := irc_tile irc_cluster
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_MODES     := func shift
 
+# Build level that gives each delivered level's views. Release 1.1 delivers
+# the cluster of the ECO beside the released tile.
+HANDOFF_SOURCE_irc_tile    ?= irc_tile
+HANDOFF_SOURCE_irc_cluster ?= irc_cluster_eco1
+
 # Targets that build the views. Emptied on the command line, the hand-off
 # takes the build as it stands.
-HANDOFF_LEVEL_TARGETS ?= $(foreach level,$(HANDOFF_LEVELS),$(level)-final $(level)-abstract)
+HANDOFF_LEVEL_TARGETS ?= irc_tile-final irc_tile-abstract eco-final eco-abstract
 
 # Mismatch allowed between a timing view and its level, in ps. The ports are
 # timed without driving cells from an ideal clock source, so every lookup
@@ -51,7 +56,8 @@ handoff_env = LEVEL=$(1) RESULT_DIR=$(HANDOFF_WORK)/$(1)_$(2) PLATFORM_DIR=$(PLA
 
 handoff: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 	@python3 scripts/handoff/manifest.py --handoff $(HANDOFF_DIR) --build $(BUILD) \
-	  --logs $(HANDOFF_WORK)/logs --levels $(HANDOFF_LEVELS) --block irc_cluster:irc_tile
+	  --logs $(HANDOFF_WORK)/logs --levels $(HANDOFF_LEVELS) --block irc_cluster:irc_tile \
+	  $(if $(filter-out irc_cluster,$(HANDOFF_SOURCE_irc_cluster)),--source irc_cluster:$(HANDOFF_SOURCE_irc_cluster):eco)
 	@cut -f 1,4,6 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
 
 # handoff_views_rules: level
@@ -62,16 +68,16 @@ handoff-views-$(1): $(HANDOFF_LEVEL_TARGETS) | $(if $(filter irc_cluster,$(1)),h
 	@echo "[handoff] $(1) views"
 	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/logs
-	@cp $$(BUILD)/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	@cp $$(BUILD)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	@cp $$(BUILD)/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	@cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	@cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	@cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	@for corner in $(HANDOFF_CORNERS); do \
-	  cp $$(BUILD)/$(1)/abstract/$(1)_$$$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib || exit 1; \
+	  cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/abstract/$(1)_$$$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib || exit 1; \
 	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  start=$$$$(date +%s); \
 	  log=$(HANDOFF_WORK)/logs/spef_$(1)_$$$$corner.log; \
-	  $$(call handoff_env,$(1),$$$$corner) SPEF_DATABASE=$$(BUILD)/$(1)/6_final.odb \
+	  $$(call handoff_env,$(1),$$$$corner) SPEF_DATABASE=$$(BUILD)/$$(HANDOFF_SOURCE_$(1))/6_final.odb \
 	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef \
 	  $$(PNR_RUN) scripts/handoff/spef.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  echo "[handoff] $(1) $$$$corner SPEF $$$$(( $$$$(date +%s) - start )) s"; \

@@ -59,24 +59,25 @@ def reference_pins(path):
 
 def describe(level, name, arguments, macros, blocks):
     """(view, corner or mode, made by, note) of one hand-off file."""
-    build = f"{arguments.build}/{level}"
+    source, prefix = arguments.sources.get(level, (level, level))
+    build = f"{arguments.build}/{source}"
     if name == f"{level}.gds":
         srams = ", ".join(f"{count} x {macro}" for macro, count in sorted(macros.items()))
         merged = ""
         if blocks:
             merged = ", ".join(f"{count} x {block}" for block, count in sorted(blocks.items()))
             merged = f"layouts of {merged} merged in, "
-        return ("layout GDS", "-", f"make {level}-final ({build}/6_final.gds)",
+        return ("layout GDS", "-", f"make {prefix}-final ({build}/6_final.gds)",
                 f"{merged}the SRAM macros ({srams}) have no layout in the kit "
                 "and stay LEF abstracts")
     if name == f"{level}.lef":
-        return ("abstract LEF", "-", f"make {level}-abstract (flow/common/abstract.tcl, VIEW_CORNER=lef)", "")
+        return ("abstract LEF", "-", f"make {prefix}-abstract (flow/common/abstract.tcl, VIEW_CORNER=lef)", "")
     if name == f"{level}.v":
-        return ("netlist", "-", f"make {level}-final ({build}/6_final.v)", "routed netlist without supply pins")
+        return ("netlist", "-", f"make {prefix}-final ({build}/6_final.v)", "routed netlist without supply pins")
     for corner in CORNERS:
         if name == f"{level}_{corner}.lib":
             return ("timing model Liberty", corner,
-                    f"make {level}-abstract (flow/common/abstract.tcl, VIEW_CORNER={corner})",
+                    f"make {prefix}-abstract (flow/common/abstract.tcl, VIEW_CORNER={corner})",
                     "one corner a session, func constraints without set_driving_cell")
         if name == f"{level}_{corner}.spef":
             return ("parasitics SPEF", corner,
@@ -102,7 +103,13 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--block", action="append", default=[], metavar="LEVEL:BLOCK",
                         help="a hardened block whose layout the level's GDS holds")
+    parser.add_argument("--source", action="append", default=[], metavar="LEVEL:SOURCE:TARGET",
+                        help="a level whose views come from another build level, made by make TARGET-final")
     arguments = parser.parse_args()
+    arguments.sources = {}
+    for entry in arguments.source:
+        level, source, prefix = entry.split(":", 2)
+        arguments.sources[level] = (source, prefix)
     arguments.blocks = {}
     for entry in arguments.block:
         level, block = entry.split(":", 1)
@@ -139,7 +146,8 @@ def main():
                 continue
             view, corner, made_by, note = entry
             path = os.path.join(folder, name)
-            rows.append([os.path.join(level, name), level, view, corner, made_by,
+            source = arguments.sources.get(level, (level, level))[0]
+            rows.append([os.path.join(level, name), source, view, corner, made_by,
                          sha256(path), str(os.path.getsize(path)), note])
     if unknown:
         sys.stderr.write(f"manifest: no description for {', '.join(unknown)}\n")
@@ -147,10 +155,11 @@ def main():
 
     # Corner files that are byte for byte the same are marked as such.
     for level in arguments.levels:
-        sums = {row[3]: row[5] for row in rows if row[1] == level and row[2] == "parasitics SPEF"}
+        source = arguments.sources.get(level, (level, level))[0]
+        sums = {row[3]: row[5] for row in rows if row[1] == source and row[2] == "parasitics SPEF"}
         if len(set(sums.values())) == 1:
             for row in rows:
-                if row[1] == level and row[2] == "parasitics SPEF":
+                if row[1] == source and row[2] == "parasitics SPEF":
                     row[7] += " (identical files)"
 
     with open(os.path.join(arguments.handoff, "MANIFEST.tsv"), "w") as manifest:
