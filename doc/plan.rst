@@ -438,3 +438,100 @@ it lies below 2^106 and that it is at least 2^52 when one operand is normal
 and the other is not zero. Without them the miter finds a counterexample.
 The tile bench puts the leading one of an FMA sum at every position from
 input bit 94 to 254, which is every position that a nonzero sum can reach.
+
+8. Release 1.1 ECO
+==================
+
+8.1 Change
+----------
+
+Release 1.1 adds the read-only ``CYCLES`` register at 0x18 and reads ``ID`` as
+revision 2 (interface document, sections 5.2 and 5.3). The tiles are not
+touched. The change is made as an ECO on the routed cluster of release 1.0.1,
+whose RTL and scripts stay frozen, so that ``make`` still rebuilds that
+database. The RTL, bench and model changes are patches that ``make
+eco-sources`` applies to a copy, and the ECO level ``irc_cluster_eco1`` has a
+sign-off configuration of its own with the cluster's bars.
+
+The ring node answers a write to ``CYCLES`` with ERR itself, as it does for
+``ID``, and passes a fourth index bit to the core for reads only. Writes in the
+core still decode three index bits, so the configuration registers keep their
+logic. The registers whose next state changes are listed below.
+
+==============================================  ========  =========================================
+Registers                                       Count     Change
+==============================================  ========  =========================================
+``u_ring.u_regs.cycles[31:0]``                  32, new   the operation cycle count
+``u_ring.u_node.req_index[3]``                  1, new    fourth index bit of the access descriptor
+``u_ring.u_regs.ack_rdata[31:0]``               32        read multiplexer with ``CYCLES``
+``u_ring.u_node.req_index[2:0]``,               37        descriptor load also for a read of 0x18
+``req_wdata``, ``req_write``
+``u_ring.u_node.node_q[1:0]``, ``req``,         4         node sequence and status with the new
+``response_err_q``                                        core address
+``u_ring.u_node.response_data_q[1:0]``          2         ``ID`` revision bits
+==============================================  ========  =========================================
+
+8.2 Method
+----------
+
+The patched RTL is synthesized with the released script. Because synthesis
+restructures logic far from a change (a structural comparison of the two
+netlists differed at 8,301 registers), the changed registers are found by
+function: both netlists are simulated on the same 262,144 random patterns,
+with every register output, port and macro output drawn from its name, and a
+register whose next state differs in any pattern is changed. That gives the
+74 released and 33 new registers above. The patch disconnects the changed
+registers' data inputs in the routed netlist, removes the gates left without
+loads (226), and copies the patched synthesis' cones of the changed registers
+in under new names (464 gates). The equivalence check proves the ECO netlist
+equal to the patched RTL, so a register that the simulation missed would fail
+there.
+
+In the routed database every released cell is locked and kept from resizing.
+The new cells start at the mean of the pins that they share with placed cells
+and are legalized around them. The 32 ``CYCLES`` registers hang on a copy of
+the leaf clock buffer that drives their neighbours in the register file,
+driven from the same net, so they see the same insertion and the released
+leaf keeps its load. ``req_index[3]`` joins its neighbours' ``ring_clk``
+leaf. Each group enters the scan chain of its clock neighbour, ahead of it.
+The changed nets lose their wires and are routed again incrementally, and
+repair runs on extracted parasitics at SS, TT and FF, as in the released final
+stage. Repair on global-route estimates was tried first and padded about
+1,600 released paths that sign-off had passed, so it is not used.
+
+8.3 Size bounds
+---------------
+
+The ECO's own goals bound its size. The bounds and their derivation are listed
+below, with the figures of the sign-off command's frozen check.
+
+==================  =======  ==================================================  ========
+Figure              Bound    Derivation                                          Measured
+==================  =======  ==================================================  ========
+``cells_added``     750      498 cells of the patch (464 gates, 33 registers,    512
+                             one clock buffer) and up to half as many again for
+                             hold and slew repair
+``cells_removed``   300      the released gates of the 74 changed registers'     226
+                             cones that nothing else reads, 226, and a third
+                             more for a patch from another synthesis run
+``cells_moved``     0        every released cell is locked                       0
+``nets_rerouted``   1,500    about three signal nets a patch cell, each new or   1,230
+                             gaining or losing a pin
+==================  =======  ==================================================  ========
+
+8.4 Scan chains
+---------------
+
+The chain lengths of both releases are listed below, as the scan shift check
+traced them. The 32 new ``clk`` registers join chain 32 and ``req_index[3]``
+the ring chain, which now inverts because its length is odd. A load of the
+longest chain takes 2,998 shift cycles (29.98 us at 100 MHz).
+
+=========  ==================  ==============  ============  =============
+Chains     Logic               Release 1.0.1   Release 1.1   Inversion 1.1
+=========  ==================  ==============  ============  =============
+0 to 31    tiles               1,785 or 1,783  unchanged     inverted
+32         top, ``clk``        2,966           2,998         none
+33, 34     top, ``clk``        2,966           2,966         none
+35         top, ``ring_clk``   140             141           inverted
+=========  ==================  ==============  ============  =============
