@@ -29,3 +29,6 @@ views_1,both,2026-12-22,signoff,20.7/22.5,0.0,4.1/8.2,0,0,28990/175627,62.8/73.5
 shift_2,irc_cluster,2026-12-22,signoff,4545/5390,0.0,16.0/334.1,0,0,175627,73.5,62360,ring chain enable timed in shift mode with clk and ring_clk related there; core chains then ring chain; false paths on the crossed input delays had failed the constrained check
 handoff_2,both,2026-12-22,handoff,,,,,,,,,delivered SDC per level mode and corner with reference pins written out; port slacks equal to the working constraints within 0.000 ps; layout tool's pins had differed by 1.67 ps at tile TT
 signoff_6,both,2026-12-22,signoff,20.7/22.5,0.0,4.1/8.2,0,0,28990/175627,62.8/73.5,68292/62360,release 1.0.1 from a clean checkout: tile SIGNOFF PASS; cluster open on the ir tool item alone; every target and hand-off check passes; figures recorded in runs/signoff.csv
+eco_1,irc_cluster_eco1,2026-12-22,final,19.2,0.0,8.1,0,0,175627,73.6,62646,release 1.1 ECO on the routed 1.0.1 cluster: CYCLES and ID revision 2; changed registers found by simulating both syntheses; 464 gates and 33 registers copied in and 226 dead gates removed; released cells locked; repair on global-route estimates dropped after it padded 1658 released paths
+signoff_7,both,2026-12-22,signoff,20.7/19.2,0.0,4.1/8.1,0,0,28990/175627,62.8/73.6,68292/62646,release 1.1: tile SIGNOFF PASS; ECO level passes every check but the ir tool item; frozen check 512 added 226 removed 0 moved 1230 nets rerouted; ECO netlist equivalent to the patched RTL
+signoff_8,all,2026-12-22,signoff,20.7/22.5/19.2,0.0,4.1/8.2/8.1,0,0,28990/175627/175627,62.8/73.5/73.6,68292/62360/62646,release 1.1 from an empty build folder: tile SIGNOFF PASS; cluster and ECO level open on the ir tool item alone (command 1.6d reads the same 3.33/4.12%); final ECO bench coverage 99.93/99.83 mutants 28/30 19/20; every target and hand-off check passes
