@@ -13,30 +13,36 @@ residual max-norm. Panels enter on a 256-bit stream, results leave on a
 
 ## Status
 
-Release 1.0.1 is the current release (releases are listed below). Both levels
-are built at full size and routed to GDS with no router or DRC violation:
-four tiles of 227 x 127.71 um and a cluster of 478 x 367.42 um (1.301:1),
-335,528 cells in the finished layout over all levels and 84 macros.
+Release 1.1 is the current release (releases are listed below). It adds the
+read-only `CYCLES` register, which gives the length of every operation in core
+cycles, and reads `ID` as revision 2. The change is an ECO on the routed
+cluster of release 1.0.1, made and signed off as the level `irc_cluster_eco1`
+(plan, section 8), with the tiles untouched. Both levels are built at full size
+and routed to GDS with no router or DRC violation: four tiles of 227 x 127.71
+um and a cluster of 478 x 367.42 um (1.301:1), 335,814 cells in the finished
+layout over all levels and 84 macros.
 
-- The tile is **signed off**: its whole run ends in SIGNOFF PASS (27 checks).
-- The cluster is **not signed off**. Its whole run ends in SIGNOFF OPEN with
-  every check passed but the static drop, which stands in `signoff/pending` as
-  a tool item. The sign-off command takes each tile's current from the tile's
-  supply pin shapes as whole block pins and reads 3.33% (VDD) and 4.12% (VSS)
-  inside tile 0. The project's own check stands in for it
-  (`make checks-top-ir`): the same analysis with each tile's current drawn
-  along its M6 pins, where the via arrays under the cluster's M7 straps take
-  it, reads 1.21% and 1.36% against the top's 2% share, and with the pins left
-  whole it gives the command's figures.
+- The tile is **signed off**: its whole run ends in SIGNOFF PASS (28 checks
+  passed and its figures recorded, sign-off run 8).
+- The cluster of release 1.1 is **not signed off**. The whole run of the ECO
+  level ends in SIGNOFF OPEN (29 checks passed and its figures recorded) with
+  every check passed but the static drop, which stands in `signoff/pending`
+  as a tool item, as it does for the released cluster. Sign-off command 1.6d
+  was tried on the item again in run 8 and reads the same figures. The sign-off command takes each tile's current from the
+  tile's supply pin shapes as whole block pins and reads 3.33% (VDD) and
+  4.12% (VSS) inside tile 0. The project's own check stands in for it
+  (`make checks-top-ir-irc_cluster_eco1`): the same analysis with each tile's
+  current drawn along its M6 pins, where the via arrays under the cluster's
+  M7 straps take it, reads 1.21% and 1.36% against the top's 2% share, and
+  with the pins left whole it gives the command's figures.
 - Three of the four mutants that survive the sign-off command's draw are
   proved equivalent (`make formal-mutants`). The result queue's last-flag
   mutant is believed equivalent, with its reason in the plan (section 7.2).
 
-The figures below come from sign-off run 6 ([runs/signoff_6_release.rst](runs/signoff_6_release.rst)),
-a clean checkout of commit 3377111 with an empty build folder, its target checks and its
-hand-off checks, which ran at commit d3a7e42 (hand-off scripts only). Later commits change
-only documents, run records and a fault script. Figures that rest on the typical-only SRAM
-views are estimates.
+The figures below come from sign-off run 8 ([runs/signoff_8_release.rst](runs/signoff_8_release.rst))
+for release 1.1, whose layouts were built at commit 2e046bf, and from sign-off run 6
+([runs/signoff_6_release.rst](runs/signoff_6_release.rst)) for release 1.0.1. Figures
+that rest on the typical-only SRAM views are estimates.
 
 ## Releases
 
@@ -46,6 +52,19 @@ Each release is named by the commit whose layouts its sign-off run built.
 |---|---|---|---|
 | 1.0 | 7772b08 | first release: both levels at full size, tile signed off, cluster open on the drop tool item | sign-off run 5 |
 | 1.0.1 | e12684d | delivered SDC files that stand alone; every port arc of both timing views meets its budget; the ring chain's scan enable timed in shift mode; layouts rebuilt (tile scan output drivers, input hold at every corner, scan enable slew) | sign-off run 6 |
+| 1.1 | 2e046bf | `CYCLES` register at 0x18 and `ID` revision 2, an ECO on the routed cluster of 1.0.1 (level `irc_cluster_eco1`); tile unchanged | sign-off run 8 |
+
+Release 1.1 keeps the released RTL, testbenches, model, test cases and
+layout scripts, so that `make` still rebuilds the routed cluster of release
+1.0.1. Its changes are the patches in `eco/irc_cluster_eco1/`, which `make
+eco-sources` applies to a copy under `build/`, and the ECO stage
+(`flow/irc_cluster_eco1/`), which `make eco` runs on the released routed
+cluster. Sign-off run 8 judged a build from an empty build folder whose
+inputs equal those of commit 2e046bf, and the CI run of that commit from a
+clean checkout built identical DEF files. Later commits change only documents
+and run records. The ECO's cells are highlighted
+on the finished cluster in [doc/images/irc_cluster_eco1.png](doc/images/irc_cluster_eco1.png):
+all of them lie in the band west of the stores, beside the register file.
 
 Release 1.0.1 keeps the RTL, testbenches, model and test cases of release 1.0.
 Its layouts were built from commit 3377111 in sign-off run 6. Commits d3a7e42
@@ -84,6 +103,26 @@ The targets of the specification and the measured results are listed below.
 | Testbench coverage | 90% lines and branches | 100% and 100% at both levels | sign-off run 6 |
 | Mutants | 85% of all, 70% of control | tile 29/30, 20/20; cluster 28/30, 19/20 | sign-off run 6 |
 
+The table above gives release 1.0.1, whose tiles release 1.1 keeps. The ECO
+level changes the cluster's figures as listed below.
+
+| Target | Limit | Released cluster (1.0.1) | ECO level (1.1) | Source |
+|---|---|---|---|---|
+| Setup, func, SS / hold, func, FF | 0 | +22.5 / +8.2 ps | +19.2 / +8.1 ps (new worst path: the `CYCLES` incrementer) | sign-off runs 6 and 8 |
+| Setup, shift, SS / hold, shift, FF | 0 | +147.1 / +8.2 ps | +131.9 / +8.1 ps | sign-off runs 6 and 8 |
+| Flat timing, func SS / FF; shift SS / FF | 0 | +13.7 / +6.1; +136.5 / +6.1 ps | +6.3 / +6.1; +125.5 / +6.1 ps | target checks of runs 6 and 8 |
+| Port budgets through the cluster's view | every arc | +15.61 ps (`pnl_data[24]` hold, FF) | +10.84 ps (`pnl_data[24]` hold, FF) | hand-off checks of runs 6 and 8 |
+| Insertion delay / skew | 650 ps / 120 ps | 534.4 / 70.2 ps | 534.4 / 70.2 ps | target checks |
+| Macro clocks ahead | 0 to 40 ps | 4.8 to 26.7 ps | 4.8 to 26.7 ps | target checks |
+| SLVT share, top | 28% | 7.7% | 7.7% | target checks |
+| Static drop, own check / sign-off model | 2% per rail at the top | 1.21% / 1.36%; 3.33% / 4.12% (open) | 1.21% / 1.36%; 3.33% / 4.12% (open) | sign-off runs 6 and 8 and their checks |
+| Power (workload) | (estimate) | 672.4 mW | 672.2 mW over the longer workload of the ECO's bench | sign-off runs 6 and 8 |
+| FP32 throughput | 32 products a cycle | 32.000 | 32.000 at the ports and 32.000 from two `CYCLES` totals | bench `+test=workload` |
+| Scan | full scan, 36 chains | longest 2,966, ring chain 140 | longest 2,998, ring chain 141, all 36 shift | target checks |
+| Coverage / mutants | 90%; 85% and 70% | 100% / 100%; 28/30, 19/20 | 99.93% / 99.83%; 28/30, 19/20 | sign-off runs 6 and 8 |
+| ECO size | goals in the plan, section 8.3 | | 512 cells added, 226 removed, 0 moved, 1,230 nets rerouted | sign-off run 8 |
+| Equivalence | proved | netlist against RTL | ECO netlist against the patched RTL, 10 s | `make equiv-irc_cluster_eco1` |
+
 The sign-off command's power and drop figures are conservative. Its power
 analysis adds the configuration's macro figure (the specification's 3 mW per
 128x64 and 7 mW per 256x128) to each macro's own Liberty power in the
@@ -93,14 +132,17 @@ specification's figures alone a tile draws 152.3 - 124.7 + 20 x 3 = 87.6 mW,
 and the cluster 672.4 - 4 x 152.3 - 40.9 + 4 x 87.6 + 4 x 7 = 400.8 mW
 (sign-off run 6; plan, section 6).
 
-## Release 1.0.1
+## Release 1.1
 
 The release contains the frozen RTL, its testbenches and reference model, the
-constraints of both modes, the layout flow of both levels, the sign-off
-configuration and the documents. `make` builds both layouts, `make handoff`
-gathers the views that the accelerator's top-level team takes under
-`build/handoff/`, and `make signoff` runs the whole sign-off and the target
-checks. The views are listed below.
+constraints of both modes, the layout flow of both levels, the ECO's patches
+and stage, the sign-off configurations and the documents. `make` builds both
+released layouts, `make eco` the ECO layout on the routed cluster, `make
+handoff` gathers the views that the accelerator's top-level team takes under
+`build/handoff/` (the tile's from `irc_tile`, the cluster's from
+`irc_cluster_eco1`), and `make signoff` runs the whole sign-off of the tile,
+the released cluster and the ECO level and the target checks of both cluster
+layouts (`make checks`, `make checks-eco`). The views are listed below.
 
 | View | File under `build/handoff/LEVEL/` |
 |---|---|
@@ -111,7 +153,7 @@ checks. The views are listed below.
 | Parasitics, SS, TT and FF | `LEVEL_{ss,tt,ff}.spef` |
 | Constraints, func and shift at SS, TT and FF | `LEVEL_{func,shift}_{ss,tt,ff}.sdc` |
 
-`build/handoff/MANIFEST.tsv` lists every file with its level, corner or mode,
+`build/handoff/MANIFEST.tsv` lists every file with the build level it comes from, its corner or mode,
 the target that made it and its SHA-256. The SRAM macros have no layout in the
 kit and stay abstracts in both GDS files. The kit has one RC model, so the
 three SPEF files of a level are one extraction. Each delivered SDC is the
@@ -119,7 +161,8 @@ working constraints with the reference register of every port budget written
 out for its corner, so any timer that reads Tcl reads it alone.
 
 `make handoff-check` runs three checks. Each Liberty view must agree with its
-own level's port timing within 5 ps (worst 1.04 ps, cluster SS). Every port arc of each
+own level's port timing within 5 ps (worst 1.11 ps, the release 1.1 cluster at SS;
+1.04 ps in release 1.0.1). Every port arc of each
 view must meet its budget as the level above sees it, without clock
 reconvergence credit or driving cell, at SS, TT and FF in both modes. Each
 delivered SDC must give the working constraints' port slacks within 1 ps
@@ -133,8 +176,9 @@ The known open items are listed below.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Cluster static drop (tool item) | 4.12% VSS, 3.33% VDD in the sign-off model; own check 1.36% and 1.21% | the sign-off command takes a hardened tile's current at its whole supply pins |
+| Cluster static drop (tool item), released cluster and ECO level | 4.12% VSS, 3.33% VDD in the sign-off model; own check 1.36% and 1.21% on both layouts | the sign-off command takes a hardened tile's current at its whole supply pins |
 | Result queue's last-flag mutant | survives in the cluster's draw | believed equivalent; its proof did not decide within the time box |
+| `CYCLES` high bits | the bench reaches counts up to 66,569, so bits 17 to 31 and the wrap are not exercised | no short run reaches them; constant offsets are caught by the exact excess of the interface specification, section 5.3 |
 | SRAM figures | 3 and 7 mW, typical views | the memory release gives estimates only; power, drop and macro timing rest on them |
 | Reset arcs through the cluster's view in shift mode | up to 620 ps more setup margin than the level's (+767 against +147 ps on `rst_n` at SS) | the view is written from the func constraints, without the reset synchronizers' bypass; the level's own shift timing stands for it |
 
@@ -155,7 +199,7 @@ the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
 Verilator, SymbiYosys, Python 3 and the sign-off command `signoff`, which
 judges every level. `make` rebuilds every result from the committed files into
 `build/`: synthesis, layout, GDS, LEF, Liberty, netlist, SPEF and SDC of both
-levels. `make feeds` and `make bumps` write the tile's and the cluster's supply
+levels, then the release 1.1 ECO on the routed cluster (`make eco`). `make feeds` and `make bumps` write the tile's and the cluster's supply
 feed points into the sign-off configuration from the routed cluster.
 
 ## Testing
@@ -169,13 +213,21 @@ the layout gate (`scripts/ci_gate.tcl`: constraints, macro placement, supplies,
 routing, router DRC and slack, with `signoff/pending` for known misses), the
 sign-off command's slack check, the early sign-off run on each placed layout,
 the equivalence check of the last netlists, the floorplan and scan check and
-the four-state reset simulation. Each step prints its log, result and time,
-and a summary ends the run. Results are in `build/ci/`. The last clean run took 12 minutes ([runs/ci_1_time.rst](runs/ci_1_time.rst)).
+the four-state reset simulation. The ECO of release 1.1 runs on the cluster
+that the layout step routed, followed by its own layout gate, slack check,
+early run and equivalence check, beside the sign-off command's function
+checks of the ECO level. Each step prints its log, result and time, and a
+summary ends the run. Results are in `build/ci/`. The last clean run, of
+commit 2e046bf from a clean clone with an empty HOME, passed in 14 minutes
+(832 s, most layout stages answered from the tools' result cache) and built
+DEF files identical to those of sign-off run 8;
+[runs/ci_1_time.rst](runs/ci_1_time.rst) has the earlier breakdown.
 
-`make signoff` rebuilds both levels and runs the whole sign-off command on the
-tile and then the cluster, followed by the project's own target checks
-(`make checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Only
-SIGNOFF PASS at both levels signs the design off.
+`make signoff` rebuilds both levels and the ECO and runs the whole sign-off
+command on the tile, the released cluster and the ECO level, followed by the
+project's own target checks (`make checks`, `make checks-eco`);
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Only SIGNOFF PASS at every
+level signs the design off.
 
 `make checks` covers what the sign-off command does not measure: the cluster's
 aspect ratio, insertion delay, skew, the macro clock rule, SLVT share,
