@@ -106,7 +106,11 @@ foreach module $blackboxes {
 read_rtl -top $level {*}$sources
 link_design $level
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+set sdc_file constraints/${level}_func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc_file $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # ============================================================================
 # Synthesis
