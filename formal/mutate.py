@@ -14,6 +14,12 @@ LZC_INPUT = "group_zero[bit_index]  = ~value[bit_index];"
 NORM_MAX = "max_norm  <= (pair_q[1] > pair_q[0]) ? pair_q[1] : pair_q[0];"
 HEAD_LAST = "assign resid_head_last = head_last[current_tile_q];"
 LAST_BEAT = "beat_last                 = resid_head_last && (current_tile_q == 2'(TILES - 1));"
+CYCLES_STEP = "cycles <= cycles + 32'd1;"
+CYCLES_CLEAR = "end else if (op_accept) begin\n      cycles <= 32'd0;"
+CYCLES_RESET = "if (!rst_n) begin\n      cycles <= 32'd0;\n    end else if (op_accept) begin"
+CYCLES_READ = "INDEX_CYCLES:            read_value = cycles;"
+CYCLES_BUSY = "end else if (busy) begin\n      cycles <= cycles + 32'd1;"
+CYCLES_NODE = "((command_addr_q == REG_CYCLES) && !command_write_q);"
 
 MUTANTS = {
     # Level-0 zero flag of value bits 59:58 with bit 59 taken as zero
@@ -39,6 +45,25 @@ MUTANTS = {
     # RESID final beat marked on tile 2's last result
     "last_beat_tile2": ("irc_res_out.sv", LAST_BEAT,
                         "beat_last                 = resid_head_last && current_tile_q[1];"),
+    # The CYCLES mutants take the patched RTL of the ECO level (--rtl).
+    # CYCLES carry into bit 20 lost
+    "cycles_carry20": ("irc_regs.sv", CYCLES_STEP,
+                       "cycles <= {cycles[31:20], cycles[19:0] + 20'd1};"),
+    # CYCLES stops at 0xFFFFFFFF instead of wrapping
+    "cycles_saturate": ("irc_regs.sv", CYCLES_STEP,
+                        "cycles <= (&cycles) ? cycles : cycles + 32'd1;"),
+    # CYCLES kept on an accepted OP write
+    "cycles_no_clear": ("irc_regs.sv", CYCLES_CLEAR,
+                        "end else if (op_accept) begin\n      cycles <= cycles;"),
+    # CYCLES kept through a core reset
+    "cycles_no_reset": ("irc_regs.sv", CYCLES_RESET, "if (op_accept) begin"),
+    # CYCLES counts idle cycles as well
+    "cycles_free_run": ("irc_regs.sv", CYCLES_BUSY, "end else begin\n      cycles <= cycles + 32'd1;"),
+    # CYCLES read returns bits 16:0 alone
+    "cycles_read17": ("irc_regs.sv", CYCLES_READ,
+                      "INDEX_CYCLES:            read_value = {15'd0, cycles[16:0]};"),
+    # Ring node hands CYCLES writes to the core
+    "cycles_node_write": ("irc_ring_node.sv", CYCLES_NODE, "(command_addr_q == REG_CYCLES);"),
 }
 
 # Unit modules and the modules that instantiate them
@@ -46,6 +71,8 @@ PARENTS = {
     "irc_fma64_lzc.sv": ["irc_fma64.sv"],
     "irc_norm.sv": [],
     "irc_res_out.sv": [],
+    "irc_regs.sv": [],
+    "irc_ring_node.sv": [],
 }
 
 # Connection that the norm miter repeats from the top
