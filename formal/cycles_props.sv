@@ -1,0 +1,172 @@
+// ============================================================================
+// cycles_props.sv : CYCLES counter rule on the register file
+// ============================================================================
+`ifndef REGS_MODULE
+`define REGS_MODULE irc_regs
+`endif
+
+module cycles_props (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req,
+  input  logic        req_write,
+  input  logic [3:0]  req_index,
+  input  logic [31:0] req_wdata,
+  input  logic        busy,
+  input  logic        converged,
+  input  logic        framing,
+  input  logic [3:0]  flags,
+  input  logic [63:0] norm
+);
+
+  logic        ack;
+  logic        ack_err;
+  logic [31:0] ack_rdata;
+  logic        core_ready;
+  logic        op_write;
+  logic [2:0]  op_code;
+  logic [7:0]  panels;
+  logic [3:0]  passes;
+  logic        vsrc;
+  logic [9:0]  vbase;
+  logic [1:0]  load_target;
+  logic [7:0]  load_beats;
+  logic [9:0]  load_base;
+  logic [63:0] thresh;
+
+  `REGS_MODULE u_regs (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req         (req),
+    .req_write   (req_write),
+    .req_index   (req_index),
+    .req_wdata   (req_wdata),
+    .ack         (ack),
+    .ack_err     (ack_err),
+    .ack_rdata   (ack_rdata),
+    .core_ready  (core_ready),
+    .busy        (busy),
+    .converged   (converged),
+    .framing     (framing),
+    .flags       (flags),
+    .norm        (norm),
+    .op_write    (op_write),
+    .op_code     (op_code),
+    .panels      (panels),
+    .passes      (passes),
+    .vsrc        (vsrc),
+    .vbase       (vbase),
+    .load_target (load_target),
+    .load_beats  (load_beats),
+    .load_base   (load_base),
+    .thresh      (thresh)
+  );
+
+  // The counter has no port of its own, so it is read by name.
+  logic [31:0] count;
+
+  assign count = u_regs.cycles;
+
+  // ==========================================================================
+  // Previous cycle
+  // ==========================================================================
+  logic        past_valid = 1'b0;
+  logic        rst_n_q;
+  logic        busy_q;
+  logic        ack_q;
+  logic        req_seen;
+  logic        req_write_q;
+  logic [3:0]  req_index_q;
+  logic [31:0] count_q;
+
+  always_ff @(posedge clk) begin
+    past_valid  <= 1'b1;
+    rst_n_q     <= rst_n;
+    busy_q      <= busy;
+    ack_q       <= ack;
+    req_seen    <= req || req_seen;
+    req_write_q <= req_write;
+    req_index_q <= req_index;
+    count_q     <= count;
+  end
+
+  // ==========================================================================
+  // Accesses seen by the ring side
+  // ==========================================================================
+  // The ring node passes address bits 3:0 as the index.
+  localparam logic [6:0] ADDR_OP     = 7'h10;
+  localparam logic [6:0] ADDR_CYCLES = 7'h18;
+
+  logic taken;
+  logic op_accepted;
+  logic cycles_read;
+
+  assign taken       = ack && !ack_q;
+  assign op_accepted = taken && !ack_err && req_write_q && (req_index_q == ADDR_OP[3:0]);
+  assign cycles_read = taken && !ack_err && !req_write_q && (req_index_q == ADDR_CYCLES[3:0]);
+
+  // ==========================================================================
+  // Handshake assumptions
+  // ==========================================================================
+  // The accept run starts from a core reset, because an arbitrary handshake
+  // state can hold ack high in IDLE and hide a take from the ring side.
+  // The node never hands a write to 0x18 to the core (cycles_node.sv). The
+  // core decodes only index bits 2:0 for writes and would take it as OP.
+`ifdef CHECK_ACCEPT
+  always_comb begin
+    if (!past_valid) begin
+      assume (!rst_n);
+    end
+`ifndef FREE_DESCRIPTOR
+    if (req || req_seen) begin
+      assume (!(req_write && req_index[3]));
+    end
+`endif
+  end
+`endif
+
+  // ==========================================================================
+  // Counter rule
+  // ==========================================================================
+  // The counter rules are checked from an arbitrary state, count included. The
+  // count and hold rules take the start pulse to the controller as the mark
+  // of an accepted OP write, and the accept run matches the two.
+  logic counting;
+
+  assign counting = rst_n_q && !op_write;
+
+  always_comb begin
+    if (past_valid) begin
+`ifdef CHECK_CLEAR
+      clear: assert (!op_accepted || count == 32'd0);
+      clear_start: assert (!op_write || count == 32'd0);
+`endif
+`ifdef CHECK_COUNT
+      count_busy: assert (!(counting && busy_q) || count == count_q + 32'd1);
+`endif
+`ifdef CHECK_HOLD
+      hold_idle: assert (!(counting && !busy_q) || count == count_q);
+`endif
+`ifdef CHECK_WRAP
+      wrap: assert (!(counting && busy_q && count_q == 32'hFFFF_FFFF) || count == 32'd0);
+`endif
+`ifdef CHECK_RESET
+      reset: assert (rst_n_q || count == 32'd0);
+`endif
+`ifdef CHECK_READ
+      read: assert (!cycles_read || ack_rdata == count_q);
+`endif
+`ifdef CHECK_ACCEPT
+      accept: assert (op_write == op_accepted);
+      accept_seen: cover (op_accepted);
+`endif
+`ifdef CHECK_REACH
+      reach_wrap: cover (counting && busy_q && count_q == 32'hFFFF_FFFF && count == 32'd0);
+      reach_hold: cover (counting && !busy_q && count[31]);
+      reach_clear: cover (op_accepted && count_q[31]);
+      reach_read: cover (cycles_read && ack_rdata[31] && ack_rdata[20]);
+`endif
+    end
+  end
+
+endmodule
