@@ -32,3 +32,4 @@ signoff_6,both,2026-12-22,signoff,20.7/22.5,0.0,4.1/8.2,0,0,28990/175627,62.8/73
 eco_1,irc_cluster_eco1,2026-12-22,final,19.2,0.0,8.1,0,0,175627,73.6,62646,release 1.1 ECO on the routed 1.0.1 cluster: CYCLES and ID revision 2; changed registers found by simulating both syntheses; 464 gates and 33 registers copied in and 226 dead gates removed; released cells locked; repair on global-route estimates dropped after it padded 1658 released paths
 signoff_7,both,2026-12-22,signoff,20.7/19.2,0.0,4.1/8.1,0,0,28990/175627,62.8/73.6,68292/62646,release 1.1: tile SIGNOFF PASS; ECO level passes every check but the ir tool item; frozen check 512 added 226 removed 0 moved 1230 nets rerouted; ECO netlist equivalent to the patched RTL
 signoff_8,all,2026-12-22,signoff,20.7/22.5/19.2,0.0,4.1/8.2/8.1,0,0,28990/175627/175627,62.8/73.5/73.6,68292/62360/62646,release 1.1 from an empty build folder: tile SIGNOFF PASS; cluster and ECO level open on the ir tool item alone (command 1.6d reads the same 3.33/4.12%); final ECO bench coverage 99.93/99.83 mutants 28/30 19/20; every target and hand-off check passes
+formal_1,irc_cluster_eco1,2026-12-22,formal,,,,,,,,,CYCLES rule on the patched irc_regs with free inputs: clear on OP; one more per busy cycle; hold; wrap at 2^32; zero after reset and the read of 0x18 proved by k-induction from an arbitrary count; start pulse matched with the accepted OP write by PDR from reset; the node passes no CYCLES write; 8 of 8 fault runs end with a counterexample (carry cut at bit 20 and saturation at step 1); CHECK formal_cycles PASS 19 19 in 22 s
