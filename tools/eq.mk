@@ -102,7 +102,55 @@ EQ_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,
 
 $(foreach level,$(EQ_LEVELS),$(eval $(call eq_level,$(level))))
 
+# ============================================================================
+# Grade levels
+# ============================================================================
+# A grade level proves its routed netlist of a released module against the
+# RTL that its design file lists (for the grade's cluster, the ECO's patched
+# copy beside the released files), with the hints of its own synthesis.
+EQ_GRADE_LEVELS ?= irc_tile_1250 irc_cluster_1250
+
+define eq_grade_level
+.PHONY: equiv-$(1)
+equiv-$(1): $$(PLATFORM_STAMP)
+	@mkdir -p $(EQ_DIR); work=$$$$(readlink -f $(EQ_DIR))/$(1); \
+	rm -rf $$$$work/in; mkdir -p $$$$work/in; \
+	netlist=build/$(1)/6_final.v; \
+	[ -f $$$$netlist ] || { echo "EQCHECK $(1) FAIL no-netlist"; exit 1; }; \
+	echo "[$(1)] eqcheck of $$$$netlist"; \
+	{ sha256sum $$(call grade_synth_inputs,$(1)); echo "$$(SYNTH_EFFORT_$(1))"; } | sha256sum \
+	  | cmp -s - build/$(1)/synth/$(2).stamp \
+	  || { echo "EQCHECK $(1) FAIL stale-netlist: the synthesis inputs changed since the layout was made"; exit 1; }; \
+	$$(SYNTH) ref --top $(2) $$(foreach lib,$$(EQ_LIBERTY),--lib $$(lib)) \
+	  $$(foreach macro,$$(EQ_MACROS_$(2)),--lib $$(PLATFORM_DIR)/lib/NLDM/$$(macro).lib) \
+	  $$(foreach box,$$(EQ_BOXES_$(2)),--blackbox $$(box)) --remove-port scan_out \
+	  --findings $$$$work/in/ref.findings -o $$$$work/in/ref.v \
+	  $$(filter-out models/%,$$(call design_field,designs/$(1).json,files)) > $$$$work/ref.log 2>&1 \
+	  || { tail -20 $$$$work/ref.log; echo "EQCHECK $(1) FAIL no-reference"; exit 1; }; \
+	$$(PYTHON) $(EQ_TOOLS_DIR)/eq_job.py --top $(2) --netlist $$$$netlist --netlist-copy $$$$work/in/net.v \
+	  --reference in/ref.v --findings $$$$work/in/ref.findings --platform $$(PLATFORM_DIR) \
+	  $$(foreach macro,$$(EQ_MACROS_$(2)),--macro $$(macro)) --remove-port scan_out \
+	  $$(foreach clock,$$(EQ_CLOCKS_$(2)),--clock $$(clock)) --constant scan_en \
+	  $$(foreach reset,$$(SYNTH_RESETS_$(2)),--reset $$(reset)) \
+	  $$(if $$(wildcard build/$(1)/synth/stages),--hints build/$(1)/synth/stages) \
+	  --budget $$(EQ_BUDGET_$(2)) --threads $$(EQ_THREADS) --job $$$$work/job.yaml \
+	  || { echo "EQCHECK $(1) FAIL no-job"; exit 1; }; \
+	start=$$$$(date +%s); \
+	( cd $$$$work && $$(EQCHECK) --config job.yaml > run.log 2>&1 ); \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	grep -E 'Verdict|VERIFIED|diagnosis' $$$$work/run.log | cut -c1-400 | tail -12; \
+	if [ $$$$status -eq 0 ]; then \
+	  echo "EQCHECK $(1) PASS exit=0 $$$${seconds} s"; \
+	else \
+	  echo "EQCHECK $(1) FAIL exit=$$$$status $$$${seconds} s, log in $$$$work/run.log"; \
+	  exit 1; \
+	fi
+endef
+
+$(foreach level,$(EQ_GRADE_LEVELS),$(eval $(call eq_grade_level,$(level),$(SYNTH_TOP_$(level)))))
+
 .PHONY: equiv
-equiv: $(addprefix equiv-,$(EQ_LEVELS))
+equiv: $(addprefix equiv-,$(EQ_LEVELS) $(EQ_GRADE_LEVELS))
 
 endif
