@@ -12,6 +12,22 @@ THREADS      ?= $(PNR_THREADS)
 CORNERS      := ss ff
 VIEW_CORNERS := ss ff tt
 LEVELS       := irc_tile irc_cluster
+GRADE_LEVELS := irc_tile_1250 irc_cluster_1250
+ALL_LEVELS   := $(LEVELS) $(GRADE_LEVELS)
+
+# Module of each level, which names its flow scripts, and the level that
+# gives a cluster its tile views. A grade level is a second implementation of
+# a released module, with its own settings in flow/LEVEL/setup.tcl.
+design_irc_tile             := irc_tile
+design_irc_cluster          := irc_cluster
+design_irc_tile_1250        := irc_tile
+design_irc_cluster_1250     := irc_cluster
+tile_level_irc_tile         := irc_tile
+tile_level_irc_cluster      := irc_tile
+tile_level_irc_tile_1250    := irc_tile
+tile_level_irc_cluster_1250 := irc_tile_1250
+level_setup_irc_tile_1250    := flow/irc_tile_1250/setup.tcl
+level_setup_irc_cluster_1250 := flow/irc_cluster_1250/setup.tcl
 
 # The cluster takes the tile's views from this stage; 3_place lets it start
 # before the tile is routed.
@@ -21,12 +37,14 @@ VIEWER        ?= openroad
 KLAYOUT       ?= klayout
 PICTURE_WIDTH_irc_tile    ?= 1600
 PICTURE_WIDTH_irc_cluster ?= 3000
+PICTURE_WIDTH_irc_tile_1250    ?= 1600
+PICTURE_WIDTH_irc_cluster_1250 ?= 3000
 
 .DEFAULT_GOAL := all
 .PHONY: all FORCE platform $(LEVELS) \
-        $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place cts route final abstract picture))
+        $(foreach level,$(ALL_LEVELS),$(addprefix $(level)-,synth floorplan place cts route final abstract picture))
 
-all: $(foreach level,$(LEVELS),$(level)-final $(level)-abstract $(level)-picture) eco
+all: $(foreach level,$(ALL_LEVELS),$(level)-final $(level)-abstract $(level)-picture) eco
 
 # ============================================================================
 # Platform
@@ -67,23 +85,30 @@ previous_4_cts   := 3_place
 previous_5_route := 4_cts
 previous_6_final := 5_route
 
-level_inputs_irc_tile    :=
-level_inputs_irc_cluster := $(addprefix $(BUILD)/irc_tile/abstract/irc_tile,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+tile_views = $(addprefix $(BUILD)/$(1)/abstract/irc_tile,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+level_inputs_irc_tile         :=
+level_inputs_irc_cluster      := $(call tile_views,irc_tile)
+level_inputs_irc_tile_1250    :=
+level_inputs_irc_cluster_1250 := $(call tile_views,irc_tile_1250)
 
 # Every stage of a level reads the views of its blocks, so a new timing view
 # reruns all of them. Scripts that a level's setup sources besides the common
 # ones count as well.
-level_scripts_irc_tile    :=
-level_scripts_irc_cluster := flow/irc_cluster/buffers.tcl
+level_scripts_irc_tile         :=
+level_scripts_irc_cluster      := flow/irc_cluster/buffers.tcl
+level_scripts_irc_tile_1250    := $(level_setup_irc_tile_1250)
+level_scripts_irc_cluster_1250 := flow/irc_cluster/buffers.tcl $(level_setup_irc_cluster_1250)
 
 # run_stage: level, stage
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "[$(1)] $(2)"
 	@start=$$(date +%s); \
-	LEVEL=$(1) RESULT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/$(1)/synth \
-	TILE_VIEW_DIR=$(BUILD)/irc_tile/abstract THREADS=$(THREADS) CORNERS="$(CORNERS)" \
-	$(PNR_RUN) flow/$(1)/$(stage_script_$(2)).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	LEVEL=$(design_$(1)) RESULT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/$(1)/synth \
+	TILE_VIEW_DIR=$(BUILD)/$(tile_level_$(1))/abstract THREADS=$(THREADS) CORNERS="$(CORNERS)" \
+	$(if $(level_setup_$(1)),LEVEL_SETUP=$(level_setup_$(1))) \
+	$(PNR_RUN) flow/$(design_$(1))/$(stage_script_$(2)).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	|| { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/runtime.txt
 endef
@@ -99,7 +124,7 @@ endef
 
 # level_rules: level
 define level_rules
-$(1)-synth: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc
+$(1)-synth: $(BUILD)/$(1)/synth/$(design_$(1)).v $(BUILD)/$(1)/synth/$(design_$(1)).sdc
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
@@ -108,21 +133,24 @@ $(1)-final: $(BUILD)/$(1)/6_final.gds
 $(1): $(1)-final
 
 $(eval $(call stage_rules,$(1),2_floorplan,$(COMMON_TCL) $(level_scripts_$(1)) \
-  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl scripts/make_platform.sh \
-  $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc $(level_inputs_$(1))))
+  flow/$(design_$(1))/setup.tcl flow/$(design_$(1))/floorplan.tcl flow/$(design_$(1))/pdn.tcl scripts/make_platform.sh \
+  $(BUILD)/$(1)/synth/$(design_$(1)).v $(BUILD)/$(1)/synth/$(design_$(1)).sdc $(level_inputs_$(1))))
 $(foreach stage,3_place 4_cts 5_route 6_final,$(eval $(call stage_rules,$(1),$(stage),$(COMMON_TCL) $(level_scripts_$(1)) \
-  flow/$(1)/setup.tcl flow/$(1)/$(stage_script_$(stage)).tcl $(BUILD)/$(1)/$(previous_$(stage)).odb $(level_inputs_$(1)))))
+  flow/$(design_$(1))/setup.tcl flow/$(design_$(1))/$(stage_script_$(stage)).tcl $(BUILD)/$(1)/$(previous_$(stage)).odb \
+  $(level_inputs_$(1)))))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call level_rules,$(level))))
 
 # ============================================================================
 # Final GDS
 # ============================================================================
 GDS_MERGE := scripts/gds_merge.py
 
-gds_blocks_irc_tile    :=
-gds_blocks_irc_cluster := $(BUILD)/irc_tile/6_final.gds
+gds_blocks_irc_tile         :=
+gds_blocks_irc_cluster      := $(BUILD)/irc_tile/6_final.gds
+gds_blocks_irc_tile_1250    :=
+gds_blocks_irc_cluster_1250 := $(BUILD)/irc_tile_1250/6_final.gds
 
 define gds_rules
 $(BUILD)/$(1)/6_final.gds.stamp: FORCE | $(BUILD)/$(1)/6_final.odb $(gds_blocks_$(1))
@@ -136,7 +164,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.stamp
 	  -rd output=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call gds_rules,$(level))))
 
 # ============================================================================
 # Abstracts
@@ -144,28 +172,31 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # Each corner's Liberty is written in a session of its own, from an SDC
 # without driving cells, so no corner's delays leak into another's view.
 define abstract_rules
-$(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+$(1)-abstract: $(BUILD)/$(1)/abstract/$(design_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(design_$(1))_$(corner).lib)
 
-$(BUILD)/$(1)/abstract/$(1).stamp: FORCE | $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb
-	$$(call write_stamp,$$@,$(COMMON_TCL) $(level_scripts_$(1)) flow/common/abstract.tcl flow/$(1)/setup.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb,$(ABSTRACT_STAGE_$(1)))
+$(BUILD)/$(1)/abstract/$(design_$(1)).stamp: FORCE | $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb
+	$$(call write_stamp,$$@,$(COMMON_TCL) $(level_scripts_$(1)) flow/common/abstract.tcl flow/$(design_$(1))/setup.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE_$(1)).odb,$(ABSTRACT_STAGE_$(1)))
 
-$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: \
-    $(BUILD)/$(1)/abstract/$(1).stamp
+$(BUILD)/$(1)/abstract/$(design_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(design_$(1))_$(corner).lib) &: \
+    $(BUILD)/$(1)/abstract/$(design_$(1)).stamp
 	@echo "[$(1)] abstract from $(ABSTRACT_STAGE_$(1))"
 	@mkdir -p $(BUILD)/$(1)/logs
 	@for corner in lef $(VIEW_CORNERS); do \
-	  LEVEL=$(1) RESULT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/$(1)/synth \
-	  TILE_VIEW_DIR=$(BUILD)/irc_tile/abstract THREADS=$(THREADS) \
+	  LEVEL=$(design_$(1)) RESULT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/$(1)/synth \
+	  TILE_VIEW_DIR=$(BUILD)/$(tile_level_$(1))/abstract THREADS=$(THREADS) \
+	  $(if $(level_setup_$(1)),LEVEL_SETUP=$(level_setup_$(1))) \
 	  VIEW_SOURCE=$(ABSTRACT_STAGE_$(1)) VIEW_CORNER=$$$$corner \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 endef
 
-ABSTRACT_STAGE_irc_tile    := $(TILE_VIEW_STAGE)
-ABSTRACT_STAGE_irc_cluster := 6_final
+ABSTRACT_STAGE_irc_tile         := $(TILE_VIEW_STAGE)
+ABSTRACT_STAGE_irc_cluster      := 6_final
+ABSTRACT_STAGE_irc_tile_1250    := $(TILE_VIEW_STAGE)
+ABSTRACT_STAGE_irc_cluster_1250 := 6_final
 
-$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call abstract_rules,$(level))))
 
 # ============================================================================
 # Pictures
@@ -183,9 +214,9 @@ $(BUILD)/$(1)/picture/$(2).png: $(BUILD)/$(1)/$(2).odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $$(@D)/$(2).log 2>&1
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),3_place,0)))
-$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),6_final,1)))
-$(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/picture/3_place.png $(BUILD)/$(level)/picture/6_final.png))
+$(foreach level,$(ALL_LEVELS),$(eval $(call picture_rules,$(level),3_place,0)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call picture_rules,$(level),6_final,1)))
+$(foreach level,$(ALL_LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/picture/3_place.png $(BUILD)/$(level)/picture/6_final.png))
 
 # ============================================================================
 # Documentation pictures

@@ -111,3 +111,12 @@ proc set_test_ports {} {
   set_false_path -from [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+# A second implementation of the module, such as a speed grade, gives its own
+# values last.
+if {[info exists ::env(LEVEL_SETUP)]} {
+  source $::env(LEVEL_SETUP)
+}

@@ -82,7 +82,26 @@ foreach column $columns {
 # Every port sits on the north (port) edge, the clock at its middle.
 place_pin -pin_name clk -layer $pin_layer \
   -location [list [expr {($core_lx + $core_ux) / 2}] $tile_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports *] -region top:*
+set spans [dict create]
+foreach {pattern span} [list scan_in* $scan_in_span scan_out* $scan_out_span] {
+  if {[llength $span] == 2} {
+    set_io_pin_constraint -pin_names [get_ports $pattern] -region top:[join $span -]
+    dict set spans $pattern $span
+  }
+}
+set free_ports {}
+foreach port [get_ports *] {
+  set spanned 0
+  foreach pattern [dict keys $spans] {
+    if {[string match $pattern [get_name $port]]} {
+      set spanned 1
+    }
+  }
+  if {!$spanned} {
+    lappend free_ports $port
+  }
+}
+set_io_pin_constraint -pin_names $free_ports -region top:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------

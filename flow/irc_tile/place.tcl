@@ -75,10 +75,18 @@ foreach entry [lsort -real -index 1 $gate_order] {
   }
 }
 
-# Equal lengths, in port order
+# Equal lengths, in port order. Interleaved chains all run the length of
+# the order and end at its east end, where the scan outputs can stand.
 set per_chain [expr {int(ceil(double([llength $ordered]) / $scan_chains))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  if {$scan_chain_order eq "interleaved"} {
+    set members {}
+    for {set index $chain} {$index < [llength $ordered]} {incr index $scan_chains} {
+      lappend members [lindex $ordered $index]
+    }
+  } else {
+    set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  }
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set net [$in_port getNet]
   if {$net eq "NULL"} {

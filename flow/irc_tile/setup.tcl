@@ -72,6 +72,13 @@ set tap_distance       25
 set scan_chains        8
 set scan_out_buffer    BUFx12f_ASAP7_75t_L
 
+# Chains take consecutive runs of the ordered registers (contiguous) or every
+# eighth register each (interleaved). A span {from to} in um keeps the scan
+# ports in that stretch of the port edge; an empty one leaves them free.
+set scan_chain_order   contiguous
+set scan_in_span       {}
+set scan_out_span      {}
+
 # Func constraints hold scan_en at 0, which leaves its tree without slews,
 # so repair would never size it. Each electrical repair releases the enable
 # for its own run, and the timing repairs still see it held.
@@ -89,6 +96,9 @@ set place_density      0.70
 # misses the margin, without the padding of ends that meet it narrowly.
 set setup_margin       0.0
 set hold_margin        6.0
+
+# Further options of the setup repairs before routing
+set setup_repair_options {}
 
 # Input port hold after the final repair (ps). Every input path keeps this
 # much hold margin at each corner as the timing views read it. The cell
@@ -126,3 +136,12 @@ set macro_clock_choices {
 # Routing
 # ----------------------------------------------------------------------------
 set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+# A second implementation of the module, such as a speed grade, gives its own
+# values last.
+if {[info exists ::env(LEVEL_SETUP)]} {
+  source $::env(LEVEL_SETUP)
+}
