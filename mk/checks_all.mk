@@ -62,11 +62,12 @@ $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(CHECK_STAGES),$(eval $(call fl
 
 # The channel items come from the floorplan check of the routed cluster.
 CHANNEL_LIMIT_UM := 12.0
+CHANNEL_DEF      ?= build/irc_cluster/6_final.def
 
 .PHONY: checks-channel
 checks-channel:
 	@mkdir -p $(CHECKS_OUT)
-	@CHECK_DEF=build/irc_cluster/6_final.def PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_LEFS="$(TILE_LEF)" \
+	@CHECK_DEF=$(CHANNEL_DEF) PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_LEFS="$(TILE_LEF)" \
 	$(CHECKS_TIMER) scripts/checks/floorplan_check.tcl > $(CHECKS_OUT)/channel.log 2>&1; \
 	grep '^  tile_channel_' $(CHECKS_OUT)/channel.log; \
 	widest=$$(awk '/^  tile_channel_/ { if ($$3 > widest) widest = $$3; count++ } \

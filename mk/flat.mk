@@ -18,6 +18,7 @@ FLAT_CLUSTER_SPEF    ?= build/irc_cluster/6_final.spef
 FLAT_TILE_NETLIST    ?= build/irc_tile/6_final.v
 FLAT_TILE_SPEF       ?= build/irc_tile/6_final.spef
 FLAT_CONSTRAINTS     ?= constraints
+FLAT_LEVEL           ?= irc_cluster
 
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
@@ -40,6 +41,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_PLATFORM=$(FLAT_PLATFORM) FLAT_REPORT_DIR=$(FLAT_DIR) \
 	FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_CONSTRAINTS_DIR=$(FLAT_CONSTRAINTS) \
+	FLAT_LEVEL=$(FLAT_LEVEL) \
 	$(FLAT_TIMER) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	grep -E '^(FLAT|CHECK)' $(FLAT_DIR)/$*.log > $(FLAT_DIR)/$*.summary; \

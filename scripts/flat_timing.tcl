@@ -45,7 +45,7 @@ switch -- $corner {
 set cluster_netlist [input_file FLAT_CLUSTER_NETLIST]
 set tile_netlist    [input_file FLAT_TILE_NETLIST]
 set tile_spef       [input_file FLAT_TILE_SPEF]
-set constraints     [input_file FLAT_CONSTRAINTS_DIR]/irc_cluster_$mode.sdc
+set constraints     [input_file FLAT_CONSTRAINTS_DIR]/[setting FLAT_LEVEL irc_cluster]_$mode.sdc
 if {![file readable $constraints]} {
   fail "no constraints $constraints"
 }
