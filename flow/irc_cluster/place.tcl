@@ -22,15 +22,26 @@ stitch_scan_chains ring_clk [scan_chain_ports 35 1]
 # 350 ps port budgets of func mode. Each gets a chain of large buffers along
 # a free lane beside the store macros, routed on M6 and M7 and left alone by
 # the repair steps, because repair strings small buffers on them and misses
-# the budget.
+# the budget. The tiles listed in scan_output_chain_tiles get such chains on
+# their outputs, the others on their inputs.
 lassign [band_limits] band_ly band_uy
 set block [ord::get_db_block]
+set scan_links {}
 foreach tile [macros_of_master irc_tile] {
   set index [index_after tile [$tile getName]]
+  if {$index in $scan_output_chain_tiles} {
+    lappend scan_links [list $tile $index out]
+  }
+  if {$index ni {0 2}} {
+    lappend scan_links [list $tile $index in]
+  }
+}
+foreach link $scan_links {
+  lassign $link tile index direction
   set lane_y [expr {$index < 2 ? $band_ly + 5 : $band_uy - 5}]
   for {set bit 0} {$bit < 8} {incr bit} {
     set chain [expr {8 * $index + $bit}]
-    if {$index in {0 2}} {
+    if {$direction eq "out"} {
       set iterm [$tile findITerm "scan_out\[$bit\]"]
       set port [$block findBTerm "scan_out\[$chain\]"]
     } else {
@@ -43,7 +54,7 @@ foreach tile [macros_of_master irc_tile] {
     }
     lassign [iterm_location $iterm] pin_x pin_y
     lassign [port_location $port] port_x port_y
-    if {$index in {0 2}} {
+    if {$direction eq "out"} {
       set end_x [expr {$port_x - 3}]
       set corners [list [list $pin_x $pin_y] [list $pin_x $lane_y] [list $end_x $lane_y] [list $end_x $port_y]]
       set name scan_out${chain}_buf
@@ -54,7 +65,7 @@ foreach tile [macros_of_master irc_tile] {
       set name scan_in${chain}_buf
       set load $iterm
     }
-    if {$index in {0 2}} {
+    if {$direction eq "out"} {
       # The output port keeps the net of its own name, so the tile pin moves
       # to a new net at the head of the chain and the last buffer drives the
       # port's net. Moving the port instead leaves a net named like the port

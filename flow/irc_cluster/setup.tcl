@@ -97,6 +97,9 @@ set long_net_buffer    BUFx12f_ASAP7_75t_SL
 set long_net_spacing   140.0
 set long_net_layers    M6-M7
 
+# Tiles whose scan outputs get a buffer chain to the east edge
+set scan_output_chain_tiles {0 2}
+
 # ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
