@@ -243,4 +243,10 @@ feeds: $(BUILD)/irc_cluster/6_final.odb $(BUILD)/irc_tile/abstract/irc_tile.lef
 	python3 scripts/tile_feed_points.py $(BUILD)/irc_cluster/6_final.def \
 	  $(BUILD)/irc_tile/abstract/irc_tile.lef signoff/irc_tile.feeds.toml
 
+# The grade's tile is fed where the grade's cluster crosses it.
+.PHONY: feeds-grade
+feeds-grade: $(BUILD)/irc_cluster_1250/6_final.odb $(BUILD)/irc_tile_1250/abstract/irc_tile.lef
+	python3 scripts/tile_feed_points.py $(BUILD)/irc_cluster_1250/6_final.def \
+	  $(BUILD)/irc_tile_1250/abstract/irc_tile.lef signoff/irc_tile_1250.feeds.toml
+
 FORCE:

@@ -7,6 +7,7 @@
 # ============================================================================
 CI_DIR      ?= build/ci
 CI_LEVELS   := irc_tile irc_cluster
+CI_GRADE_LEVELS := irc_tile_1250 irc_cluster_1250
 CI_SIGNOFF  ?= signoff run
 OPENROAD    ?= openroad
 
@@ -21,13 +22,15 @@ OPENROAD_RUN     = $(OPENROAD) -exit -no_init -threads $(CI_STEP_THREADS)
 # Steps and the steps each one needs
 CI_STEPS := synth $(addprefix function-,$(CI_LEVELS)) layout $(addprefix gate-,$(CI_LEVELS)) \
   $(addprefix slack-,$(CI_LEVELS)) equiv $(addprefix early-,$(CI_LEVELS)) floorplan reset \
-  eco-function eco-layout eco-gate eco-slack eco-early eco-equiv
+  eco-function eco-layout eco-gate eco-slack eco-early eco-equiv \
+  grade-synth grade-layout $(addprefix gate-,$(CI_GRADE_LEVELS)) $(addprefix slack-,$(CI_GRADE_LEVELS)) \
+  $(addprefix early-,$(CI_GRADE_LEVELS)) grade-equiv grade-floorplan
 ci_needs_synth    :=
 ci_needs_layout   := synth
 ci_needs_equiv    := layout
 ci_needs_floorplan := layout
 ci_needs_reset    :=
-ci_needs_eco-function :=
+ci_needs_eco-function := synth
 ci_needs_eco-layout   := layout
 ci_needs_eco-gate     := eco-layout
 ci_needs_eco-slack    := eco-layout
@@ -37,11 +40,20 @@ $(foreach level,$(CI_LEVELS),$(eval ci_needs_function-$(level) := synth))
 $(foreach level,$(CI_LEVELS),$(eval ci_needs_gate-$(level) := layout))
 $(foreach level,$(CI_LEVELS),$(eval ci_needs_slack-$(level) := layout))
 $(foreach level,$(CI_LEVELS),$(eval ci_needs_early-$(level) := layout))
+ci_needs_grade-synth     := synth
+ci_needs_grade-layout    := grade-synth
+ci_needs_grade-equiv     := grade-layout
+ci_needs_grade-floorplan := grade-layout
+$(foreach level,$(CI_GRADE_LEVELS),$(eval ci_needs_gate-$(level) := grade-layout))
+$(foreach level,$(CI_GRADE_LEVELS),$(eval ci_needs_slack-$(level) := grade-layout))
+$(foreach level,$(CI_GRADE_LEVELS),$(eval ci_needs_early-$(level) := grade-layout))
 
 # Last layout stage per level: both levels have routed, so both run
 # through detailed routing to the finished layout that sign-off reads.
 CI_STAGE_irc_tile    ?= route
 CI_STAGE_irc_cluster ?= final
+CI_STAGE_irc_tile_1250    ?= route
+CI_STAGE_irc_cluster_1250 ?= final
 
 ci_stage_names := floorplan=2_floorplan place=3_place cts=4_cts route=5_route final=6_final
 ci_stage_file   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ci_stage_names)))
@@ -50,6 +62,8 @@ ci_stage_file   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ci_stage_names)))
 # tile's CI stage, so the gate takes whichever of the two is later.
 ci_last_irc_tile    = $(lastword $(sort $(call ci_stage_file,$(CI_STAGE_irc_tile)) $(TILE_VIEW_STAGE)))
 ci_last_irc_cluster = $(call ci_stage_file,$(CI_STAGE_irc_cluster))
+ci_last_irc_tile_1250    = $(lastword $(sort $(call ci_stage_file,$(CI_STAGE_irc_tile_1250)) $(TILE_VIEW_STAGE)))
+ci_last_irc_cluster_1250 = $(call ci_stage_file,$(CI_STAGE_irc_cluster_1250))
 
 ci_drc_reports = $(if $(filter 5_route 6_final,$(ci_last_$(1))),build/$(1)/reports/5_route_drc.rpt) \
                  $(if $(filter 6_final,$(ci_last_$(1))),build/$(1)/reports/6_final_drc.rpt)
@@ -61,6 +75,12 @@ ci_block_liberty_ss_irc_tile    :=
 ci_block_liberty_ss_irc_cluster := build/irc_tile/abstract/irc_tile_ss.lib
 ci_block_liberty_ff_irc_tile    :=
 ci_block_liberty_ff_irc_cluster := build/irc_tile/abstract/irc_tile_ff.lib
+ci_block_lefs_irc_tile_1250          :=
+ci_block_lefs_irc_cluster_1250       := build/irc_tile_1250/abstract/irc_tile.lef
+ci_block_liberty_ss_irc_tile_1250    :=
+ci_block_liberty_ss_irc_cluster_1250 := build/irc_tile_1250/abstract/irc_tile_ss.lib
+ci_block_liberty_ff_irc_tile_1250    :=
+ci_block_liberty_ff_irc_cluster_1250 := build/irc_tile_1250/abstract/irc_tile_ff.lib
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -115,6 +135,7 @@ ci-synth:
 	@$(MAKE) --no-print-directory platform
 	@$(MAKE) --no-print-directory synth-irc_tile
 	@$(MAKE) --no-print-directory synth-irc_cluster
+	@$(MAKE) --no-print-directory eco-sources
 
 # ============================================================================
 # 2. Function: design, bench and mutants
@@ -182,7 +203,7 @@ ci-gate:
 	done; \
 	exit $$status
 
-$(foreach level,$(CI_LEVELS),$(eval $(call ci_gate_rules,$(level))))
+$(foreach level,$(CI_LEVELS) $(CI_GRADE_LEVELS),$(eval $(call ci_gate_rules,$(level))))
 
 # ============================================================================
 # Slack, by the sign-off command's own check
@@ -199,7 +220,7 @@ ci-slack-$(1):
 	{ $$(call ci_verdict,$(CI_DIR)/$(1)_slack.log); } && [ $$$$status -eq 0 ]
 endef
 
-$(foreach level,$(CI_LEVELS),$(eval $(call ci_slack_rules,$(level))))
+$(foreach level,$(CI_LEVELS) $(CI_GRADE_LEVELS),$(eval $(call ci_slack_rules,$(level))))
 
 # ============================================================================
 # 5. Equivalence of the last netlist with the RTL
@@ -225,7 +246,7 @@ ci-early-$(1):
 	{ $$(call ci_verdict,$(CI_DIR)/$(1)_early.log); } && [ $$$$status -eq 0 ]
 endef
 
-$(foreach level,$(CI_LEVELS),$(eval $(call ci_early_rules,$(level))))
+$(foreach level,$(CI_LEVELS) $(CI_GRADE_LEVELS),$(eval $(call ci_early_rules,$(level))))
 
 # ============================================================================
 # 7. Floorplan, scan and reset checks
@@ -256,7 +277,6 @@ CI_ECO_LEVEL := irc_cluster_eco1
 
 ci-eco-function:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-sources
 	@echo "ci: function of $(CI_ECO_LEVEL)"
 	@$(CI_SIGNOFF) signoff/$(CI_ECO_LEVEL).toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1; \
@@ -304,3 +324,40 @@ ci-eco-early:
 
 ci-eco-equiv:
 	@$(MAKE) --no-print-directory equiv-$(CI_ECO_LEVEL)
+
+# ============================================================================
+# 9. Speed grade at 1.25 GHz
+# ============================================================================
+# The grade's levels build the released RTL and the ECO's patched cluster at
+# 800 ps. Their function is that of the released levels and the ECO, which
+# the function steps judge, so the grade is judged on its layouts: gate,
+# slack, early run, equivalence and floorplan.
+.PHONY: ci-grade-synth ci-grade-layout ci-grade-equiv ci-grade-floorplan
+
+ci-grade-synth:
+	@$(MAKE) --no-print-directory synth-irc_tile_1250
+	@$(MAKE) --no-print-directory synth-irc_cluster_1250
+
+ci-grade-layout:
+	@echo "ci: irc_tile_1250 to $(CI_STAGE_irc_tile_1250), its abstract, irc_cluster_1250 to $(CI_STAGE_irc_cluster_1250)"
+	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) irc_tile_1250-$(CI_STAGE_irc_tile_1250)
+	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) irc_tile_1250-abstract
+	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) irc_cluster_1250-$(CI_STAGE_irc_cluster_1250)
+
+ci-grade-equiv:
+	@status=0; \
+	$(MAKE) --no-print-directory equiv-irc_tile_1250 || status=1; \
+	$(MAKE) --no-print-directory equiv-irc_cluster_1250 || status=1; \
+	exit $$status
+
+ci-grade-floorplan:
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	for level in $(CI_GRADE_LEVELS); do \
+	  lefs=; [ $$level = irc_cluster_1250 ] && lefs=$(ci_block_lefs_irc_cluster_1250); \
+	  CHECK_DEF=build/$$level/3_place.def PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$$lefs" \
+	    $(OPENROAD_RUN) scripts/checks/floorplan_check.tcl > $(CI_DIR)/floorplan_$$level.log 2>&1 || status=1; \
+	  sed -n '/^Floorplan check/,$$p' $(CI_DIR)/floorplan_$$level.log | grep -E '^(Floorplan|  [a-z_0-9A-Z]+ |CHECK |error:)'; \
+	  grep -q '^CHECK floorplan_.* PASS' $(CI_DIR)/floorplan_$$level.log || status=1; \
+	done; \
+	exit $$status

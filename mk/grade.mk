@@ -71,13 +71,13 @@ grade_clock_spef_$(GRADE_CLUSTER)    = $(GRADE_SPEF) $(foreach tile,$(TILE_INSTA
 define grade_clock_rules
 .PHONY: checks-clock-$(1)
 checks-clock-$(1):
-	@mkdir -p $$(CHECKS_OUT)
-	@CHECK_NETLIST="$$(grade_clock_netlist_$(1))" CHECK_SPEF="$$(grade_clock_spef_$(1))" CHECK_LEVEL=$(2) \
-	PLATFORM_DIR=$$(CHECKS_PLATFORM) \
-	$$(CLOCK_TIMER) scripts/checks/clock_check.tcl > $$(CHECKS_OUT)/clock_$(1).log 2>&1; \
+	@mkdir -p $(CHECKS_OUT)
+	@CHECK_NETLIST="$(grade_clock_netlist_$(1))" CHECK_SPEF="$(grade_clock_spef_$(1))" CHECK_LEVEL=$(2) \
+	PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	$(CLOCK_TIMER) scripts/checks/clock_check.tcl > $(CHECKS_OUT)/clock_$(1).log 2>&1; \
 	status=$$$$?; \
-	grep -E '^(Clock check|  [a-z]|error:)' $$(CHECKS_OUT)/clock_$(1).log; \
-	$$(call check_verdict,clock_$(1),$$(CHECKS_OUT)/clock_$(1).log,status)
+	grep -E '^(Clock check|  [a-z]|error:)' $(CHECKS_OUT)/clock_$(1).log; \
+	$(call check_verdict,clock_$(1),$(CHECKS_OUT)/clock_$(1).log,status)
 endef
 
 $(eval $(call grade_clock_rules,$(GRADE_TILE),irc_tile))
