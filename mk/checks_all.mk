@@ -252,8 +252,8 @@ checks-faults:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Both levels and the ECO are rebuilt first, then each gets its own full
-# run, one after the other because a whole run fills most of the memory. The runs write to
+# Both levels, the ECO and the grade's levels are rebuilt first, then each
+# gets its own full run, one after the other because a whole run fills most of the memory. The runs write to
 # the command's own folders, where the cluster's levels check finds the
 # tile's run and the drop check finds both. Only SIGNOFF PASS counts; an open
 # or partial verdict fails the target.
@@ -264,10 +264,11 @@ SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-SIGNOFF_LEVELS := $(CHECK_LEVELS) irc_cluster_eco1
+SIGNOFF_LEVELS := $(CHECK_LEVELS) irc_cluster_eco1 irc_tile_1250 irc_cluster_1250
 
 signoff:
-	$(MAKE) --no-print-directory irc_tile-final irc_tile-abstract irc_cluster-final eco-final eco-abstract
+	$(MAKE) --no-print-directory irc_tile-final irc_tile-abstract irc_cluster-final eco-final eco-abstract \
+	  irc_tile_1250-final irc_tile_1250-abstract irc_cluster_1250-final irc_cluster_1250-abstract
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -282,6 +283,7 @@ signoff:
 	  TOP_IR_TILE_RUN=$(SIGNOFF_OUT)/irc_tile || status=1; \
 	$(MAKE) --no-print-directory checks-eco ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)/irc_cluster_eco1 \
 	  TOP_IR_TILE_RUN=$(SIGNOFF_OUT)/irc_tile || status=1; \
+	$(MAKE) --no-print-directory checks-grade GRADE_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 

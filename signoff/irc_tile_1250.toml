@@ -1,7 +1,7 @@
 # ============================================================================
 # irc_tile_1250.toml : sign-off of the tile of the 1.25 GHz grade
 # ============================================================================
-include = ["signoff/irc_tile_1250.limits.toml", "signoff/irc_tile.feeds.toml"]
+include = ["signoff/irc_tile_1250.limits.toml", "signoff/irc_tile_1250.feeds.toml"]
 design  = "designs/irc_tile_1250.json"
 
 [files]
@@ -70,7 +70,7 @@ reason = "scan flops replace plain ones and the eight chains are stitched by the
 # ============================================================================
 
 # Feed points are where the cluster's M7 straps cross the tile's M6 supply
-# pins (make feeds), included above.
+# pins (make feeds-grade), included above.
 [power]
 macro_mw.fakeram7_128x64 = 3.0
 
