@@ -8,6 +8,7 @@ HANDOFF_MK_INCLUDED := 1
 # ============================================================================
 # Settings
 # ============================================================================
+BUILD             ?= build
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_WORK      ?= build/handoff_work
 HANDOFF_THREADS   ?= 4
@@ -15,10 +16,45 @@ HANDOFF_LEVELS    := irc_tile irc_cluster
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_MODES     := func shift
 
-# Build level that gives each delivered level's views. Release 1.1 delivers
-# the cluster of the ECO beside the released tile.
+# ----------------------------------------------------------------------------
+# Delivered levels
+# ----------------------------------------------------------------------------
+# Each delivered level names the build level that makes its views and the
+# delivered level whose views it reads for its blocks. Release 1.1 delivers
+# the cluster of the ECO beside the released tile. A level whose module has
+# another name sets HANDOFF_MODULE_<level>, and HANDOFF_TARGET_<level> is
+# the prefix of its build level's make targets where that differs from the
+# build level's name. A speed grade is added in the same way, for example
+#   HANDOFF_LEVELS += irc_tile_1250 irc_cluster_1250
+#   HANDOFF_SOURCE_irc_tile_1250 := irc_tile_1250
+#   HANDOFF_MODULE_irc_tile_1250 := irc_tile
+#   HANDOFF_SOURCE_irc_cluster_1250 := irc_cluster_1250
+#   HANDOFF_MODULE_irc_cluster_1250 := irc_cluster
+#   HANDOFF_BLOCK_irc_cluster_1250 := irc_tile_1250
+# with its build targets in HANDOFF_LEVEL_TARGETS.
 HANDOFF_SOURCE_irc_tile    ?= irc_tile
 HANDOFF_SOURCE_irc_cluster ?= irc_cluster_eco1
+HANDOFF_BLOCK_irc_cluster  ?= irc_tile
+HANDOFF_TARGET_irc_cluster ?= eco
+
+handoff_source    = $(or $(HANDOFF_SOURCE_$(1)),$(1))
+handoff_module    = $(or $(HANDOFF_MODULE_$(1)),$(1))
+handoff_block     = $(HANDOFF_BLOCK_$(1))
+handoff_target    = $(or $(HANDOFF_TARGET_$(1)),$(call handoff_source,$(1)))
+handoff_mode_name = $(if $(filter-out func,$(1)),_$(1))
+
+# handoff_view: level, mode, corner
+# A delivered timing view. The func view keeps the name that the level above
+# was built with, and a view of another mode carries the mode in its name.
+handoff_view = $(HANDOFF_DIR)/$(1)/$(1)$(call handoff_mode_name,$(2))_$(3).lib
+
+# build_view: level, mode, corner
+# The same view in the build level, named by the module
+build_view = $(BUILD)/$(call handoff_source,$(1))/abstract/$(call handoff_module,$(1))$(call handoff_mode_name,$(2))_$(3).lib
+
+# The block's LEF and func views come from its build level, which the
+# hand-off copies unchanged.
+handoff_block_dir = $(BUILD)/$(call handoff_source,$(or $(call handoff_block,$(1)),$(1)))/abstract
 
 # Targets that build the views. Emptied on the command line, the hand-off
 # takes the build as it stands.
@@ -43,10 +79,8 @@ HANDOFF_FAULT_CORNER   := ss
 HANDOFF_FAULT_SHIFT_PS := 10
 
 # handoff_env: level, corner
-# The cluster's sessions take the tile views of the hand-off, which are those
-# the cluster was built with.
-handoff_env = LEVEL=$(1) RESULT_DIR=$(HANDOFF_WORK)/$(1)_$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-  SYNTH_DIR=$(HANDOFF_WORK)/$(1)_$(2) TILE_VIEW_DIR=$(HANDOFF_DIR)/irc_tile \
+handoff_env = LEVEL=$(call handoff_module,$(1)) RESULT_DIR=$(HANDOFF_WORK)/$(1)_$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SYNTH_DIR=$(HANDOFF_WORK)/$(1)_$(2) TILE_VIEW_DIR=$(call handoff_block_dir,$(1)) \
   THREADS=$(HANDOFF_THREADS) VIEW_CORNER=$(2)
 
 # ============================================================================
@@ -56,28 +90,29 @@ handoff_env = LEVEL=$(1) RESULT_DIR=$(HANDOFF_WORK)/$(1)_$(2) PLATFORM_DIR=$(PLA
 
 handoff: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 	@python3 scripts/handoff/manifest.py --handoff $(HANDOFF_DIR) --build $(BUILD) \
-	  --logs $(HANDOFF_WORK)/logs --levels $(HANDOFF_LEVELS) --block irc_cluster:irc_tile \
-	  $(if $(filter-out irc_cluster,$(HANDOFF_SOURCE_irc_cluster)),--source irc_cluster:$(HANDOFF_SOURCE_irc_cluster):eco)
+	  --logs $(HANDOFF_WORK)/logs --levels $(HANDOFF_LEVELS) \
+	  $(foreach level,$(HANDOFF_LEVELS),--source $(level):$(call handoff_source,$(level)):$(call handoff_target,$(level)) \
+	    --module $(level):$(call handoff_module,$(level)) $(addprefix --block $(level):,$(call handoff_block,$(level))))
 	@cut -f 1,4,6 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
 
 # handoff_views_rules: level
 # Every view is copied afresh, because the build folder is rebuilt in place.
-# The SPEF sessions run one after the other, one corner each.
+# The files take the delivered level's name. The SPEF sessions run one after
+# the other, one corner each.
 define handoff_views_rules
-handoff-views-$(1): $(HANDOFF_LEVEL_TARGETS) | $(if $(filter irc_cluster,$(1)),handoff-views-irc_tile)
+handoff-views-$(1): $(HANDOFF_LEVEL_TARGETS) | $(addprefix handoff-views-,$(call handoff_block,$(1)))
 	@echo "[handoff] $(1) views"
 	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/logs
-	@cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	@cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	@cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	@for corner in $(HANDOFF_CORNERS); do \
-	  cp $$(BUILD)/$$(HANDOFF_SOURCE_$(1))/abstract/$(1)_$$$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib || exit 1; \
-	done
+	@cp $$(BUILD)/$(call handoff_source,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	@cp $$(BUILD)/$(call handoff_source,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	@cp $$(BUILD)/$(call handoff_source,$(1))/abstract/$(call handoff_module,$(1)).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call build_view,$(1),func,$(corner)) $(call handoff_view,$(1),func,$(corner)) &&) true
 	@for corner in $(HANDOFF_CORNERS); do \
 	  start=$$$$(date +%s); \
 	  log=$(HANDOFF_WORK)/logs/spef_$(1)_$$$$corner.log; \
-	  $$(call handoff_env,$(1),$$$$corner) SPEF_DATABASE=$$(BUILD)/$$(HANDOFF_SOURCE_$(1))/6_final.odb \
+	  $$(call handoff_env,$(1),$$$$corner) SPEF_DATABASE=$$(BUILD)/$(call handoff_source,$(1))/6_final.odb \
 	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef \
 	  $$(PNR_RUN) scripts/handoff/spef.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  echo "[handoff] $(1) $$$$corner SPEF $$$$(( $$$$(date +%s) - start )) s"; \
@@ -99,7 +134,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views_rules,$(level))))
 define model_check
 work=$(HANDOFF_WORK)/$(1)_$(3)_$(2); \
 mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_WORK)/logs $$work; \
-cp constraints/$(1)_$(3).sdc $$work/$(1).sdc; \
+cp constraints/$(1)_$(3).sdc $$work/$(call handoff_module,$(1)).sdc; \
 record=$(HANDOFF_WORK)/check/$(5).timing.tsv; \
 log=$(HANDOFF_WORK)/logs/timing_$(5).log; \
 result=$(HANDOFF_WORK)/check/$(5).txt; \
@@ -109,7 +144,8 @@ if $(call handoff_env,$(1),$(2)) RESULT_DIR=$$work SYNTH_DIR=$$work HANDOFF_MODE
    HANDOFF_FREE_PORTS="$(HANDOFF_FREE_PORTS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef HANDOFF_TIMING=$$record \
    $(PNR_RUN) scripts/handoff/port_timing.tcl > $$log 2>&1; then \
-  python3 scripts/handoff/model_check.py --level $(1) --corner $(2) --mode $(3) --liberty $(4) \
+  python3 scripts/handoff/model_check.py --level $(1) --module $(call handoff_module,$(1)) --corner $(2) \
+    --mode $(3) --liberty $(4) \
     --timing $$record $(if $(filter func,$(3)),--report $(HANDOFF_WORK)/check/$(5).tsv) \
     --budget-report $(HANDOFF_WORK)/check/$(5).budget.tsv --tolerance $(HANDOFF_TOLERANCE_PS) \
     --free-ports $(if $(filter func,$(3)),$(HANDOFF_FREE_PORTS)) > $$result; \
@@ -128,7 +164,7 @@ endef
 define check_rules
 .PHONY: handoff-check-$(1)-$(2)-$(3)
 handoff-check-$(1)-$(2)-$(3): handoff | $(4)
-	@$$(call model_check,$(1),$(3),$(2),$(HANDOFF_DIR)/$(1)/$(1)_$(3).lib,$(1)_$(2)_$(3))
+	@$$(call model_check,$(1),$(3),$(2),$(call handoff_view,$(1),func,$(3)),$(1)_$(2)_$(3))
 endef
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -224,19 +260,19 @@ handoff: handoff-sdc
 
 handoff-sdc: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 	@mkdir -p $(HANDOFF_SDC_WORK) $(HANDOFF_WORK)/logs
-	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	@$(foreach level,$(HANDOFF_LEVELS),for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  start=$$(date +%s); \
-	  name=$${level}_$${mode}_$${corner}; \
+	  name=$(level)_$${mode}_$${corner}; \
 	  log=$(HANDOFF_WORK)/logs/sdc_$$name.log; \
-	  rm -f $(HANDOFF_DIR)/$$level/$$name.sdc; \
-	  $(call handoff_env,$${level},$${corner}) RESULT_DIR=$(HANDOFF_SDC_WORK)/$$name SYNTH_DIR=$(HANDOFF_SDC_WORK)/$$name \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF_DIR)/$$level/$${level}_$$corner.spef \
-	  HANDOFF_SDC_SOURCE=constraints/$${level}_$$mode.sdc HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$$level/$$name.sdc \
+	  rm -f $(HANDOFF_DIR)/$(level)/$$name.sdc; \
+	  $(call handoff_env,$(level),$${corner}) RESULT_DIR=$(HANDOFF_SDC_WORK)/$$name SYNTH_DIR=$(HANDOFF_SDC_WORK)/$$name \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(level)/$(level).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef \
+	  HANDOFF_SDC_SOURCE=constraints/$(level)_$$mode.sdc HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$(level)/$$name.sdc \
 	  HANDOFF_SDC_RECORD=$(HANDOFF_SDC_WORK)/$$name.reference.tsv PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
 	  $(HANDOFF_OPENROAD) -no_splash -exit scripts/handoff/delivered_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^REFERENCE ' $$log | cut -d ' ' -f 2-; \
 	  echo "[handoff] $$name SDC $$(( $$(date +%s) - start )) s"; \
-	done; done; done
+	done; done &&) true
 
 # ----------------------------------------------------------------------------
 # Check
@@ -244,39 +280,44 @@ handoff-sdc: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 # The port slacks of each level, mode and corner are timed twice, with the
 # working SDC in the sign-off command's timer and with the delivered one in a
 # plain timer, both read as written. The kit cells are read as
-# flow/common/setup.tcl reads them, then the macro and tile views.
-handoff_sdc_liberty_irc_tile    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-handoff_sdc_liberty_irc_cluster = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_DIR)/irc_tile/irc_tile_$(1).lib
-handoff_sdc_lefs_common         = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
-  $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef))
-handoff_sdc_lefs_irc_tile       = $(handoff_sdc_lefs_common) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-handoff_sdc_lefs_irc_cluster    = $(handoff_sdc_lefs_common) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-  $(HANDOFF_DIR)/irc_tile/irc_tile.lef
+# flow/common/setup.tcl reads them, then the macro views and the block's
+# delivered view.
+handoff_macro_irc_tile    := fakeram7_128x64
+handoff_macro_irc_cluster := fakeram_256x128
 
-# port_slacks: level, corner, SDC, slack list, timer, LEF files
+# handoff_sdc_liberty: level, mode, corner
+handoff_sdc_liberty = $(PLATFORM_DIR)/lib/NLDM/$(handoff_macro_$(call handoff_module,$(1))).lib \
+  $(if $(call handoff_block,$(1)),$(call handoff_view,$(call handoff_block,$(1)),func,$(3)))
+handoff_sdc_lefs_common = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
+  $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef))
+handoff_sdc_lefs = $(handoff_sdc_lefs_common) $(PLATFORM_DIR)/lef/$(handoff_macro_$(call handoff_module,$(1))).lef \
+  $(foreach block,$(call handoff_block,$(1)),$(HANDOFF_DIR)/$(block)/$(block).lef)
+
+# port_slacks: level, mode, corner, SDC, slack list, timer, LEF files
 # A session that fails leaves no list, and the comparison reports it.
 define port_slacks
-mkdir -p $(dir $(4)) $(HANDOFF_WORK)/logs; \
-log=$(HANDOFF_WORK)/logs/slacks_$(notdir $(basename $(4))).log; \
+mkdir -p $(dir $(5)) $(HANDOFF_WORK)/logs; \
+log=$(HANDOFF_WORK)/logs/slacks_$(notdir $(basename $(5))).log; \
 start=$$(date +%s); \
-rm -f $(4); \
-if LEVEL=$(1) VIEW_CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LIBERTY="$(call handoff_sdc_liberty_$(1),$(2))" \
-   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
-   HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) HANDOFF_LEFS="$(6)" \
-   $(5) -no_splash -threads 1 -exit scripts/handoff/port_slacks.tcl > $$log 2>&1; then \
-  echo "[handoff] $(notdir $(4)) $$(( $$(date +%s) - start )) s"; \
+rm -f $(5); \
+if LEVEL=$(call handoff_module,$(1)) VIEW_CORNER=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+   HANDOFF_LIBERTY="$(call handoff_sdc_liberty,$(1),$(2),$(3))" \
+   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+   HANDOFF_SDC=$(4) HANDOFF_SLACKS=$(5) HANDOFF_LEFS="$(7)" \
+   $(6) -no_splash -threads 1 -exit scripts/handoff/port_slacks.tcl > $$log 2>&1; then \
+  echo "[handoff] $(notdir $(5)) $$(( $$(date +%s) - start )) s"; \
 else \
-  echo "[handoff] $(notdir $(4)) cannot run: the timing session failed (log $$log)"; \
+  echo "[handoff] $(notdir $(5)) cannot run: the timing session failed (log $$log)"; \
 fi
 endef
 
 # slack_rules: level, mode, corner
 define slack_rules
 $(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).working.tsv:
-	@$$(call port_slacks,$(1),$(3),constraints/$(1)_$(2).sdc,$$@,$(HANDOFF_OPENROAD),$(handoff_sdc_lefs_$(1)))
+	@$$(call port_slacks,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$$@,$(HANDOFF_OPENROAD),$(call handoff_sdc_lefs,$(1)))
 
 $(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).delivered.tsv:
-	@$$(call port_slacks,$(1),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$$@,$(HANDOFF_STA),)
+	@$$(call port_slacks,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$$@,$(HANDOFF_STA),)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -318,10 +359,10 @@ HANDOFF_SDC_FAULT_SOURCE := constraints/$(HANDOFF_SDC_FAULT_LEVEL)_$(HANDOFF_SDC
 HANDOFF_SDC_FAULT_COPY   := $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).sdc
 
 $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).working.tsv:
-	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_SOURCE),$@,$(HANDOFF_OPENROAD),$(handoff_sdc_lefs_$(HANDOFF_SDC_FAULT_LEVEL)))
+	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_MODE),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_SOURCE),$@,$(HANDOFF_OPENROAD),$(call handoff_sdc_lefs,$(HANDOFF_SDC_FAULT_LEVEL)))
 
 $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT).fault.tsv:
-	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_COPY),$@,$(HANDOFF_STA),)
+	@$(call port_slacks,$(HANDOFF_SDC_FAULT_LEVEL),$(HANDOFF_SDC_FAULT_MODE),$(HANDOFF_SDC_FAULT_CORNER),$(HANDOFF_SDC_FAULT_COPY),$@,$(HANDOFF_STA),)
 
 handoff-sdc-fault-slacks: $(addprefix $(HANDOFF_SDC_FAULT_DIR)/$(HANDOFF_SDC_FAULT),.working.tsv .fault.tsv)
 

@@ -102,7 +102,9 @@ def main():
     parser.add_argument("--logs", required=True, help="folder of the SPEF session logs")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--block", action="append", default=[], metavar="LEVEL:BLOCK",
-                        help="a hardened block whose layout the level's GDS holds")
+                        help="the delivered level of a hardened block whose layout the level's GDS holds")
+    parser.add_argument("--module", action="append", default=[], metavar="LEVEL:MODULE",
+                        help="a level whose module has another name")
     parser.add_argument("--source", action="append", default=[], metavar="LEVEL:SOURCE:TARGET",
                         help="a level whose views come from another build level, made by make TARGET-final")
     arguments = parser.parse_args()
@@ -110,10 +112,13 @@ def main():
     for entry in arguments.source:
         level, source, prefix = entry.split(":", 2)
         arguments.sources[level] = (source, prefix)
+    arguments.modules = dict(entry.split(":", 1) for entry in arguments.module)
     arguments.blocks = {}
     for entry in arguments.block:
         level, block = entry.split(":", 1)
-        arguments.blocks.setdefault(level, []).append(block)
+        if level in arguments.blocks:
+            parser.error(f"{level} has more than one block")
+        arguments.blocks[level] = block
 
     rows = []
     unknown = []
@@ -129,12 +134,18 @@ def main():
             return 1
         masters = instance_masters(os.path.join(folder, f"{level}.v"))
         macros = Counter({name: count for name, count in masters.items() if name.startswith("fakeram")})
-        blocks = Counter({block: masters[block] for block in arguments.blocks.get(level, [])})
-        for block in arguments.blocks.get(level, []):
+        blocks = Counter()
+        block = arguments.blocks.get(level)
+        if block:
+            module = arguments.modules.get(block, block)
+            if not masters[module]:
+                sys.stderr.write(f"manifest: {level}.v holds no instance of {module}\n")
+                return 1
+            blocks[module] = masters[module]
             inside = instance_masters(os.path.join(arguments.handoff, block, f"{block}.v"))
             for name, count in inside.items():
                 if name.startswith("fakeram"):
-                    macros[name] += count * masters[block]
+                    macros[name] += count * masters[module]
         for name in expected + sorted(set(names) - set(expected)):
             try:
                 entry = describe(level, name, arguments, macros, blocks)

@@ -128,11 +128,11 @@ def level_values(clocks, ports, rows):
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
-def model_values(library_path, level, clocks, ports):
+def model_values(library_path, module, clocks, ports):
     library = liberty.read(library_path)
-    cells = [cell for cell in library.children("cell") if cell.name == level]
+    cells = [cell for cell in library.children("cell") if cell.name == module]
     if len(cells) != 1:
-        raise CheckError(f"{library_path} has no cell {level}")
+        raise CheckError(f"{library_path} has no cell {module}")
     templates = liberty.templates(library)
     pins = liberty.cell_pins(cells[0])
     clock_ports = set(clocks.values())
@@ -416,7 +416,8 @@ def report_budget(arguments, entries, parse_problems, skipped):
 
 def main():
     parser = argparse.ArgumentParser(description="Check a level's Liberty view against its port timing and budgets.")
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="delivered level, which names the checks")
+    parser.add_argument("--module", help="cell of the view and top of the timing; default the level")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--mode", required=True, choices=("func", "shift"),
                         help="mode of the constraints the level was timed with")
@@ -431,14 +432,15 @@ def main():
     comparing = arguments.mode == "func"
     if comparing and not arguments.report:
         parser.error("func mode needs --report")
+    module = arguments.module or arguments.level
 
     try:
         header, clocks, ports, paths = read_timing(arguments.timing)
-        for key, expected in (("level", arguments.level), ("corner", arguments.corner), ("mode", arguments.mode)):
+        for key, expected in (("level", module), ("corner", arguments.corner), ("mode", arguments.mode)):
             if header.get(key) != expected:
                 raise CheckError(f"{arguments.timing} holds {key} {header.get(key, 'none')}, not {expected}")
         level, unknown_ends, unclocked = level_values(clocks, ports, paths)
-        model, unsupported, skipped, bend, pins = model_values(arguments.liberty, arguments.level, clocks, ports)
+        model, unsupported, skipped, bend, pins = model_values(arguments.liberty, module, clocks, ports)
     except (OSError, ValueError, liberty.LibertyError, CheckError) as error:
         if comparing:
             print(f"MODEL {arguments.level} {arguments.corner} cannot run: {error}")
