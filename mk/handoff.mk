@@ -90,7 +90,7 @@ handoff_env = LEVEL=$(call handoff_module,$(1)) RESULT_DIR=$(HANDOFF_WORK)/$(1)_
 
 handoff: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 	@python3 scripts/handoff/manifest.py --handoff $(HANDOFF_DIR) --build $(BUILD) \
-	  --logs $(HANDOFF_WORK)/logs --levels $(HANDOFF_LEVELS) \
+	  --logs $(HANDOFF_WORK)/logs --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) \
 	  $(foreach level,$(HANDOFF_LEVELS),--source $(level):$(call handoff_source,$(level)):$(call handoff_target,$(level)) \
 	    --module $(level):$(call handoff_module,$(level)) $(addprefix --block $(level):,$(call handoff_block,$(level))))
 	@cut -f 1,4,6 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
@@ -100,15 +100,15 @@ handoff: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 # The files take the delivered level's name. The SPEF sessions run one after
 # the other, one corner each.
 define handoff_views_rules
-handoff-views-$(1): $(HANDOFF_LEVEL_TARGETS) | $(addprefix handoff-views-,$(call handoff_block,$(1)))
+handoff-views-$(1): $(HANDOFF_LEVEL_TARGETS) views-$(1) | $(addprefix handoff-views-,$(call handoff_block,$(1)))
 	@echo "[handoff] $(1) views"
 	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/logs
 	@cp $$(BUILD)/$(call handoff_source,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	@cp $$(BUILD)/$(call handoff_source,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	@cp $$(BUILD)/$(call handoff_source,$(1))/abstract/$(call handoff_module,$(1)).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	@$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(call build_view,$(1),func,$(corner)) $(call handoff_view,$(1),func,$(corner)) &&) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call build_view,$(1),$(mode),$(corner)) $(call handoff_view,$(1),$(mode),$(corner)) &&)) true
 	@for corner in $(HANDOFF_CORNERS); do \
 	  start=$$$$(date +%s); \
 	  log=$(HANDOFF_WORK)/logs/spef_$(1)_$$$$corner.log; \
@@ -281,13 +281,13 @@ handoff-sdc: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 # working SDC in the sign-off command's timer and with the delivered one in a
 # plain timer, both read as written. The kit cells are read as
 # flow/common/setup.tcl reads them, then the macro views and the block's
-# delivered view.
+# delivered view of the mode.
 handoff_macro_irc_tile    := fakeram7_128x64
 handoff_macro_irc_cluster := fakeram_256x128
 
 # handoff_sdc_liberty: level, mode, corner
 handoff_sdc_liberty = $(PLATFORM_DIR)/lib/NLDM/$(handoff_macro_$(call handoff_module,$(1))).lib \
-  $(if $(call handoff_block,$(1)),$(call handoff_view,$(call handoff_block,$(1)),func,$(3)))
+  $(if $(call handoff_block,$(1)),$(call handoff_view,$(call handoff_block,$(1)),$(2),$(3)))
 handoff_sdc_lefs_common = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
   $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef))
 handoff_sdc_lefs = $(handoff_sdc_lefs_common) $(PLATFORM_DIR)/lef/$(handoff_macro_$(call handoff_module,$(1))).lef \

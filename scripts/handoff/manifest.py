@@ -10,7 +10,6 @@ import sys
 from collections import Counter
 
 CORNERS = ("ss", "tt", "ff")
-MODES = ("func", "shift")
 INSTANCE = re.compile(r"^\s*(\w+)\s+\\?\S+\s*\(", re.M)
 REFERENCE = re.compile(r"^\s*set \w+ \[list -clock (\S+) -reference_pin \[get_pins \{([^}]+)\}\]\]$", re.M)
 
@@ -57,10 +56,17 @@ def reference_pins(path):
     return pins
 
 
+def view_name(level, mode, corner):
+    """Delivered timing view. The func view keeps the name that the level
+    above was built with."""
+    return f"{level}_{corner}.lib" if mode == "func" else f"{level}_{mode}_{corner}.lib"
+
+
 def describe(level, name, arguments, macros, blocks):
     """(view, corner or mode, made by, note) of one hand-off file."""
     source, prefix = arguments.sources.get(level, (level, level))
     build = f"{arguments.build}/{source}"
+    block = arguments.blocks.get(level)
     if name == f"{level}.gds":
         srams = ", ".join(f"{count} x {macro}" for macro, count in sorted(macros.items()))
         merged = ""
@@ -74,16 +80,24 @@ def describe(level, name, arguments, macros, blocks):
         return ("abstract LEF", "-", f"make {prefix}-abstract (flow/common/abstract.tcl, VIEW_CORNER=lef)", "")
     if name == f"{level}.v":
         return ("netlist", "-", f"make {prefix}-final ({build}/6_final.v)", "routed netlist without supply pins")
+    for mode in arguments.modes:
+        for corner in CORNERS:
+            if name != view_name(level, mode, corner):
+                continue
+            blocks_read = f", with the {block} views of {mode} mode" if block else ""
+            if mode == "func":
+                return ("timing model Liberty", f"{mode}/{corner}",
+                        f"make {prefix}-abstract (flow/common/abstract.tcl, VIEW_CORNER={corner})",
+                        f"one corner a session, func constraints without set_driving_cell{blocks_read}")
+            return ("timing model Liberty", f"{mode}/{corner}",
+                    f"make views-{level} (flow/common/abstract.tcl, VIEW_MODE={mode}, VIEW_CORNER={corner})",
+                    f"one corner a session, constraints/{level}_{mode}.sdc without set_driving_cell{blocks_read}")
     for corner in CORNERS:
-        if name == f"{level}_{corner}.lib":
-            return ("timing model Liberty", corner,
-                    f"make {prefix}-abstract (flow/common/abstract.tcl, VIEW_CORNER={corner})",
-                    "one corner a session, func constraints without set_driving_cell")
         if name == f"{level}_{corner}.spef":
             return ("parasitics SPEF", corner,
                     f"make handoff (scripts/handoff/spef.tcl, VIEW_CORNER={corner})",
                     extraction(arguments.logs, level, corner))
-    for mode in MODES:
+    for mode in arguments.modes:
         for corner in CORNERS:
             if name == f"{level}_{mode}_{corner}.sdc":
                 pins = reference_pins(os.path.join(arguments.handoff, level, name))
@@ -101,6 +115,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--logs", required=True, help="folder of the SPEF session logs")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"],
+                        help="modes of the timing views and constraints")
     parser.add_argument("--block", action="append", default=[], metavar="LEVEL:BLOCK",
                         help="the delivered level of a hardened block whose layout the level's GDS holds")
     parser.add_argument("--module", action="append", default=[], metavar="LEVEL:MODULE",
@@ -108,6 +124,8 @@ def main():
     parser.add_argument("--source", action="append", default=[], metavar="LEVEL:SOURCE:TARGET",
                         help="a level whose views come from another build level, made by make TARGET-final")
     arguments = parser.parse_args()
+    if "func" not in arguments.modes:
+        parser.error("the modes must include func")
     arguments.sources = {}
     for entry in arguments.source:
         level, source, prefix = entry.split(":", 2)
@@ -125,9 +143,10 @@ def main():
     for level in arguments.levels:
         folder = os.path.join(arguments.handoff, level)
         names = sorted(os.listdir(folder)) if os.path.isdir(folder) else []
-        expected = ([f"{level}.gds", f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in CORNERS]
+        expected = ([f"{level}.gds", f"{level}.lef"]
+                    + [view_name(level, mode, corner) for mode in arguments.modes for corner in CORNERS]
                     + [f"{level}.v"] + [f"{level}_{corner}.spef" for corner in CORNERS]
-                    + [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS])
+                    + [f"{level}_{mode}_{corner}.sdc" for mode in arguments.modes for corner in CORNERS])
         missing = sorted(set(expected) - set(names))
         if missing:
             sys.stderr.write(f"manifest: {level} lacks {', '.join(missing)}\n")
