@@ -53,8 +53,11 @@ handoff_view = $(HANDOFF_DIR)/$(1)/$(1)$(call handoff_mode_name,$(2))_$(3).lib
 build_view = $(BUILD)/$(call handoff_source,$(1))/abstract/$(call handoff_module,$(1))$(call handoff_mode_name,$(2))_$(3).lib
 
 # The block's LEF and func views come from its build level, which the
-# hand-off copies unchanged.
-handoff_block_dir = $(BUILD)/$(call handoff_source,$(or $(call handoff_block,$(1)),$(1)))/abstract
+# hand-off copies unchanged. A session that times the level in a mode takes
+# the block's delivered view of that mode in their place (handoff_block_views).
+handoff_block_dir   = $(BUILD)/$(call handoff_source,$(or $(call handoff_block,$(1)),$(1)))/abstract
+handoff_block_views = $(if $(call handoff_block,$(1)),$(call handoff_module,$(call handoff_block,$(1))) \
+  $(call handoff_view,$(call handoff_block,$(1)),$(2),$(3)))
 
 # Targets that build the views. Emptied on the command line, the hand-off
 # takes the build as it stands.
@@ -126,11 +129,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views_rules,$(level))))
 # ============================================================================
 # model_check: level, corner, mode, Liberty, name of the result
 # The level is timed on the hand-off netlist and SPEF with the working
-# constraints of the mode, read as the timing view reads it. In func mode the
-# view is compared with that timing and its budget margins are judged, in
-# shift mode only the margins. The func budgets leave out the free ports.
-# Each level, mode and corner is timed in a folder of its own. A session that
-# fails leaves FAIL lines, so that every check is reported.
+# constraints of the mode, read as the timing view reads it, and with its
+# block's delivered views of that mode. The view is compared with that
+# timing and its budget margins are judged. The func budgets leave out the
+# free ports. Each level, mode and corner is timed in a folder of its own. A
+# session that fails leaves FAIL lines, so that every check is reported.
 define model_check
 work=$(HANDOFF_WORK)/$(1)_$(3)_$(2); \
 mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_WORK)/logs $$work; \
@@ -143,15 +146,15 @@ rm -f $$record; \
 if $(call handoff_env,$(1),$(2)) RESULT_DIR=$$work SYNTH_DIR=$$work HANDOFF_MODE=$(3) \
    HANDOFF_FREE_PORTS="$(HANDOFF_FREE_PORTS)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef HANDOFF_TIMING=$$record \
+   $(if $(call handoff_block,$(1)),VIEW_BLOCK_LIBERTY="$(call handoff_block_views,$(1),$(3),$(2))") \
    $(PNR_RUN) scripts/handoff/port_timing.tcl > $$log 2>&1; then \
   python3 scripts/handoff/model_check.py --level $(1) --module $(call handoff_module,$(1)) --corner $(2) \
-    --mode $(3) --liberty $(4) \
-    --timing $$record $(if $(filter func,$(3)),--report $(HANDOFF_WORK)/check/$(5).tsv) \
+    --mode $(3) --liberty $(4) --timing $$record --report $(HANDOFF_WORK)/check/$(5).tsv \
     --budget-report $(HANDOFF_WORK)/check/$(5).budget.tsv --tolerance $(HANDOFF_TOLERANCE_PS) \
     --free-ports $(if $(filter func,$(3)),$(HANDOFF_FREE_PORTS)) > $$result; \
 else \
-  { $(if $(filter func,$(3)),echo "MODEL $(1) $(2) cannot run: the timing session failed (log $$log)"; \
-    echo "CHECK handoff_model_$(1)_$(2) FAIL cannot-run $(HANDOFF_TOLERANCE_PS)";) \
+  { echo "MODEL $(1) $(3) $(2) cannot run: the timing session failed (log $$log)"; \
+    echo "CHECK handoff_model_$(1)_$(3)_$(2) FAIL cannot-run $(HANDOFF_TOLERANCE_PS)"; \
     echo "BUDGET $(1) $(3) $(2) cannot run: the timing session failed (log $$log)"; \
     echo "CHECK handoff_budget_$(1)_$(3)_$(2) FAIL cannot-run 0"; } > $$result; \
 fi; \
@@ -160,16 +163,16 @@ echo "[handoff] $(1) $(3) $(2) model check $$(( $$(date +%s) - start )) s"
 endef
 
 # check_rules: level, mode, corner, check before it
-# The checks run one after the other, to stay within the thread budget.
+# Each mode's view is checked against the level's timing in that mode. The
+# checks run one after the other, to stay within the thread budget.
 define check_rules
 .PHONY: handoff-check-$(1)-$(2)-$(3)
 handoff-check-$(1)-$(2)-$(3): handoff | $(4)
-	@$$(call model_check,$(1),$(3),$(2),$(call handoff_view,$(1),func,$(3)),$(1)_$(2)_$(3))
+	@$$(call model_check,$(1),$(3),$(2),$(call handoff_view,$(1),$(2),$(3)),$(1)_$(2)_$(3))
 endef
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(foreach mode,$(HANDOFF_MODES),$(level)-$(mode)-$(corner))))
-HANDOFF_COMPARISONS := $(filter $(foreach level,$(HANDOFF_LEVELS),$(level)-func-%),$(HANDOFF_CHECKS))
 
 handoff_previous :=
 $(foreach check,$(HANDOFF_CHECKS),\
@@ -186,8 +189,8 @@ handoff-check: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 	compared=$$(grep -c '^CHECK handoff_model_.* PASS ' $$summary); \
 	judged=$$(grep -c '^CHECK handoff_budget_.* PASS ' $$summary); \
 	failed=$$(grep -c '^CHECK .* FAIL ' $$summary); \
-	echo "[handoff] comparisons passed $$compared of $(words $(HANDOFF_COMPARISONS)), budget checks passed $$judged of $(words $(HANDOFF_CHECKS)), $$failed FAIL"; \
-	test $$compared -eq $(words $(HANDOFF_COMPARISONS)) -a $$judged -eq $(words $(HANDOFF_CHECKS)) -a $$failed -eq 0
+	echo "[handoff] comparisons passed $$compared of $(words $(HANDOFF_CHECKS)), budget checks passed $$judged of $(words $(HANDOFF_CHECKS)), $$failed FAIL"; \
+	test $$compared -eq $(words $(HANDOFF_CHECKS)) -a $$judged -eq $(words $(HANDOFF_CHECKS)) -a $$failed -eq 0
 
 # ============================================================================
 # Fault run

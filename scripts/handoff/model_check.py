@@ -271,7 +271,7 @@ def worst(rows, field, pick):
 
 
 def report_comparison(arguments, rows, problems, skipped, unclocked, bend):
-    name = f"handoff_model_{arguments.level}_{arguments.corner}"
+    name = f"handoff_model_{arguments.level}_{arguments.mode}_{arguments.corner}"
     tolerance = f"{arguments.tolerance:g}"
     problems = problems + [f"{row['port']} {row['transition']} {row['quantity']}: {row['note']}"
                            for row in rows if row["note"]]
@@ -299,7 +299,7 @@ def report_comparison(arguments, rows, problems, skipped, unclocked, bend):
                       f"/{signed(level_worst and level_worst['level_margin'])} ({port})")
     crpr = worst(compared, "crpr", max)
     where = (f"{largest['port']} {largest['transition']} {largest['quantity']}" if largest else "-")
-    print(f"MODEL {arguments.level} {arguments.corner} values {len(compared)} {' '.join(figures)} "
+    print(f"MODEL {arguments.level} {arguments.mode} {arguments.corner} values {len(compared)} {' '.join(figures)} "
           f"{' '.join(budget)} crpr {plain(crpr and crpr['crpr'])} bend {bend:.2f} "
           f"clock_arcs {skipped} unclocked_ends {unclocked} exempt {exempt} worst {plain(largest and largest['mismatch'])} ({where})")
 
@@ -317,13 +317,11 @@ def report_comparison(arguments, rows, problems, skipped, unclocked, bend):
 # ----------------------------------------------------------------------------
 # The level above times the view without reconvergence credit, so the margin
 # of an arc is the level's own margin less its credit, moved by the arc's
-# difference from the level, as in the comparison. In shift mode the view
-# still holds the arcs of the func constraints it was written from, while
-# the level is timed with the shift constraints. The arc values are then the
-# view's, and the period, budget and reference latency at the port come from
-# the shift session. An arc without a path in the mode, or a path without an
-# arc, has no margin and is listed as not judged. An arc with more margin
-# through the view than the level has in the mode is listed as optimistic.
+# difference from the level, as in the comparison. Each mode's view is judged
+# against the level's timing in that mode. An arc without a path in the mode,
+# or a path without an arc, has no margin and is listed as not judged. An arc
+# with more margin through the view than the level has in the mode is listed
+# as optimistic.
 def judge(rows, unclocked, ports, clock_ports, free_ports, mode, tolerance):
     entries = []
     for row in rows:
@@ -423,15 +421,12 @@ def main():
                         help="mode of the constraints the level was timed with")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--timing", required=True)
-    parser.add_argument("--report", help="comparison table, func mode only")
+    parser.add_argument("--report", required=True, help="comparison table")
     parser.add_argument("--budget-report", required=True, help="budget margin table")
     parser.add_argument("--tolerance", type=float, required=True, help="largest mismatch in ps")
     parser.add_argument("--free-ports", nargs="*", default=[],
                         help="ports the view frees from case analysis, left out of the budgets")
     arguments = parser.parse_args()
-    comparing = arguments.mode == "func"
-    if comparing and not arguments.report:
-        parser.error("func mode needs --report")
     module = arguments.module or arguments.level
 
     try:
@@ -442,10 +437,11 @@ def main():
         level, unknown_ends, unclocked = level_values(clocks, ports, paths)
         model, unsupported, skipped, bend, pins = model_values(arguments.liberty, module, clocks, ports)
     except (OSError, ValueError, liberty.LibertyError, CheckError) as error:
-        if comparing:
-            print(f"MODEL {arguments.level} {arguments.corner} cannot run: {error}")
-            print(f"CHECK handoff_model_{arguments.level}_{arguments.corner} FAIL cannot-run {arguments.tolerance:g}")
-        print(f"BUDGET {arguments.level} {arguments.mode} {arguments.corner} cannot run: {error}")
+        label = f"{arguments.level} {arguments.mode} {arguments.corner}"
+        print(f"MODEL {label} cannot run: {error}")
+        print(f"CHECK handoff_model_{arguments.level}_{arguments.mode}_{arguments.corner} FAIL cannot-run "
+              f"{arguments.tolerance:g}")
+        print(f"BUDGET {label} cannot run: {error}")
         print(f"CHECK handoff_budget_{arguments.level}_{arguments.mode}_{arguments.corner} FAIL cannot-run 0")
         return 1
 
@@ -455,10 +451,8 @@ def main():
     problems += [f"{port}: port without a pin in the model" for port in sorted(set(ports) - pins)]
     problems += [f"{pin}: pin without a port in the level" for pin in sorted(pins - set(ports))]
 
-    passed = True
-    if comparing:
-        write_report(arguments.report, rows)
-        passed = report_comparison(arguments, rows, problems, skipped, len(unclocked), bend)
+    write_report(arguments.report, rows)
+    passed = report_comparison(arguments, rows, problems, skipped, len(unclocked), bend)
 
     entries = judge(rows, unclocked, ports, set(clocks.values()), set(arguments.free_ports),
                     arguments.mode, arguments.tolerance)

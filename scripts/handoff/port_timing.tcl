@@ -4,6 +4,18 @@
 set flow_corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] .. .. flow $::env(LEVEL) setup.tcl]
 
+# Delivered block views of the mode, in pairs of module and Liberty file, in
+# place of the func views that the level's setup names
+if {[info exists ::env(VIEW_BLOCK_LIBERTY)]} {
+  foreach {block liberty} $::env(VIEW_BLOCK_LIBERTY) {
+    set index [lsearch -glob -index 0 $macro_views */$block.lef]
+    if {$index < 0 || ![file exists $liberty]} {
+      error "no $block view among the macros of $level, or no file $liberty"
+    }
+    lset macro_views $index 1 [dict create $::env(VIEW_CORNER) $liberty]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Netlist, constraints and parasitics
 # ----------------------------------------------------------------------------
