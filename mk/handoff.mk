@@ -205,6 +205,16 @@ HANDOFF_LATE_PIN     := scan_out[2]
 HANDOFF_LATE_PS      := 200
 HANDOFF_LATE_LIBERTY := $(HANDOFF_WORK)/fault/$(HANDOFF_FAULT_LEVEL)_$(HANDOFF_FAULT_CORNER)_late.lib
 
+# The cluster's func view, the only one delivered up to release 1.1, must
+# fail the shift check. Its constraints hold test_mode low, so its reset arcs
+# end at the synchronizers, where the shift mode's bypass reaches every
+# register. Its rst_n arc at SS differs from the shift timing by about 620 ps.
+HANDOFF_MODE_FAULT_LEVEL   := irc_cluster
+HANDOFF_MODE_FAULT_MODE    := shift
+HANDOFF_MODE_FAULT_CORNER  := ss
+HANDOFF_MODE_FAULT_PIN     := rst_n
+HANDOFF_MODE_FAULT_LIBERTY := $(call handoff_view,$(HANDOFF_MODE_FAULT_LEVEL),func,$(HANDOFF_MODE_FAULT_CORNER))
+
 handoff-check-fault: handoff
 	@mkdir -p $(HANDOFF_WORK)/fault
 	@python3 scripts/handoff/fault_liberty.py \
@@ -233,6 +243,15 @@ handoff-check-fault: handoff
 	  echo "handoff-check-fault: the budget check fails on the lengthened output $(HANDOFF_LATE_PIN), as it must"; \
 	else \
 	  echo "handoff-check-fault: the lengthened output $(HANDOFF_LATE_PIN) was not caught by the budget check"; exit 1; \
+	fi
+	@$(call model_check,$(HANDOFF_MODE_FAULT_LEVEL),$(HANDOFF_MODE_FAULT_CORNER),$(HANDOFF_MODE_FAULT_MODE),$(HANDOFF_MODE_FAULT_LIBERTY),mode_fault)
+	@result=$(HANDOFF_WORK)/check/mode_fault.txt; \
+	name=handoff_model_$(HANDOFF_MODE_FAULT_LEVEL)_$(HANDOFF_MODE_FAULT_MODE)_$(HANDOFF_MODE_FAULT_CORNER); \
+	if grep -Eq "^CHECK $$name FAIL [0-9.]+ " $$result \
+	   && grep -Eq '^MODEL .* worst [0-9.]+ \($(HANDOFF_MODE_FAULT_PIN) (rise|fall) setup\)$$' $$result; then \
+	  echo "handoff-check-fault: the $(HANDOFF_MODE_FAULT_MODE) check fails on $(HANDOFF_MODE_FAULT_PIN) with the func view, as it must"; \
+	else \
+	  echo "handoff-check-fault: the func view passed the $(HANDOFF_MODE_FAULT_MODE) check on $(HANDOFF_MODE_FAULT_PIN)"; exit 1; \
 	fi
 
 # ============================================================================
