@@ -241,8 +241,9 @@ checks:
 # macro, a wide channel, a wide cluster, a late macro clock, a moved clock
 # buffer, SLVT cells, a 256x64 macro, a register out of reset, a cut chain, a
 # scan enable tied low, a fast clock, tile pins left whole) and must fail on
-# it. The hand-off's own checks follow: a timing view with a shifted arc and
-# one with a late output, and a delivered SDC with a moved reference pin.
+# it. The hand-off's own checks follow: a timing view with a shifted arc, one
+# with a late output, the cluster's func view in the shift check, and a
+# delivered SDC with a moved reference pin.
 .PHONY: checks-faults
 checks-faults:
 	CHECKS_PLATFORM=$(CHECKS_PLATFORM) CHECKS_TIMER="$(CHECKS_TIMER)" scripts/checks/faults.sh build/checks/faults

@@ -32,3 +32,4 @@ signoff_6,both,2026-12-22,signoff,20.7/22.5,0.0,4.1/8.2,0,0,28990/175627,62.8/73
 eco_1,irc_cluster_eco1,2026-12-22,final,19.2,0.0,8.1,0,0,175627,73.6,62646,release 1.1 ECO on the routed 1.0.1 cluster: CYCLES and ID revision 2; changed registers found by simulating both syntheses; 464 gates and 33 registers copied in and 226 dead gates removed; released cells locked; repair on global-route estimates dropped after it padded 1658 released paths
 signoff_7,both,2026-12-22,signoff,20.7/19.2,0.0,4.1/8.1,0,0,28990/175627,62.8/73.6,68292/62646,release 1.1: tile SIGNOFF PASS; ECO level passes every check but the ir tool item; frozen check 512 added 226 removed 0 moved 1230 nets rerouted; ECO netlist equivalent to the patched RTL
 signoff_8,all,2026-12-22,signoff,20.7/22.5/19.2,0.0,4.1/8.2/8.1,0,0,28990/175627/175627,62.8/73.5/73.6,68292/62360/62646,release 1.1 from an empty build folder: tile SIGNOFF PASS; cluster and ECO level open on the ir tool item alone (command 1.6d reads the same 3.33/4.12%); final ECO bench coverage 99.93/99.83 mutants 28/30 19/20; every target and hand-off check passes
+views_2,both,2026-12-22,handoff,,,,,,,,,timing views of each mode: shift views from the shift constraints (cluster with the tile's shift views); each view compared with its level in its own mode (12 of 12 within 1.11 ps) and its budgets judged there; the func cluster view fails the shift comparison by 626.44 ps on rst_n at SS; rst_n margin through the shift view +141.36 ps as at the level

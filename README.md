@@ -82,7 +82,7 @@ The targets of the specification and the measured results are listed below.
 | Core clock, SS with 5% OCV | 1.15 GHz (869.5 ps) | tile setup +20.7 ps, hold +4.1 ps (FF); cluster setup +22.5 ps, hold +8.2 ps; flat +13.7 ps, +6.1 ps | sign-off run 6 |
 | Ring clock | 250 MHz | met | sign-off run 6 |
 | Scan shift | 100 MHz, 3.0 ns port budgets | tile setup +6.00 ns, hold +4.1 ps; cluster +147.1 ps, +8.2 ps; `scan_en` timed to every chain, ring chain included | sign-off run 6; shift run 2 |
-| Port budgets through the timing views | every arc, SS, TT and FF, both modes | worst +5.02 ps (tile, `scan_in[5]` hold at SS), +15.61 ps (cluster, `pnl_data[24]` hold at FF) | sign-off run 6 views; views run 1 |
+| Port budgets through the timing views | every arc, SS, TT and FF, both modes, each through its own view | worst +5.02 ps (tile, `scan_in[5]` hold at SS), +15.61 ps (cluster, `pnl_data[24]` hold at FF) | sign-off run 6 views; views runs 1 and 2 |
 | FP32 throughput | 32 products a cycle | 32.000 | bench `+test=workload` |
 | FP64 throughput | 8 FMAs a cycle | 8.000 issued while every tile holds a panel (2.000 a tile, 1.971 over a 24-panel pass); 3.895 sustained over 1,024 rows by 128 columns, against the 4 that the stream allows when each panel is used once | tile bench `tile_rate`; bench `+test=resid` |
 | Operand latency | at most 4 cycles | 4, asserted in the RTL | `a_operand_latency` |
@@ -148,12 +148,13 @@ layouts (`make checks`, `make checks-eco`). The views are listed below.
 |---|---|
 | Layout, the cluster's with the four tile layouts merged in | `LEVEL.gds` |
 | Abstract | `LEVEL.lef` |
-| Timing model, SS, TT and FF | `LEVEL_{ss,tt,ff}.lib` |
+| Timing model of func mode, SS, TT and FF | `LEVEL_{ss,tt,ff}.lib` |
+| Timing model of shift mode, SS, TT and FF | `LEVEL_shift_{ss,tt,ff}.lib` |
 | Final netlist | `LEVEL.v` |
 | Parasitics, SS, TT and FF | `LEVEL_{ss,tt,ff}.spef` |
 | Constraints, func and shift at SS, TT and FF | `LEVEL_{func,shift}_{ss,tt,ff}.sdc` |
 
-`build/handoff/MANIFEST.tsv` lists every file with the build level it comes from, its corner or mode,
+`build/handoff/MANIFEST.tsv` lists every file with the build level it comes from, its mode and corner,
 the target that made it and its SHA-256. The SRAM macros have no layout in the
 kit and stay abstracts in both GDS files. The kit has one RC model, so the
 three SPEF files of a level are one extraction. Each delivered SDC is the
@@ -161,16 +162,18 @@ working constraints with the reference register of every port budget written
 out for its corner, so any timer that reads Tcl reads it alone.
 
 `make handoff-check` runs three checks. Each Liberty view must agree with its
-own level's port timing within 5 ps (worst 1.11 ps, the release 1.1 cluster at SS;
-1.04 ps in release 1.0.1). Every port arc of each
-view must meet its budget as the level above sees it, without clock
-reconvergence credit or driving cell, at SS, TT and FF in both modes. Each
+own level's port timing in the view's mode within 5 ps (worst 1.11 ps, the
+release 1.1 cluster at SS in both modes; 1.04 ps in release 1.0.1). Every port
+arc of each view must meet its budget as the level above sees it in that mode,
+without clock reconvergence credit or driving cell, at SS, TT and FF. Each
 delivered SDC must give the working constraints' port slacks within 1 ps
 (largest difference 0.000 ps). `make handoff-check-fault` shows each check
-failing on a bad input: a shifted arc, a late output and a moved reference
-pin. The integration notes ([doc/integration.rst](doc/integration.rst)) give
-the pins, the clock contract, the budgets, resets, scan, power and the
-register map.
+failing on a bad input: a shifted arc, a late output, the cluster's func view
+in the shift check and a moved reference pin. At SS the cluster's shift view
+gives `rst_n` a setup margin of +141.36 ps, as the level does, where its func
+view gives +767.80 ps ([runs/views_2_modes.rst](runs/views_2_modes.rst)). The
+integration notes ([doc/integration.rst](doc/integration.rst)) give the pins,
+the clock contract, the budgets, resets, scan, power and the register map.
 
 The known open items are listed below.
 
@@ -180,7 +183,10 @@ The known open items are listed below.
 | Result queue's last-flag mutant | survives in the cluster's draw | believed equivalent; its proof did not decide within the time box |
 | `CYCLES` high bits | the bench reaches counts up to 66,569, so bits 17 to 31 and the wrap are not exercised | no short run reaches them; constant offsets are caught by the exact excess of the interface specification, section 5.3 |
 | SRAM figures | 3 and 7 mW, typical views | the memory release gives estimates only; power, drop and macro timing rest on them |
-| Reset arcs through the cluster's view in shift mode | up to 620 ps more setup margin than the level's (+767 against +147 ps on `rst_n` at SS) | the view is written from the func constraints, without the reset synchronizers' bypass; the level's own shift timing stands for it |
+
+The optimistic reset arcs through the cluster's view in shift mode, an open
+item of release 1.1, are closed. Shift mode now has views of its own, and the
+hand-off checks and fault run pass on them (views run 2).
 
 ## Documents
 
