@@ -24,7 +24,8 @@ HANDOFF_MODES     := func shift
 # the cluster of the ECO beside the released tile. A level whose module has
 # another name sets HANDOFF_MODULE_<level>, and HANDOFF_TARGET_<level> is
 # the prefix of its build level's make targets where that differs from the
-# build level's name. A speed grade is added in the same way, for example
+# build level's name. A speed grade is added by lines here, ahead of the
+# rules that are made for each level, for example
 #   HANDOFF_LEVELS += irc_tile_1250 irc_cluster_1250
 #   HANDOFF_SOURCE_irc_tile_1250 := irc_tile_1250
 #   HANDOFF_MODULE_irc_tile_1250 := irc_tile

@@ -78,8 +78,9 @@ irc_cluster    shift  TT      437.79 (``rst_n`` setup)   0.81 (``res_data[37]``)
 irc_cluster    shift  FF      341.69 (``rst_n`` setup)   0.73 (``scan_out[13]``)      +10.84 (``pnl_data[24]`` hold)
 =============  =====  ======  =========================  ===========================  ====================================
 
-Before, the shift comparison was not run, and its figures above were taken
-from the func views against the shift timing of views run 2. The reset arcs
+The hand-off check had no shift comparison before this change, so the shift
+rows' figures before were taken from the func views against the shift timing
+of views run 2. The reset arcs
 through the cluster's shift view now equal the level's: ``rst_n`` +141.36 ps
 and ``ring_rst_n`` +421.67 ps at SS. Every other worst arc is that of
 release 1.1. The summary of ``make handoff handoff-check
@@ -91,11 +92,13 @@ handoff-check-fault``::
    CHECK handoff_model_irc_cluster_shift_ss FAIL 626.44 5
    handoff-check-fault: the shift check fails on rst_n with the func view, as it must
 
-The whole command took 14 min 50 s, most of it in the delivered SDC files and
-their check. The six shift view sessions had taken 23 s in ``make views``
-before it. The delivered SDC files, the func views and the manifest's rows of
-the files other than the views are identical to those of the hand-off before
-this change.
+The command ran twice with the same lines and byte-identical views. The second
+run started without the shift views and the hand-off folders and took 17 min
+0 s: 22 s for the six shift view sessions, 14 s for the SPEF files, 42 s for
+the fifteen view checks and the rest in the delivered SDC files, their check
+and their fault case. The delivered SDC files, the func views and the
+manifest's rows of the files other than the views are identical to those of
+the hand-off before this change.
 
 Not checked
 -----------
