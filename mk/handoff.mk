@@ -25,18 +25,26 @@ HANDOFF_MODES     := func shift
 # another name sets HANDOFF_MODULE_<level>, and HANDOFF_TARGET_<level> is
 # the prefix of its build level's make targets where that differs from the
 # build level's name. A speed grade is added by lines here, ahead of the
-# rules that are made for each level, for example
-#   HANDOFF_LEVELS += irc_tile_1250 irc_cluster_1250
-#   HANDOFF_SOURCE_irc_tile_1250 := irc_tile_1250
-#   HANDOFF_MODULE_irc_tile_1250 := irc_tile
-#   HANDOFF_SOURCE_irc_cluster_1250 := irc_cluster_1250
-#   HANDOFF_MODULE_irc_cluster_1250 := irc_cluster
-#   HANDOFF_BLOCK_irc_cluster_1250 := irc_tile_1250
-# with its build targets in HANDOFF_LEVEL_TARGETS.
+# rules that are made for each level, with its build targets in
+# HANDOFF_LEVEL_TARGETS.
 HANDOFF_SOURCE_irc_tile    ?= irc_tile
 HANDOFF_SOURCE_irc_cluster ?= irc_cluster_eco1
 HANDOFF_BLOCK_irc_cluster  ?= irc_tile
 HANDOFF_TARGET_irc_cluster ?= eco
+
+# Release 1.2 adds the 1.25 GHz grade of both levels beside release 1.1.
+HANDOFF_LEVELS += irc_tile_1250 irc_cluster_1250
+HANDOFF_SOURCE_irc_tile_1250    := irc_tile_1250
+HANDOFF_MODULE_irc_tile_1250    := irc_tile
+HANDOFF_SOURCE_irc_cluster_1250 := irc_cluster_1250
+HANDOFF_MODULE_irc_cluster_1250 := irc_cluster
+HANDOFF_BLOCK_irc_cluster_1250  := irc_tile_1250
+
+# Speed grade of each delivered level's views, for the manifest
+HANDOFF_GRADE_irc_tile         := 1.15GHz
+HANDOFF_GRADE_irc_cluster      := 1.15GHz
+HANDOFF_GRADE_irc_tile_1250    := 1.25GHz
+HANDOFF_GRADE_irc_cluster_1250 := 1.25GHz
 
 handoff_source    = $(or $(HANDOFF_SOURCE_$(1)),$(1))
 handoff_module    = $(or $(HANDOFF_MODULE_$(1)),$(1))
@@ -62,7 +70,8 @@ handoff_block_views = $(if $(call handoff_block,$(1)),$(call handoff_module,$(ca
 
 # Targets that build the views. Emptied on the command line, the hand-off
 # takes the build as it stands.
-HANDOFF_LEVEL_TARGETS ?= irc_tile-final irc_tile-abstract eco-final eco-abstract
+HANDOFF_LEVEL_TARGETS ?= irc_tile-final irc_tile-abstract eco-final eco-abstract \
+  irc_tile_1250-final irc_tile_1250-abstract irc_cluster_1250-final irc_cluster_1250-abstract
 
 # Mismatch allowed between a timing view and its level, in ps. The ports are
 # timed without driving cells from an ideal clock source, so every lookup
@@ -96,8 +105,9 @@ handoff: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 	@python3 scripts/handoff/manifest.py --handoff $(HANDOFF_DIR) --build $(BUILD) \
 	  --logs $(HANDOFF_WORK)/logs --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) \
 	  $(foreach level,$(HANDOFF_LEVELS),--source $(level):$(call handoff_source,$(level)):$(call handoff_target,$(level)) \
-	    --module $(level):$(call handoff_module,$(level)) $(addprefix --block $(level):,$(call handoff_block,$(level))))
-	@cut -f 1,4,6 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
+	    --module $(level):$(call handoff_module,$(level)) $(addprefix --block $(level):,$(call handoff_block,$(level))) \
+	    --grade $(level):$(HANDOFF_GRADE_$(level)))
+	@cut -f 1,3,5,7 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
 
 # handoff_views_rules: level
 # Every view is copied afresh, because the build folder is rebuilt in place.

@@ -38,6 +38,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call build_view,$(1),$(2),$(corner))) &: $
 	  LEVEL=$(call handoff_module,$(1)) RESULT_DIR=$(BUILD)/$(call handoff_source,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SYNTH_DIR=$(BUILD)/$(call handoff_source,$(1))/synth TILE_VIEW_DIR=$(call handoff_block_dir,$(1)) \
 	  THREADS=$(HANDOFF_THREADS) VIEW_SOURCE=6_final VIEW_CORNER=$$$$corner VIEW_MODE=$(2) \
+	  $$(if $$(level_setup_$(call handoff_source,$(1))),LEVEL_SETUP=$$(level_setup_$(call handoff_source,$(1)))) \
 	  VIEW_SDC=constraints/$(1)_$(2).sdc \
 	  $(if $(call handoff_block,$(1)),VIEW_BLOCK_LIBERTY="$(call handoff_module,$(call handoff_block,$(1))) $(call build_view,$(call handoff_block,$(1)),$(2),$$$$corner)") \
 	  $$(PNR_RUN) flow/common/abstract.tcl > $$$$log 2>&1 || { tail -30 $$$$log; exit 1; }; \

@@ -121,6 +121,8 @@ def main():
                         help="the delivered level of a hardened block whose layout the level's GDS holds")
     parser.add_argument("--module", action="append", default=[], metavar="LEVEL:MODULE",
                         help="a level whose module has another name")
+    parser.add_argument("--grade", action="append", default=[], metavar="LEVEL:GRADE",
+                        help="the speed grade of a level's views, such as 1.25GHz")
     parser.add_argument("--source", action="append", default=[], metavar="LEVEL:SOURCE:TARGET",
                         help="a level whose views come from another build level, made by make TARGET-final")
     arguments = parser.parse_args()
@@ -131,6 +133,10 @@ def main():
         level, source, prefix = entry.split(":", 2)
         arguments.sources[level] = (source, prefix)
     arguments.modules = dict(entry.split(":", 1) for entry in arguments.module)
+    arguments.grades = dict(entry.split(":", 1) for entry in arguments.grade)
+    for level in arguments.levels:
+        if level not in arguments.grades:
+            parser.error(f"{level} has no grade")
     arguments.blocks = {}
     for entry in arguments.block:
         level, block = entry.split(":", 1)
@@ -177,7 +183,7 @@ def main():
             view, corner, made_by, note = entry
             path = os.path.join(folder, name)
             source = arguments.sources.get(level, (level, level))[0]
-            rows.append([os.path.join(level, name), source, view, corner, made_by,
+            rows.append([os.path.join(level, name), source, arguments.grades[level], view, corner, made_by,
                          sha256(path), str(os.path.getsize(path)), note])
     if unknown:
         sys.stderr.write(f"manifest: no description for {', '.join(unknown)}\n")
@@ -186,14 +192,14 @@ def main():
     # Corner files that are byte for byte the same are marked as such.
     for level in arguments.levels:
         source = arguments.sources.get(level, (level, level))[0]
-        sums = {row[3]: row[5] for row in rows if row[1] == source and row[2] == "parasitics SPEF"}
+        sums = {row[4]: row[6] for row in rows if row[1] == source and row[3] == "parasitics SPEF"}
         if len(set(sums.values())) == 1:
             for row in rows:
-                if row[1] == source and row[2] == "parasitics SPEF":
-                    row[7] += " (identical files)"
+                if row[1] == source and row[3] == "parasitics SPEF":
+                    row[8] += " (identical files)"
 
     with open(os.path.join(arguments.handoff, "MANIFEST.tsv"), "w") as manifest:
-        manifest.write("file\tlevel\tview\tcorner_or_mode\tmade_by\tsha256\tbytes\tnote\n")
+        manifest.write("file\tlevel\tgrade\tview\tcorner_or_mode\tmade_by\tsha256\tbytes\tnote\n")
         for row in rows:
             manifest.write("\t".join(row) + "\n")
     print(f"manifest: {len(rows)} files in {os.path.join(arguments.handoff, 'MANIFEST.tsv')}")
