@@ -535,3 +535,107 @@ Chains     Logic               Release 1.0.1   Release 1.1   Inversion 1.1
 33, 34     top, ``clk``        2,966           2,966         none
 35         top, ``ring_clk``   140             141           inverted
 =========  ==================  ==============  ============  =============
+
+9. Speed grade at 1.25 GHz
+==========================
+
+9.1 Levels and method
+---------------------
+
+Release 1.2 adds a second implementation of release 1.1's function for the
+accelerator's faster bin, with the core clock at 800 ps. The levels
+``irc_tile_1250`` and ``irc_cluster_1250`` build the released tile RTL and
+the cluster RTL with the ECO's patch (``CYCLES``, ``ID`` revision 2), so both
+grades read the same registers. Clocks, modes, ports, outlines (tile 227 x
+127.71 um, cluster 478 x 367.42 um), tile places, cluster pins, pin order and
+bumps are those of release 1.1. The ring stays at 250 MHz, scan shift at
+100 MHz, and the cluster's port budgets at 350 ps in and 390 ps out, because
+the accelerator's side of each port does not speed up with the bin. Tile
+ports keep the 60% and 40% split of the new period (480 ps outside) and the
+40 ps minimum input delay.
+
+The RTL, model and bench are unchanged. Both levels run the released flow
+scripts, and each grade level gives its own settings last, in
+``flow/irc_tile_1250/setup.tcl`` and ``flow/irc_cluster_1250/setup.tcl``.
+Synthesis targets 800 ps from the grade's constraints, with all three
+thresholds and registers in LVT, as released.
+
+9.2 Path classes
+----------------
+
+Each class's worst setup slack at SS against the 800 ps period is listed
+below, placed (ideal clocks) and finished (propagated clocks, extracted
+parasitics), with the period at which it would just meet. The figures come
+from grade run 1 (released settings) and grade run 2 (the grade's settings),
+read with ``make path-classes-LEVEL-STAGE``.
+
+===============================  ========  ========  ========  ========  ==========  ===============================
+Class                            Run 1     Run 1     Run 2     Run 2     Meets at    How it is met
+                                 placed    finished  placed    finished  (run 2)
+===============================  ========  ========  ========  ========  ==========  ===============================
+FP32 reduction (tile)            +39.6     +12.0     +39.4     +19.5     780.5       synthesis at 800 ps, repair
+FMA product and alignment        +32.1     +10.3     +43.1     +22.9     777.1       synthesis at 800 ps, repair
+FMA normalize and round          +38.2     +21.3     +37.5     +26.6     773.5       synthesis at 800 ps
+FP64 accumulate loop             +55.2     +46.6     +56.2     +28.1     772.0       synthesis at 800 ps
+crossbar fan-out                 +38.1     +32.9     +56.4     +30.9     769.1       placement as released
+bank read and depth mux          +256.2    +262.9    +202.1    +226.6    573.4       released macro plan
+tile output ports                +88.8     +64.5     +108.0    +57.6     742.4       60/40 split of 800 ps
+FP64 adder (top)                 +21.6     +4.4      +59.0     +27.9     772.1       synthesis at 800 ps, repair
+x broadcast across the band      +54.1     +19.5     +71.1     +49.2     750.8       released spine
+cluster input ports              +34.4     +0.7      +40.3     +13.4     786.6       released port buffers
+cluster output ports (scan)      -13.9     -7.6      +76.9     +63.1     736.9       scan outputs at the tile's east
+                                                                                     end (section 9.3)
+tile ports into the top          +83.6     +84.3     +12.9     +85.3     714.7       released tile places
+CYCLES incrementer               +124.0    +61.9     +116.0    +87.3     712.7       synthesis at 800 ps
+===============================  ========  ========  ========  ========  ==========  ===============================
+
+The datapath classes meet 800 ps from synthesis' own structure at the new
+target, with the released placement and repair. The only class that missed
+was the tiles' scan outputs in func mode, whose budget does not scale with
+the clock. No class needed an RTL change.
+
+9.3 Scan ports of the tile
+--------------------------
+
+In the grade every tile chain takes every eighth register of the ordered
+list, so each runs west to east and ends at the tile's east end. The scan
+outputs stand at x = 190 to 222 um of the port edge, on BUFx12f SLVT
+drivers, and the scan inputs at x = 4 to 40 um. In the cluster the outputs of
+tiles 0 and 2 then need about 130 um less wire to the east edge, and the
+outputs of all four tiles reach their ports through a buffer chain. The
+chains keep 1,784 and 1,785 registers, and each has one link between clock
+branches for each of the tile's nine branches.
+
+9.4 Clock insertion and thresholds
+----------------------------------
+
+The insertion split of section 4.3 holds: the top reaches the tile clock pins
+in 281 to 283 ps against its 300 ps share, and the tile reaches its sinks in
+250 to 271 ps against 340 ps, 555.7 ps flat against the 650 ps limit. Skew is
+48.5 ps in each tile and 73.3 ps across the cluster, and every macro is
+clocked 0.2 to 39.7 ps ahead of its registers (0 to 40 ps allowed).
+
+Each level may use up to 28% SLVT cells. The grade is planned at no more than
+10% in the tile and 15% at the top, so that leakage and the tile's drop stay
+inside their shares. Synthesis and repair use 5.0% in the tile and 8.8% at the
+top.
+
+9.5 Size
+--------
+
+The measured sizes of the grade are listed below beside release 1.1, counted
+as in section 1.2.
+
+==========  ===========  ===========  ==========  ==========  ===========  ===========
+Level       Synthesized  Synthesized  Placed      Finished    Finished     Utilization
+            1.25 GHz     1.15 GHz     1.25 GHz    1.25 GHz    1.15 GHz     1.25 GHz
+==========  ===========  ===========  ==========  ==========  ===========  ===========
+tile        57,996       57,533       67,981      69,225      68,292       63.0%
+top         35,749       35,414       53,836      61,552      62,646       73.5%
+cluster     267,733      265,546      325,760     338,452     335,814      n/a
+==========  ===========  ===========  ==========  ==========  ===========  ===========
+
+The tile's finished utilization is 63.01% (10,886.6 um2 of cells and taps and
+7,223.0 um2 of macros over 28,740.2 um2), at the 63% target to one decimal and
+0.01% above it unrounded. The placed utilization, on which the outline was
+set, is 62.4%.
