@@ -9,6 +9,15 @@ proc build_clock_tree {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
+# Setup repair, optionally of the cells on failing paths alone
+proc repair_setup {margin {failing_paths_only 0}} {
+  set options [list -setup -setup_margin $margin]
+  if {$failing_paths_only} {
+    lappend options -few_cells
+  }
+  repair_timing {*}$options
+}
+
 # Hold repair of the endpoints that miss the margin, without padding others
 proc repair_missed_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
