@@ -49,27 +49,29 @@ Tile area
 
 At 800 ps the finished tile holds 10,886.6 to 10,891.6 um2 of cells and taps,
 63.0% utilization as the floorplan check rounds it (63.01 to 63.03%), where
-release 1.1 has 62.8%. Three attempts to take it lower were run and are
+release 1.1 has 62.8%. Five attempts to take it lower were run and are
 recorded here:
 
-==========================================  ===================================================
-Attempt                                     Result
-==========================================  ===================================================
-setup repair with ``-max_utilization 62.7`` stopped with RSZ-0025 at the clock stage, whose
-                                            tree alone takes the tile to 62.8%
-the same at 62.9                            stopped with RSZ-0025 at the route stage
-``repair_timing -recover_power 50`` after   the repair took itself back (no area saved,
-the clock stage's setup repair              slack lost); the layout was unchanged
-setup repair with ``-few_cells`` before     10,886.6 um2, 63.0%; slack better (below)
-routing
-==========================================  ===================================================
+============================================  =================================================
+Attempt                                       Result
+============================================  =================================================
+setup repair bounded at 62.7% utilization     the stage stopped with an error at the clock
+                                              stage, whose tree alone takes the tile to 62.8%
+the same at 62.9%                             the stage stopped with an error at the route stage
+power recovery on 50% of the paths with       the repair took itself back (no area saved,
+slack after the clock stage's setup repair    slack lost); the layout was unchanged
+setup repair before routing limited to the    10,886.6 um2, 63.0%; slack better (below)
+cells of failing paths
+synthesis at the highest effort               4.5 um2 less area after synthesis and 0.7 ps
+                                              worse estimated slack; not kept
+============================================  =================================================
 
-The bound is an error in this layout tool, not a soft limit, so it cannot
-hold the area where a stage starts at it. ``-few_cells`` is kept, because it
-limits the repair to the failing paths and the tile's sign-off slack rose
-from +16.1 to +25.7 ps. The utilization stands at the 63% target to the
-check's precision, 0.01% above it unrounded, and is listed as such in the
-plan.
+The utilization bound is an error in this layout tool, not a soft limit, so
+it cannot hold the area where a stage starts at it. The repair limited to
+failing paths is kept (``setup_repair_failing_only``), because the tile's
+sign-off slack rose from +16.1 to +25.7 ps with it. The utilization stands at
+the 63% target to the check's precision, 0.01% above it unrounded, and is
+listed as such in the plan.
 
 Result
 ------

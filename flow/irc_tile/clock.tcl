@@ -32,7 +32,7 @@ report_clock_latency -include_internal_latency
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_setup $setup_margin $setup_repair_failing_only
 repair_missed_hold $hold_margin
 detailed_placement
 check_placement

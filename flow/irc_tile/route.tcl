@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file [file join $report_dir 5_route_congestion.rpt]
 estimate_parasitics -global_routing
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_setup $setup_margin $setup_repair_failing_only
 repair_missed_hold $hold_margin
 detailed_placement
 check_placement

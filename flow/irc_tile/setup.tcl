@@ -97,8 +97,9 @@ set place_density      0.70
 set setup_margin       0.0
 set hold_margin        6.0
 
-# Further options of the setup repairs before routing
-set setup_repair_options {}
+# Setup repair before routing changes only the cells of failing paths (1),
+# or sizes every path for slack and area together (0)
+set setup_repair_failing_only 0
 
 # Input port hold after the final repair (ps). Every input path keeps this
 # much hold margin at each corner as the timing views read it. The cell

@@ -33,4 +33,4 @@ set scan_out_buffer    BUFx12f_ASAP7_75t_SL
 # area together, and at 800 ps that takes the tile beyond the 63%
 # utilization of the released outline. It changes only the cells of the
 # failing paths here.
-set setup_repair_options {-few_cells}
+set setup_repair_failing_only 1
