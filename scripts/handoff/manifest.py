@@ -27,13 +27,14 @@ def instance_masters(netlist):
         return Counter(INSTANCE.findall(source.read()))
 
 
-def extraction(logs, level, corner):
-    """The rules and model that the SPEF session reports having used."""
+def extraction(logs, level, module, corner):
+    """The rules and model that the SPEF session of a level reports having
+    used. The session names the level's module."""
     path = os.path.join(logs, f"spef_{level}_{corner}.log")
     with open(path) as log:
         for line in log:
             words = line.split()
-            if words[:3] == ["SPEF", level, corner] and len(words) >= 9:
+            if words[:3] == ["SPEF", module, corner] and len(words) >= 9:
                 rules, model, models = words[4], words[6], words[8]
                 if models == "1":
                     return (f"RC rules {rules}, model {model}. The kit has one RC model, "
@@ -96,7 +97,7 @@ def describe(level, name, arguments, macros, blocks):
         if name == f"{level}_{corner}.spef":
             return ("parasitics SPEF", corner,
                     f"make handoff (scripts/handoff/spef.tcl, VIEW_CORNER={corner})",
-                    extraction(arguments.logs, level, corner))
+                    extraction(arguments.logs, level, arguments.modules.get(level, level), corner))
     for mode in arguments.modes:
         for corner in CORNERS:
             if name == f"{level}_{mode}_{corner}.sdc":
