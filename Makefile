@@ -223,9 +223,9 @@ $(foreach level,$(ALL_LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/picture
 # ============================================================================
 # The README and the plan show each level's placed layout at 1000 pixels.
 .PHONY: images
-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/picture/3_place.png)
+images: $(foreach level,$(ALL_LEVELS),$(BUILD)/$(level)/picture/3_place.png)
 	@mkdir -p doc/images
-	$(foreach level,$(LEVELS),convert $(BUILD)/$(level)/picture/3_place.png -resize 1000x doc/images/$(level).png;)
+	$(foreach level,$(ALL_LEVELS),convert $(BUILD)/$(level)/picture/3_place.png -resize 1000x doc/images/$(level).png;)
 
 # ============================================================================
 # Supply feed points
