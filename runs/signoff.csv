@@ -20,6 +20,28 @@ irc_cluster,setup_slack_ns,0.022493
 irc_cluster,synth_cells,35414
 irc_cluster,timed_endpoints,50109
 irc_cluster,wire_length_um,671458
+irc_cluster_1250,bench_cycles,11772
+irc_cluster_1250,bench_fp32_products_per_cycle,32
+irc_cluster_1250,bench_fp32_products_per_cycle_from_cycles,32
+irc_cluster_1250,bench_fp64_fmas_per_cycle,2.794
+irc_cluster_1250,bench_fp64_sustained_fmas_per_cycle,3.895
+irc_cluster_1250,bench_load_b_beats_per_cycle,1
+irc_cluster_1250,bench_load_b_copy_beats_per_cycle,0.503
+irc_cluster_1250,bench_load_x_beats_per_cycle,1
+irc_cluster_1250,bench_update_beats_per_cycle,0.503
+irc_cluster_1250,cell_area_um2,7104.92
+irc_cluster_1250,core_area_um2,175505
+irc_cluster_1250,die_area_um2,175627
+irc_cluster_1250,excepted_endpoints,2221
+irc_cluster_1250,exceptions,12
+irc_cluster_1250,hold_slack_ns,0.006646
+irc_cluster_1250,max_delays_ns,0.8
+irc_cluster_1250,period_ns,0.8
+irc_cluster_1250,power_mw,706.42
+irc_cluster_1250,setup_slack_ns,0.018924
+irc_cluster_1250,synth_cells,35749
+irc_cluster_1250,timed_endpoints,50274
+irc_cluster_1250,wire_length_um,673021
 irc_cluster_eco1,bench_cycles,11661
 irc_cluster_eco1,bench_fp32_products_per_cycle,32
 irc_cluster_eco1,bench_fp32_products_per_cycle_from_cycles,32
@@ -62,3 +84,23 @@ irc_tile,setup_slack_ns,0.020741
 irc_tile,synth_cells,57533
 irc_tile,timed_endpoints,72448
 irc_tile,wire_length_um,513107
+irc_tile_1250,bench_cycles,4828
+irc_tile_1250,bench_fp32_products_per_cycle,32
+irc_tile_1250,bench_fp64_fmas_per_cycle,2.794
+irc_tile_1250,bench_fp64_sustained_fmas_per_cycle,3.895
+irc_tile_1250,bench_load_b_beats_per_cycle,1
+irc_tile_1250,bench_load_b_copy_beats_per_cycle,0.503
+irc_tile_1250,bench_load_x_beats_per_cycle,1
+irc_tile_1250,bench_update_beats_per_cycle,0.502
+irc_tile_1250,cell_area_um2,10773
+irc_tile_1250,core_area_um2,28740.2
+irc_tile_1250,die_area_um2,28990.2
+irc_tile_1250,excepted_endpoints,0
+irc_tile_1250,exceptions,1
+irc_tile_1250,hold_slack_ns,0.003968
+irc_tile_1250,period_ns,0.8
+irc_tile_1250,power_mw,160.048
+irc_tile_1250,setup_slack_ns,0.025739
+irc_tile_1250,synth_cells,57996
+irc_tile_1250,timed_endpoints,72448
+irc_tile_1250,wire_length_um,530223
