@@ -639,3 +639,38 @@ The tile's finished utilization is 63.01% (10,886.6 um2 of cells and taps and
 7,223.0 um2 of macros over 28,740.2 um2), at the 63% target to one decimal and
 0.01% above it unrounded. The placed utilization, on which the outline was
 set, is 62.4%.
+
+9.6 Power and drop
+------------------
+
+The power of the grade in the sign-off command's workload at TT is listed
+below beside release 1.1, in mW, on both bases of section 6: the sign-off
+command's, which adds the configured macro figure to each macro view's own
+power, and the specification's SRAM figures alone.
+
+=============================  ==========  ==========  =============  =============
+Figure                         Sign-off    Sign-off    Spec. SRAMs    Spec. SRAMs
+                               1.15 GHz    1.25 GHz    1.15 GHz       1.25 GHz
+=============================  ==========  ==========  =============  =============
+tile logic                     27.6        29.5        27.6           29.5
+tile macros (20 x 128x64)      124.7       130.5       60.0           60.0
+tile                           152.3       160.0       87.6           89.5
+top logic                      22.4        24.2        22.4           24.2
+top macros (4 x 256x128)       40.9        42.0        28.0           28.0
+cluster                        672.4       706.4       400.8          410.4
+=============================  ==========  ==========  =============  =============
+
+The 1.15 GHz column is sign-off run 6 and the 1.25 GHz column sign-off run 9.
+The logic draws 7% more in the tile and 8% more at the top, a little less
+than the 9% of the clock, because leakage (2.7 mW in the tile) does not scale
+with it. The macro views' own power scales with the clock, the configured
+figures do not.
+
+The tile's grid is kept. Fed at the crossings of the cluster's M7 straps,
+which the grade keeps as well (``make feeds-grade`` writes the same 1,008
+points a rail as ``make feeds``), the tile's drop is 0.94% on VDD and 0.92%
+on VSS against its 1% share, where release 1.1 reads 0.90%. The top's drop
+with each tile's current drawn along its pins is 1.40% and 1.46% against 2%
+(``make checks-top-ir-grade``). The sign-off command's own model, which draws
+each tile's current at its whole pin shapes, reads 3.50% and 4.33%, the tool
+item of release 1.1 at the grade's power.

@@ -34,3 +34,6 @@ signoff_7,both,2026-12-22,signoff,20.7/19.2,0.0,4.1/8.1,0,0,28990/175627,62.8/73
 signoff_8,all,2026-12-22,signoff,20.7/22.5/19.2,0.0,4.1/8.2/8.1,0,0,28990/175627/175627,62.8/73.5/73.6,68292/62360/62646,release 1.1 from an empty build folder: tile SIGNOFF PASS; cluster and ECO level open on the ir tool item alone (command 1.6d reads the same 3.33/4.12%); final ECO bench coverage 99.93/99.83 mutants 28/30 19/20; every target and hand-off check passes
 formal_1,irc_cluster_eco1,2026-12-22,formal,,,,,,,,,CYCLES rule on the patched irc_regs with free inputs: clear on OP; one more per busy cycle; hold; wrap at 2^32; zero after reset and the read of 0x18 proved by k-induction from an arbitrary count; start pulse matched with the accepted OP write by PDR from reset; the node passes no CYCLES write; 8 of 8 fault runs end with a counterexample (carry cut at bit 20 and saturation at step 1); CHECK formal_cycles PASS 19 19 in 22 s
 views_2,both,2026-12-22,handoff,,,,,,,,,timing views of each mode: shift views from the shift constraints (cluster with the tile's shift views); each view compared with its level in its own mode (12 of 12 within 1.11 ps) and its budgets judged there; the func cluster view fails the shift comparison by 626.44 ps on rst_n at SS; rst_n margin through the shift view +141.36 ps as at the level
+grade_1,both,2026-12-22,final,16.1/-18.9,0.0/-44.6,1.9/0.0,0,0,28990/175627,63.0/73.5,69335/61681,both levels at 800 ps with the released settings: tile meets in sign-off (+16.1 setup +1.9 hold) at 63.03% utilization; cluster misses on the scan outputs of tiles 0 and 2 under the 390 ps func budget (-18.9 ps in the flow report and -7.6 ps at SS alone); every other path class meets
+grade_2,both,2026-12-22,final,25.7/18.9,0.0,4.0/6.6,0,0,28990/175627,63.0/73.5,69225/61552,tile chains interleaved with scan outputs at the east end of the port edge; every tile scan output buffered to its cluster port; setup repair before routing limited to failing paths; slack by the sign-off command; five attempts on the tile's area recorded
+signoff_9,both,2026-12-22,signoff,25.7/18.9,0.0,4.0/6.6,0,0,28990/175627,63.0/73.5,69225/61552,1.25 GHz grade from an empty build folder: irc_tile_1250 SIGNOFF PASS (160.0 mW; drop 0.94/0.92%); irc_cluster_1250 SIGNOFF OPEN on the ir tool item alone (3.50/4.33% in the sign-off model; own check 1.40/1.46%); 706.4 mW; release 1.1 DEF files rebuilt identical to run 8
