@@ -1,7 +1,8 @@
 # Rayong-IRC
 
 Rayong-IRC is an FP64 iterative-refinement cluster for an HPC accelerator,
-hardened on ASAP7 at 1.15 GHz on the memory release without the 256x64 SRAM.
+hardened on ASAP7 at 1.15 GHz, and at 1.25 GHz as a speed grade, on the
+memory release without the 256x64 SRAM.
 Four identical tiles (`irc_tile`, eight 27x27 multiplier slices, twenty 128x64
 macros each) run FP32 panel passes at 32 products a cycle and FP64 residual
 passes with one rounding per FMA. The top (`irc_cluster`) holds x and b in four
@@ -13,34 +14,45 @@ residual max-norm. Panels enter on a 256-bit stream, results leave on a
 
 ## Status
 
-Release 1.1 is the current release (releases are listed below). It adds the
-read-only `CYCLES` register, which gives the length of every operation in core
-cycles, and reads `ID` as revision 2. The change is an ECO on the routed
-cluster of release 1.0.1, made and signed off as the level `irc_cluster_eco1`
-(plan, section 8), with the tiles untouched. Both levels are built at full size
-and routed to GDS with no router or DRC violation: four tiles of 227 x 127.71
-um and a cluster of 478 x 367.42 um (1.301:1), 335,814 cells in the finished
-layout over all levels and 84 macros.
+Release 1.2 is the current release (releases are listed below). It adds a
+1.25 GHz speed grade for the accelerator's faster bin: a second
+implementation of release 1.1's function with the core clock at 800 ps, as
+the levels `irc_tile_1250` and `irc_cluster_1250` (plan, section 9). The
+grade keeps the RTL, model and bench, the outlines, the tile places and the
+cluster's pins, pin order and bumps, so it drops into the same site. Release
+1.1 added the read-only `CYCLES` register, which gives the length of every
+operation in core cycles, and reads `ID` as revision 2, as an ECO on the
+routed cluster of release 1.0.1 (level `irc_cluster_eco1`, plan, section 8).
+Every level is built at full size and routed to GDS with no router or DRC
+violation: four tiles of 227 x 127.71 um and a cluster of 478 x 367.42 um
+(1.301:1), 84 macros, and 335,814 cells in the finished layout over all
+levels at 1.15 GHz and 338,452 at 1.25 GHz.
 
-- The tile is **signed off**: its whole run ends in SIGNOFF PASS (28 checks
-  passed and its figures recorded, sign-off run 8).
-- The cluster of release 1.1 is **not signed off**. The whole run of the ECO
-  level ends in SIGNOFF OPEN (29 checks passed and its figures recorded) with
-  every check passed but the static drop, which stands in `signoff/pending`
-  as a tool item, as it does for the released cluster. Sign-off command 1.6d
-  was tried on the item again in run 8 and reads the same figures. The sign-off command takes each tile's current from the
-  tile's supply pin shapes as whole block pins and reads 3.33% (VDD) and
-  4.12% (VSS) inside tile 0. The project's own check stands in for it
-  (`make checks-top-ir-irc_cluster_eco1`): the same analysis with each tile's
-  current drawn along its M6 pins, where the via arrays under the cluster's
-  M7 straps take it, reads 1.21% and 1.36% against the top's 2% share, and
+- Both tiles are **signed off**: the whole runs of `irc_tile` (sign-off run
+  8) and `irc_tile_1250` (sign-off run 9) end in SIGNOFF PASS with their
+  figures recorded.
+- Neither cluster is **signed off**. The whole runs of `irc_cluster_eco1`
+  (run 8) and `irc_cluster_1250` (run 9) end in SIGNOFF OPEN with every check
+  passed but the static drop, which stands in `signoff/pending` as a tool
+  item, as it does for the released cluster. The sign-off command takes each
+  tile's current from the tile's supply pin shapes as whole block pins and
+  reads 3.33% (VDD) and 4.12% (VSS) inside tile 0 at 1.15 GHz, and 3.50% and
+  4.33% at 1.25 GHz (command 1.6d). The project's own check stands in for it
+  (`make checks-top-ir-irc_cluster_eco1`, `make checks-top-ir-grade`): the
+  same analysis with each tile's current drawn along its M6 pins, where the
+  via arrays under the cluster's M7 straps take it, reads 1.21% and 1.36% at
+  1.15 GHz and 1.40% and 1.46% at 1.25 GHz against the top's 2% share, and
   with the pins left whole it gives the command's figures.
 - Three of the four mutants that survive the sign-off command's draw are
   proved equivalent (`make formal-mutants`). The result queue's last-flag
   mutant is believed equivalent, with its reason in the plan (section 7.2).
+  The `CYCLES` counter's rule is proved from any count, bits 17 to 31 and the
+  wrap included (`make formal-cycles`).
 
-The figures below come from sign-off run 8 ([runs/signoff_8_release.rst](runs/signoff_8_release.rst))
-for release 1.1, whose layouts were built at commit 2e046bf, and from sign-off run 6
+The figures below come from sign-off run 9 ([runs/signoff_9_grade.rst](runs/signoff_9_grade.rst))
+for the 1.25 GHz grade of release 1.2, from sign-off run 8
+([runs/signoff_8_release.rst](runs/signoff_8_release.rst)) for release 1.1, whose layouts
+were built at commit 2e046bf, and from sign-off run 6
 ([runs/signoff_6_release.rst](runs/signoff_6_release.rst)) for release 1.0.1. Figures
 that rest on the typical-only SRAM views are estimates.
 
@@ -53,6 +65,16 @@ Each release is named by the commit whose layouts its sign-off run built.
 | 1.0 | 7772b08 | first release: both levels at full size, tile signed off, cluster open on the drop tool item | sign-off run 5 |
 | 1.0.1 | e12684d | delivered SDC files that stand alone; every port arc of both timing views meets its budget; the ring chain's scan enable timed in shift mode; layouts rebuilt (tile scan output drivers, input hold at every corner, scan enable slew) | sign-off run 6 |
 | 1.1 | 2e046bf | `CYCLES` register at 0x18 and `ID` revision 2, an ECO on the routed cluster of 1.0.1 (level `irc_cluster_eco1`); tile unchanged | sign-off run 8 |
+| 1.2 | cffef20 | 1.25 GHz speed grade of release 1.1's function (levels `irc_tile_1250` and `irc_cluster_1250`); timing views of each mode for every delivered level; release 1.1's levels unchanged | sign-off run 9 (grade), run 8 (1.1) |
+
+Release 1.2 builds the grade from the released RTL, model and bench and the
+ECO's patches, with the released flow scripts and the grade's own settings
+(`flow/irc_tile_1250/setup.tcl`, `flow/irc_cluster_1250/setup.tcl`). Sign-off
+run 9 judged the grade's levels on a clean clone of commit 6682879 with an
+empty build folder, which also rebuilt the layouts of release 1.1 with DEF
+files identical to those of sign-off run 8. Commit cffef20 changed only the
+hand-off manifest script, and is the first whose hand-off and its checks pass
+on these layouts.
 
 Release 1.1 keeps the released RTL, testbenches, model, test cases and
 layout scripts, so that `make` still rebuilds the routed cluster of release
@@ -123,6 +145,35 @@ level changes the cluster's figures as listed below.
 | ECO size | goals in the plan, section 8.3 | | 512 cells added, 226 removed, 0 moved, 1,230 nets rerouted | sign-off run 8 |
 | Equivalence | proved | netlist against RTL | ECO netlist against the patched RTL, 10 s | `make equiv-irc_cluster_eco1` |
 
+The 1.25 GHz grade is judged against the same targets with the core clock at
+800 ps, as listed below beside release 1.1.
+
+| Target | Limit | Release 1.1, 1.15 GHz | Grade, 1.25 GHz | Source |
+|---|---|---|---|---|
+| Core clock, SS with 5% OCV | 869.5 ps; 800 ps for the grade | tile +20.7 / +4.1 ps; cluster +19.2 / +8.1 ps (setup SS / hold FF) | tile +25.7 / +4.0 ps; cluster +18.9 / +6.6 ps | sign-off runs 8 and 9 |
+| Flat timing, func SS / FF; shift SS / FF | 0 | +6.3 / +6.1; +125.5 / +6.1 ps | +18.5 / +6.1; +146.2 / +6.1 ps | target checks of runs 8 and 9 |
+| Port budgets through the views, both modes | every arc | +10.84 ps (cluster, `pnl_data[24]` hold, FF) | tile +4.46 ps (`bc_data[35]` hold, SS); cluster +8.98 ps (`pnl_data[232]` hold, FF) | hand-off checks |
+| Insertion delay / skew | 650 ps / 60 ps in a tile, 120 ps across | 534.4 / 34.1 / 70.2 ps | 555.7 / 48.5 / 73.3 ps | target checks |
+| Macro clocks ahead of their registers | 0 to 40 ps | 4.8 to 26.7 ps | 0.2 to 39.7 ps | target checks |
+| SLVT share | 28% | tile 3.0%, top 7.7% | tile 5.0%, top 8.8% | target checks |
+| Tile utilization | 63% | 62.8% | 63.0% (63.01% unrounded; 62.4% placed) | target checks |
+| Channels / aspect | 12 um / about 1.3:1 | 10.0 um / 1.301 | 10.02 um / 1.301 | target checks |
+| Static drop, tile | 1% per rail | 0.90% | 0.94% VDD, 0.92% VSS at the M7 crossings | sign-off runs 6 and 9 |
+| Static drop, top | 2% per rail | own check 1.21% / 1.36%; 3.33% / 4.12% in the sign-off model (open) | own check 1.40% / 1.46%; 3.50% / 4.33% in the sign-off model (open) | sign-off runs 8 and 9 and their checks |
+| Power (workload, TT) | (estimate) | tile 152.3 mW, cluster 672.2 mW | tile 160.0 mW, cluster 706.4 mW | sign-off runs 8 and 9 |
+| Scan | full scan, 36 chains | all 36 shift | all 36 shift (tile chains interleaved, plan, section 9.3) | target checks |
+| Macros | 84, no 256x64 | 84, no 256x64 | 84, no 256x64 | target checks |
+| FP32 throughput | 32 products a cycle | 32.000 | 32.000 | bench `+test=workload` |
+| Coverage / mutants | 90%; 85% and 70% | cluster 99.93% / 99.83%; 28/30, 19/20 | tile 100% / 100%, 29/30, 20/20; cluster 99.93% / 99.83%, 28/30, 19/20 | sign-off runs 8 and 9 |
+| Equivalence | proved | both netlists | both netlists (`make equiv-irc_tile_1250 equiv-irc_cluster_1250`) | CI |
+
+At 1.25 GHz the tile draws 160.0 mW in the sign-off command's workload
+(152.3 mW at 1.15 GHz), of which 130.5 mW are its macros (70.5 mW from their
+own views and 60 mW configured), so on the specification's SRAM figures alone
+it draws 160.0 - 130.5 + 20 x 3 = 89.5 mW. The cluster draws 706.4 mW in
+sign-off and 410.4 mW on the specification's figures (sign-off run 9;
+plan, section 9.6).
+
 The sign-off command's power and drop figures are conservative. Its power
 analysis adds the configuration's macro figure (the specification's 3 mW per
 128x64 and 7 mW per 256x128) to each macro's own Liberty power in the
@@ -131,6 +182,26 @@ The SRAMs then draw 539.6 mW of the cluster's 672.4 mW. On the
 specification's figures alone a tile draws 152.3 - 124.7 + 20 x 3 = 87.6 mW,
 and the cluster 672.4 - 4 x 152.3 - 40.9 + 4 x 87.6 + 4 x 7 = 400.8 mW
 (sign-off run 6; plan, section 6).
+
+## Release 1.2
+
+The release adds the grade's two levels beside release 1.1. `make` builds
+them with the released levels, `make signoff` runs their whole sign-off after
+the released levels' and then their target checks (`make checks-grade`:
+floorplan, channels, insertion, skew, macro clocks, SLVT, the withdrawn
+macro, four-state reset, scan shift through all 36 chains, flat timing in
+both modes, the top's drop and the `CYCLES` proof), and `make handoff`
+delivers their views in `build/handoff/irc_tile_1250/` and
+`build/handoff/irc_cluster_1250/`, named as listed below, with the manifest
+naming each file's build level and grade. Each path class of the grade
+against 800 ps is listed in the plan (section 9.2), from grade runs 1 and 2
+([runs/grade_1_paths.rst](runs/grade_1_paths.rst),
+[runs/grade_2_scan_ports.rst](runs/grade_2_scan_ports.rst)). Every class met
+800 ps by implementation; the tiles' scan outputs, whose func budget does not
+scale with the clock, were moved to the east end of each tile's port edge.
+The placed layouts of the grade are in
+[doc/images/irc_cluster_1250.png](doc/images/irc_cluster_1250.png) and
+[doc/images/irc_tile_1250.png](doc/images/irc_tile_1250.png).
 
 ## Release 1.1
 
@@ -179,14 +250,19 @@ The known open items are listed below.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Cluster static drop (tool item), released cluster and ECO level | 4.12% VSS, 3.33% VDD in the sign-off model; own check 1.36% and 1.21% on both layouts | the sign-off command takes a hardened tile's current at its whole supply pins |
+| Cluster static drop (tool item), released cluster, ECO level and grade | 4.12% VSS, 3.33% VDD in the sign-off model at 1.15 GHz, 4.33% and 3.50% at 1.25 GHz; own check 1.36% and 1.21%, and 1.46% and 1.40% | the sign-off command takes a hardened tile's current at its whole supply pins |
+| Grade tile utilization | 63.01% of the released outline in the finished layout (63.0% as the check rounds it; 62.4% placed) | setup repair at 800 ps; five attempts to lower it are in grade run 2 |
 | Result queue's last-flag mutant | survives in the cluster's draw | believed equivalent; its proof did not decide within the time box |
-| `CYCLES` high bits | the bench reaches counts up to 66,569, so bits 17 to 31 and the wrap are not exercised | no short run reaches them; constant offsets are caught by the exact excess of the interface specification, section 5.3 |
 | SRAM figures | 3 and 7 mW, typical views | the memory release gives estimates only; power, drop and macro timing rest on them |
 
 The optimistic reset arcs through the cluster's view in shift mode, an open
 item of release 1.1, are closed. Shift mode now has views of its own, and the
-hand-off checks and fault run pass on them (views run 2).
+hand-off checks and fault run pass on them (views run 2). The `CYCLES` high
+bits, also open in release 1.1, are closed by a formal proof of the counter's
+rule from any count on the patched RTL, which fails as it must on a counter
+with its carry cut at bit 20 and on seven other faults ([runs/formal_1_cycles.rst](runs/formal_1_cycles.rst));
+it covers the register file's counter and its read, not the ring's response
+path, and takes the busy signal as given.
 
 ## Documents
 
@@ -205,8 +281,11 @@ the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
 Verilator, SymbiYosys, Python 3 and the sign-off command `signoff`, which
 judges every level. `make` rebuilds every result from the committed files into
 `build/`: synthesis, layout, GDS, LEF, Liberty, netlist, SPEF and SDC of both
-levels, then the release 1.1 ECO on the routed cluster (`make eco`). `make feeds` and `make bumps` write the tile's and the cluster's supply
-feed points into the sign-off configuration from the routed cluster.
+levels, then the release 1.1 ECO on the routed cluster (`make eco`) and both
+levels of the 1.25 GHz grade. `make feeds`, `make feeds-grade` and `make
+bumps` write the tiles' and the cluster's supply feed points into the sign-off
+configuration from the routed clusters. `make path-classes-LEVEL-STAGE`
+prints the worst setup endpoint of each path class of a saved stage.
 
 ## Testing
 
@@ -222,16 +301,22 @@ the equivalence check of the last netlists, the floorplan and scan check and
 the four-state reset simulation. The ECO of release 1.1 runs on the cluster
 that the layout step routed, followed by its own layout gate, slack check,
 early run and equivalence check, beside the sign-off command's function
-checks of the ECO level. Each step prints its log, result and time, and a
+checks of the ECO level. The 1.25 GHz grade is synthesized and laid out
+beside the released levels and judged by the same gate, slack check, early
+run, equivalence and floorplan check; its function is that of release 1.1,
+which the function steps judge. Each step prints its log, result and time, and a
 summary ends the run. Results are in `build/ci/`. The last clean run, of
-commit 2e046bf from a clean clone with an empty HOME, passed in 14 minutes
-(832 s, most layout stages answered from the tools' result cache) and built
-DEF files identical to those of sign-off run 8;
+commit a2ead3d from a clean clone with an empty HOME, passed every one of its
+29 steps in 22 minutes 31 seconds (1,351 s of steps, with the hand-off checks
+of sign-off run 9 running beside it for its first 18 minutes), against the
+30 minute aim; the longest steps were the cluster's and the ECO level's
+function checks.
 [runs/ci_1_time.rst](runs/ci_1_time.rst) has the earlier breakdown.
 
-`make signoff` rebuilds both levels and the ECO and runs the whole sign-off
-command on the tile, the released cluster and the ECO level, followed by the
-project's own target checks (`make checks`, `make checks-eco`);
+`make signoff` rebuilds both levels, the ECO and the grade and runs the whole
+sign-off command on the tile, the released cluster, the ECO level and the
+grade's two levels, followed by the project's own target checks (`make
+checks`, `make checks-eco`, `make checks-grade`);
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Only SIGNOFF PASS at every
 level signs the design off.
 
