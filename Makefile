@@ -98,7 +98,7 @@ level_inputs_irc_cluster_1250 := $(call tile_views,irc_tile_1250)
 level_scripts_irc_tile         :=
 level_scripts_irc_cluster      := flow/irc_cluster/buffers.tcl
 level_scripts_irc_tile_1250    := $(level_setup_irc_tile_1250)
-level_scripts_irc_cluster_1250 := flow/irc_cluster/buffers.tcl $(level_setup_irc_cluster_1250)
+level_scripts_irc_cluster_1250 := flow/irc_cluster/buffers.tcl flow/irc_cluster/spares.tcl $(level_setup_irc_cluster_1250)
 
 # run_stage: level, stage
 define run_stage

@@ -36,3 +36,17 @@ $(ECO2_SRC).done: $(ECO2_SRC).stamp
 	done
 	@cd $(ECO2_SRC) && python3 model/gen_cases.py > gen_cases.log
 	@touch $@
+
+# ============================================================================
+# Pictures of the base and the fix
+# ============================================================================
+# The base's spare groups highlighted over its placement
+.PHONY: eco2-pictures
+eco2-pictures: $(BUILD)/$(ECO2_BASE)/picture/spares.png
+
+$(BUILD)/$(ECO2_BASE)/picture/spares.png: $(BUILD)/$(ECO2_BASE)/6_final.odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_LEFS="$(abspath $(call picture_lefs,$(ECO2_BASE)))" PICTURE_DEF=$(BUILD)/$(ECO2_BASE)/6_final.def \
+	PICTURE_PNG=$@ PICTURE_WIRES=0 PICTURE_WIDTH=$(PICTURE_WIDTH_$(ECO2_BASE)) \
+	PICTURE_HIGHLIGHT="spare_g*" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $(@D)/spares.log 2>&1

@@ -10,7 +10,11 @@ set_test_ports
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 # Chains 32 to 34 take the core clock's registers, chain 35 the ring's.
+# Spare groups, where the level has them, join before the chains are cut.
 global_placement -density $place_density -skip_io
+if {[info exists spare_pitch]} {
+  source [file join $flow_dir irc_cluster spares.tcl]
+}
 stitch_scan_chains clk      [scan_chain_ports 32 3]
 stitch_scan_chains ring_clk [scan_chain_ports 35 1]
 
@@ -91,10 +95,14 @@ foreach link $scan_links {
   }
 }
 
-# The chains are legalized with the first placement and then held in place
+# The chains and spare groups are legalized with the first placement and
+# then held in place
 detailed_placement
 foreach inst [$block getInsts] {
   if {[regexp {^scan_(in|out)[0-9]+_buf_[0-9]+$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+  if {[string match spare_g* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
