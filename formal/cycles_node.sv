@@ -1,6 +1,8 @@
 // ============================================================================
-// cycles_node.sv : ring node never passes a CYCLES write
+// cycles_node.sv : ring node rules on CYCLES writes and ID reads
 // ============================================================================
+`include "revision.svh"
+
 `ifndef NODE_MODULE
 `define NODE_MODULE irc_ring_node
 `endif
@@ -66,6 +68,41 @@ module cycles_node (
       end
       read_cycles: cover (req && !req_write && req_index == 4'h8);
       write_op: cover (req && req_write && req_index == 4'h0);
+    end
+  end
+
+  // ==========================================================================
+  // ID read response
+  // ==========================================================================
+  // The node's own response frame is found from its internal start of
+  // response. A forwarded frame with address 0 carries another node's data.
+  localparam logic [31:0] ID_EXPECTED = 32'h4952_4300 | 32'(`REVISION);
+
+  logic id_header_q = 1'b0;
+  logic id_high_q   = 1'b0;
+  logic id_low_q    = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    id_header_q <= ring_rst_n && u_node.start_response &&
+                   (u_node.command_addr_q == 7'h00) && !u_node.command_write_q;
+    id_high_q   <= ring_rst_n && id_header_q;
+    id_low_q    <= ring_rst_n && id_high_q;
+  end
+
+  always_comb begin
+    if (!first_q) begin
+`ifdef CHECK_ID
+      if (id_header_q) begin
+        id_header: assert (ring_out_valid && ring_out_sof && ring_out_data == 16'h8000);
+      end
+      if (id_high_q) begin
+        id_high: assert (ring_out_valid && !ring_out_sof && ring_out_data == ID_EXPECTED[31:16]);
+      end
+      if (id_low_q) begin
+        id_low: assert (ring_out_valid && !ring_out_sof && ring_out_data == ID_EXPECTED[15:0]);
+      end
+`endif
+      read_id: cover (id_low_q);
     end
   end
 

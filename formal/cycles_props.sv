@@ -1,6 +1,8 @@
 // ============================================================================
 // cycles_props.sv : CYCLES counter rule on the register file
 // ============================================================================
+`include "revision.svh"
+
 `ifndef REGS_MODULE
 `define REGS_MODULE irc_regs
 `endif
@@ -67,6 +69,11 @@ module cycles_props (
 
   assign count = u_regs.cycles;
 
+  // Revision 3 stops the count at all ones, revision 2 wraps it.
+  localparam int          REVISION = `REVISION;
+  localparam bit          SATURATE = REVISION >= 3;
+  localparam logic [31:0] FULL     = 32'hFFFF_FFFF;
+
   // ==========================================================================
   // Previous cycle
   // ==========================================================================
@@ -132,8 +139,10 @@ module cycles_props (
   // count and hold rules take the start pulse to the controller as the mark
   // of an accepted OP write, and the accept run matches the two.
   logic counting;
+  logic stepping;
 
   assign counting = rst_n_q && !op_write;
+  assign stepping = counting && busy_q && !(SATURATE && count_q == FULL);
 
   always_comb begin
     if (past_valid) begin
@@ -142,13 +151,16 @@ module cycles_props (
       clear_start: assert (!op_write || count == 32'd0);
 `endif
 `ifdef CHECK_COUNT
-      count_busy: assert (!(counting && busy_q) || count == count_q + 32'd1);
+      count_busy: assert (!stepping || count == count_q + 32'd1);
 `endif
 `ifdef CHECK_HOLD
       hold_idle: assert (!(counting && !busy_q) || count == count_q);
 `endif
 `ifdef CHECK_WRAP
-      wrap: assert (!(counting && busy_q && count_q == 32'hFFFF_FFFF) || count == 32'd0);
+      wrap: assert (!(counting && busy_q && count_q == FULL) || count == 32'd0);
+`endif
+`ifdef CHECK_FULL
+      full_busy: assert (!(counting && busy_q && count_q == FULL) || count == FULL);
 `endif
 `ifdef CHECK_RESET
       reset: assert (rst_n_q || count == 32'd0);
@@ -161,10 +173,18 @@ module cycles_props (
       accept_seen: cover (op_accepted);
 `endif
 `ifdef CHECK_REACH
-      reach_wrap: cover (counting && busy_q && count_q == 32'hFFFF_FFFF && count == 32'd0);
       reach_hold: cover (counting && !busy_q && count[31]);
-      reach_clear: cover (op_accepted && count_q[31]);
       reach_read: cover (cycles_read && ack_rdata[31] && ack_rdata[20]);
+      if (SATURATE) begin
+        reach_saturate: cover (counting && busy_q && count_q == FULL - 32'd1 && count == FULL);
+        reach_full: cover (counting && busy_q && count_q == FULL && count == FULL);
+        reach_clear_full: cover (op_accepted && count_q == FULL);
+        reach_read_edge: cover (cycles_read && ack_rdata == FULL - 32'd1 && count == FULL);
+        reach_read_full: cover (cycles_read && ack_rdata == FULL && busy_q);
+      end else begin
+        reach_wrap: cover (counting && busy_q && count_q == FULL && count == 32'd0);
+        reach_clear: cover (op_accepted && count_q[31]);
+      end
 `endif
     end
   end

@@ -20,6 +20,10 @@ CYCLES_RESET = "if (!rst_n) begin\n      cycles <= 32'd0;\n    end else if (op_a
 CYCLES_READ = "INDEX_CYCLES:            read_value = cycles;"
 CYCLES_BUSY = "end else if (busy) begin\n      cycles <= cycles + 32'd1;"
 CYCLES_NODE = "((command_addr_q == REG_CYCLES) && !command_write_q);"
+CYCLES_FULL = "assign cycles_full = &cycles;"
+CYCLES_GATE = "end else if (busy && !cycles_full) begin"
+ID_REV2 = "ID_VALUE = 32'h4952_4302;"
+ID_REV3 = "ID_VALUE = 32'h4952_4303;"
 
 MUTANTS = {
     # Level-0 zero flag of value bits 59:58 with bit 59 taken as zero
@@ -64,6 +68,20 @@ MUTANTS = {
                       "INDEX_CYCLES:            read_value = {15'd0, cycles[16:0]};"),
     # Ring node hands CYCLES writes to the core
     "cycles_node_write": ("irc_ring_node.sv", CYCLES_NODE, "(command_addr_q == REG_CYCLES);"),
+    # ID left at revision 1
+    "id_rev1": ("irc_pkg.sv", ID_REV2, "ID_VALUE = 32'h4952_4301;"),
+    # The next mutants take the patched RTL of the fix level.
+    # CYCLES wraps as in revision 2
+    "cycles_wrapping": ("irc_regs.sv", CYCLES_GATE, "end else if (busy) begin"),
+    # CYCLES stops at 0xFFFFFFFE
+    "cycles_stop_fffe": ("irc_regs.sv", CYCLES_FULL, "assign cycles_full = &cycles[31:1];"),
+    # CYCLES kept at 0xFFFFFFFF on an accepted OP write
+    "cycles_clear_full": ("irc_regs.sv", CYCLES_CLEAR,
+                          "end else if (op_accept && !cycles_full) begin\n      cycles <= 32'd0;"),
+    # CYCLES counts idle cycles as well, up to all ones
+    "cycles_free_run_full": ("irc_regs.sv", CYCLES_GATE, "end else if (!cycles_full) begin"),
+    # ID left at revision 2
+    "id_rev2": ("irc_pkg.sv", ID_REV3, "ID_VALUE = 32'h4952_4302;"),
 }
 
 # Unit modules and the modules that instantiate them
@@ -73,6 +91,7 @@ PARENTS = {
     "irc_res_out.sv": [],
     "irc_regs.sv": [],
     "irc_ring_node.sv": [],
+    "irc_pkg.sv": [],
 }
 
 # Connection that the norm miter repeats from the top
@@ -107,7 +126,13 @@ def main():
         if unit.count(original) != 1:
             sys.exit("mutate.py: %s: expected one match of '%s'" % (unit_file, original))
         unit = unit.replace(original, replacement)
-    (out / ("mutant_" + unit_file)).write_text(rename(unit, modules[0], modules))
+    # The package keeps its name, so the unchanged units import the copy.
+    if unit_file == "irc_pkg.sv":
+        if not re.search(r"^package irc_pkg\b", unit, re.M):
+            sys.exit("mutate.py: package irc_pkg not found")
+    else:
+        unit = rename(unit, modules[0], modules)
+    (out / ("mutant_" + unit_file)).write_text(unit)
 
     for parent in PARENTS[unit_file]:
         text = (rtl / parent).read_text()

@@ -54,56 +54,89 @@ formal-mutants: formal-setup
 # ============================================================================
 # CYCLES counter rule
 # ============================================================================
+# Revision 2 (wrapping count) is proved on the ECO level's patched RTL, which
+# irc_cluster_1250 shares. Revision 3 (count stops at all ones) is proved on
+# the fix level's. Each revision runs in a folder of its own.
 FORMAL_CYCLES_DIR     ?= $(BUILD)/formal_cycles
 FORMAL_CYCLES_TIMEOUT ?= 150
 FORMAL_CYCLES_RTL     := irc_pkg.sv irc_sync.sv irc_regs.sv irc_ring_node.sv
-FORMAL_CYCLES_MUTANTS := cycles_carry20 cycles_saturate cycles_no_clear cycles_no_reset cycles_free_run \
-                         cycles_read17 cycles_node_write
+FORMAL_CYCLES_REVS    := 2 3
+
+formal_cycles_src_2 = $(ECO_SRC)/rtl
+formal_cycles_src_3 = $(ECO2_SRC)/rtl
 
 # Proofs and cover runs must pass, fault runs must end with a counterexample.
 # Every proof has a fault run on the same property, so a property lost from
-# a task cannot pass unseen. accept_free drops the node's rule on CYCLES
+# a task cannot pass unseen. A fault run names its task and the mutant of
+# formal/mutate.py that it takes. accept_free drops the node's rule on CYCLES
 # writes from the accept proof.
-FORMAL_CYCLES_PASS := clear count hold wrap reset read accept node reach accept_reach node_reach
-FORMAL_CYCLES_FAIL := carry20 saturate no_clear no_reset free_run read17 node_write accept_free
+FORMAL_CYCLES_PASS_2   := clear count hold wrap reset read accept node id reach accept_reach node_reach
+FORMAL_CYCLES_FAULTS_2 := carry20:cycles_carry20 saturate:cycles_saturate no_clear:cycles_no_clear \
+                          no_reset:cycles_no_reset free_run:cycles_free_run read17:cycles_read17 \
+                          node_write:cycles_node_write id_rev1:id_rev1
+
+FORMAL_CYCLES_PASS_3   := clear count full hold reset read accept node id reach accept_reach node_reach
+FORMAL_CYCLES_FAULTS_3 := wrapping:cycles_wrapping stop_fffe:cycles_stop_fffe clear_full:cycles_clear_full \
+                          no_reset:cycles_no_reset free_run:cycles_free_run_full read17:cycles_read17 \
+                          node_write:cycles_node_write id_rev2:id_rev2
+
+formal_cycles_fail = $(foreach fault,$(FORMAL_CYCLES_FAULTS_$(1)),$(firstword $(subst :, ,$(fault)))) accept_free
 
 .PHONY: formal-cycles formal-cycles-setup
 
-# The patched RTL of the ECO level is copied, so rtl/ and eco/ stay as released.
-formal-cycles-setup: eco-sources
+# The patched RTL is copied, so rtl/ and eco/ stay as released. The
+# revision that the properties expect is written beside it.
+formal-cycles-setup: eco-sources eco2-sources
 	@rm -rf $(FORMAL_CYCLES_DIR)
-	@mkdir -p $(FORMAL_CYCLES_DIR)/rtl $(FORMAL_CYCLES_DIR)/mutants
-	@cp $(addprefix $(ECO_SRC)/rtl/,$(FORMAL_CYCLES_RTL)) $(FORMAL_CYCLES_DIR)/rtl/
-	@cp formal/cycles.sby formal/cycles_props.sv formal/cycles_node.sv $(FORMAL_CYCLES_DIR)/
-	@for mutant in $(FORMAL_CYCLES_MUTANTS); do \
-	  python3 formal/mutate.py $$mutant --rtl $(ECO_SRC)/rtl --out $(FORMAL_CYCLES_DIR)/mutants/$$mutant \
-	    > /dev/null || exit 1; \
-	done
+	@set -e; $(foreach rev,$(FORMAL_CYCLES_REVS), \
+	  dir=$(FORMAL_CYCLES_DIR)/rev$(rev); \
+	  mkdir -p $$dir/rtl $$dir/mutants; \
+	  cp $(addprefix $(formal_cycles_src_$(rev))/,$(FORMAL_CYCLES_RTL)) $$dir/rtl/; \
+	  cp formal/cycles.sby formal/cycles_props.sv formal/cycles_node.sv $$dir/; \
+	  printf '`define REVISION %s\n' $(rev) > $$dir/revision.svh; \
+	  for fault in $(FORMAL_CYCLES_FAULTS_$(rev)); do \
+	    python3 formal/mutate.py $${fault##*:} --rtl $(formal_cycles_src_$(rev)) \
+	      --out $$dir/mutants/$${fault%%:*} > /dev/null; \
+	  done;)
 
 # A run without a DONE line, a timeout or an unknown verdict counts as wrong,
-# as does a fault run that fails without a counterexample trace.
+# as does a fault run that fails without a counterexample trace. The runs of
+# one revision go one at a time, because a k-induction run takes two cores.
+define formal_cycles_runs
+( for task in $(FORMAL_CYCLES_PASS_$(1)) $(call formal_cycles_fail,$(1)); do \
+  name=rev$(1)_$$task; log=$$name.log; \
+  start=$$(date +%s%N); \
+  ( cd rev$(1) && timeout $(FORMAL_CYCLES_TIMEOUT) $(SBY) -f cycles.sby $$task ) > $$log 2>&1; \
+  time=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$log | tail -n 1); \
+  case " $(FORMAL_CYCLES_PASS_$(1)) " in *" $$task "*) want=PASS ;; *) want=FAIL ;; esac; \
+  detail=$$(sed -n 's/.*failed assertion [a-z_]*\.\([a-z_]*\) at .* step \([0-9]*\)$$/\1 at step \2/p' \
+    $$log | head -n 1); \
+  covers=$$(grep -c 'reached cover statement' $$log); \
+  [ "$$covers" -eq 0 ] || detail="covers reached $$covers"; \
+  grep -q 'successful proof by k-induction' $$log && detail="k-induction"; \
+  grep -q 'abc pdr) returned PASS' $$log && detail="pdr"; \
+  [ "$$verdict" != FAIL ] || case "$$detail" in *" at step "*) ;; *) verdict=FAIL-no-trace ;; esac; \
+  if [ "$$verdict" = "$$want" ]; then result=ok; else result=WRONG; fi; \
+  printf '%-18s %-7s expected %-4s %3d.%d s  %-5s %s\n' $$name "$${verdict:-NONE}" $$want \
+    $$((time / 10)) $$((time % 10)) $$result "$$detail"; \
+done > rev$(1)/summary.txt ) &
+endef
+
+formal_cycles_total = $(words $(foreach rev,$(FORMAL_CYCLES_REVS),$(FORMAL_CYCLES_PASS_$(rev)) $(call formal_cycles_fail,$(rev))))
+
+# The revisions run side by side. Every listed run must have a line and be
+# right, so a loop that stops early fails the check.
 formal-cycles: formal-cycles-setup
-	@cd $(FORMAL_CYCLES_DIR) && status=0; right=0; total=0; \
-	for task in $(FORMAL_CYCLES_PASS) $(FORMAL_CYCLES_FAIL); do \
-	  start=$$(date +%s%N); \
-	  timeout $(FORMAL_CYCLES_TIMEOUT) $(SBY) -f cycles.sby $$task > $$task.log 2>&1; \
-	  time=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$task.log | tail -n 1); \
-	  case " $(FORMAL_CYCLES_PASS) " in *" $$task "*) want=PASS ;; *) want=FAIL ;; esac; \
-	  detail=$$(sed -n 's/.*failed assertion [a-z_]*\.\([a-z_]*\) at .* step \([0-9]*\)$$/\1 at step \2/p' \
-	    $$task.log | head -n 1); \
-	  covers=$$(grep -c 'reached cover statement' $$task.log); \
-	  [ "$$covers" -eq 0 ] || detail="covers reached $$covers"; \
-	  grep -q 'successful proof by k-induction' $$task.log && detail="k-induction"; \
-	  grep -q 'abc pdr) returned PASS' $$task.log && detail="pdr"; \
-	  total=$$((total + 1)); \
-	  [ "$$verdict" != FAIL ] || case "$$detail" in *" at step "*) ;; *) verdict=FAIL-no-trace ;; esac; \
-	  if [ "$$verdict" = "$$want" ]; then result=ok; right=$$((right + 1)); else result=WRONG; status=1; fi; \
-	  printf '%-13s %-7s expected %-4s %3d.%d s  %-5s %s\n' $$task "$${verdict:-NONE}" $$want \
-	    $$((time / 10)) $$((time % 10)) $$result "$$detail" | tee -a summary.txt; \
-	done; \
-	if [ $$status -eq 0 ]; then check=PASS; else check=FAIL; fi; \
-	echo "CHECK formal_cycles $$check $$right $$total" | tee -a summary.txt; \
+	@cd $(FORMAL_CYCLES_DIR) || exit 1; \
+	$(foreach rev,$(FORMAL_CYCLES_REVS),$(call formal_cycles_runs,$(rev))) \
+	wait; \
+	cat $(foreach rev,$(FORMAL_CYCLES_REVS),rev$(rev)/summary.txt) > summary.txt; \
+	cat summary.txt; \
+	right=$$(grep -c ' ok ' summary.txt); total=$$(grep -c ' expected ' summary.txt); \
+	if [ $$right -eq $(formal_cycles_total) ] && [ $$total -eq $(formal_cycles_total) ]; then \
+	  check=PASS; status=0; else check=FAIL; status=1; fi; \
+	echo "CHECK formal_cycles $$check $$right $(formal_cycles_total)" | tee -a summary.txt; \
 	exit $$status
 
 endif
