@@ -430,7 +430,8 @@ listed below.
 =====  ===============  ======  ======  =================================================
 Addr   Name             Domain  Access  Fields
 =====  ===============  ======  ======  =================================================
-0x00   ``ID``           ring    RO      ``0x49524302`` (revision 2)
+0x00   ``ID``           ring    RO      ``0x49524302`` (revision 2) or
+                                        ``0x49524303`` (revision 3)
 0x01   ``RING_STATUS``  ring    R/W1C   [0] overrun (sticky), [1] core in reset
 0x10   ``OP``           core    RW      [2:0] operation code; a write starts it
 0x11   ``STATUS``       core    RO      [0] busy, [1] converged, [2] framing,
@@ -450,9 +451,21 @@ Every register resets to zero, except ``ID``. ``VSRC`` selects the x store (0)
 or the b store (1). Reading ``OP`` returns the last accepted operation code.
 Addresses 0x02 to 0x0F and 0x19 to 0x7F are not in the map.
 
-Release 1.0 and 1.0.1 read ``ID`` as ``0x49524301`` and have no ``CYCLES``
-register, so an access to 0x18 ends with ERR there. The revision field,
-``ID[7:0]``, tells the releases apart.
+The revision field, ``ID[7:0]``, identifies the register set. The revision of
+each release is listed below.
+
+========  ==============  =====================================================
+Revision  ``ID``          Releases and levels
+========  ==============  =====================================================
+1         ``0x49524301``  1.0 and 1.0.1 (``irc_cluster``)
+2         ``0x49524302``  1.1 (``irc_cluster_eco1``, 1.15 GHz) and 1.2
+                          (``irc_cluster_1250``, 1.25 GHz)
+3         ``0x49524303``  1.3 (``irc_cluster_1250_eco2``, 1.25 GHz)
+========  ==============  =====================================================
+
+Revision 1 has no ``CYCLES`` register, so an access to 0x18 ends with ERR
+there. Revision 3 differs from revision 2 only in the limit of the ``CYCLES``
+count (section 5.3).
 
 5.3 Operation cycle count
 -------------------------
@@ -462,15 +475,15 @@ register, so an access to 0x18 ends with ERR there. The revision field,
 read of ``STATUS`` taken by the core would return busy. It is cleared at the
 end of the cycle in which the core accepts an ``OP`` write, and busy is set a
 few cycles later, so the count starts from zero. It is incremented at the end
-of every cycle in which busy is set and holds its value once busy falls, until
-the next accepted ``OP`` write. An ``OP`` write that ends with ERR leaves it
-unchanged.
+of every cycle in which busy is set, up to the limit given at the end of this
+section, and holds its value once busy falls, until the next accepted ``OP``
+write. An ``OP`` write that ends with ERR leaves it unchanged.
 
 A read returns the count at the cycle in which the core takes the access,
-which is the number of busy cycles before that cycle. Reads during one
-operation therefore never decrease, and every read after busy has fallen
-returns the operation's total. A read and the end of the operation may fall in
-either order.
+which is the number of busy cycles before that cycle. Within the limit given
+at the end of this section, reads during one operation therefore never
+decrease, and every read after busy has fallen returns the operation's total.
+A read and the end of the operation may fall in either order.
 
 The relations below hold at the cluster's ports and serve to check the count
 there.
@@ -508,12 +521,39 @@ there.
   ``32768 * (PANELS_2 - PANELS_1) / (CYCLES_2 - CYCLES_1)`` products a cycle,
   is then 32, because fill and drain take the same cycles in both.
 
-The counter is 32 bits wide and wraps modulo 2^32. The longest operation that
-the host does not stall is PANEL32 with 256 panels a tile and 16 passes, in
-which every tile issues 256 x 16 x 256 = 1,048,576 rows at one a cycle, about
-1.05 million cycles in all with fill and drain. This is below 2^21, and 2^32
-cycles last 3.7 s at 1.15 GHz, so the count is exact for every operation
-unless the host holds the stream or ``res_ready`` for longer than that.
+The counter is 32 bits wide. The longest operation that the host does not
+stall is PANEL32 with 256 panels a tile and 16 passes, in which every tile
+issues 256 x 16 x 256 = 1,048,576 rows at one a cycle, about 1.05 million
+cycles in all with fill and drain. This is below 2^21, so the count is exact
+for every operation unless the host holds the stream or ``res_ready`` until
+the operation reaches 2^32 - 1 busy cycles, which last 3.7 s at 1.15 GHz and
+3.4 s at 1.25 GHz. The count beyond that depends on the revision of ``ID``
+(section 5.2), as listed below.
+
+========  =================================================================
+Revision  Count after 2^32 - 1 busy cycles
+========  =================================================================
+2         Wraps modulo 2^32. The next busy cycle gives 0, and a later read
+          can be smaller than an earlier one and cannot be told from the
+          count of a shorter operation.
+3         Stops at ``0xFFFFFFFF`` and holds that value in every later cycle,
+          busy or not, until the next accepted ``OP`` write or core reset.
+========  =================================================================
+
+In revision 3 only an accepted ``OP`` write or a core reset takes the count
+from ``0xFFFFFFFF``, and both set it to zero. A ring reset alone neither
+clears nor stops the count (section 6). An ``OP`` write ends with ERR while
+busy is set (section 5.4), so the count stays at all ones until the operation
+has ended and the next one is started. A read of ``0xFFFFFFFF`` therefore means that the
+operation was busy for at least 2^32 - 1 cycles, and every smaller value is
+the exact count.
+
+A read that races the saturation follows the read rule above. The count is
+``0xFFFFFFFE`` after 2^32 - 2 busy cycles and saturates at the end of the next
+busy cycle. A read that the core takes in that cycle returns ``0xFFFFFFFE``,
+and a read that it takes in any later cycle returns ``0xFFFFFFFF``. The host
+cannot tell in which cycle the core takes its access, so a read issued close
+to the saturation returns either value, and both are valid.
 
 5.4 Access outcomes
 -------------------
