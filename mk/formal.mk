@@ -112,7 +112,7 @@ define formal_cycles_runs
   case " $(FORMAL_CYCLES_PASS_$(1)) " in *" $$task "*) want=PASS ;; *) want=FAIL ;; esac; \
   detail=$$(sed -n 's/.*failed assertion [a-z_]*\.\([a-z_]*\) at .* step \([0-9]*\)$$/\1 at step \2/p' \
     $$log | head -n 1); \
-  covers=$$(grep -c 'reached cover statement' $$log); \
+  covers=$$(grep -c ' reached cover statement' $$log); \
   [ "$$covers" -eq 0 ] || detail="covers reached $$covers"; \
   grep -q 'successful proof by k-induction' $$log && detail="k-induction"; \
   grep -q 'abc pdr) returned PASS' $$log && detail="pdr"; \
