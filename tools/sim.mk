@@ -80,3 +80,15 @@ $(addprefix bench-tile-,$(TILE_BENCH_RUNS)): bench-tile-%: $(TILE_BENCH_FILELIST
 	  --cache $(TILE_BENCH_DIR)/cache +test=tile_$* +period_ns=$(BENCH_PERIOD) > $(TILE_BENCH_DIR)/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(TILE_BENCH_DIR)/$*.log; \
 	  test $$status -eq 0 && test "$$(tail -n 1 $(TILE_BENCH_DIR)/$*.log)" = "BENCH PASS"
+
+# ============================================================================
+# Bench runs for other makefiles
+# ============================================================================
+# sim_rtl and sim_gates run one bench four-state from the project root. The
+# arguments are the file list, the top, library files, include folders,
+# plusargs and the log. A netlist runs without its cells' timing. Each keeps
+# the simulator's exit status.
+sim_rtl   = $(SIM) sim -f $(1) --top $(2) $(addprefix -v ,$(3)) $(addprefix -I ,$(4)) --seed $(BENCH_SEED) \
+  $(5) > $(6) 2>&1
+sim_gates = $(SIM) sim -nospecify -f $(1) --top $(2) $(addprefix -v ,$(3)) $(addprefix -I ,$(4)) \
+  --seed $(BENCH_SEED) $(5) > $(6) 2>&1
