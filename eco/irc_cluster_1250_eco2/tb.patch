@@ -58,11 +58,11 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
 +  // CYCLES presets
 +  // ==========================================================================
 +
-+  // A preset needs a deposit module beside the bench. It loads the counter
-+  // register after preset_asked changes and then sets preset_taken, with
-+  // preset_cycle the first cycle in which the register holds the value. The
-+  // bench never reaches inside dut itself, so a run without such a module
-+  // fails at its first preset.
++  // A preset needs a wrapper around the bench. It loads the counter register
++  // after preset_asked changes and then sets preset_taken, with preset_cycle
++  // the first cycle in which the register holds the value. The bench never
++  // reaches inside dut itself, so a run without the wrapper fails at its
++  // first preset.
 +  logic [31:0] preset_value = 0;
 +  logic [31:0] preset_asked = 0;
 +  logic [31:0] preset_taken = 0;
@@ -90,7 +90,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
 +      waited++;
 +    end
 +    if (preset_taken != preset_asked) begin
-+      fail("CYCLES preset not taken: the run has no deposit module");
++      fail("CYCLES preset not taken: the bench runs without its preset wrapper");
 +      count_state = COUNT_OPEN;
 +      return;
 +    end
