@@ -38,3 +38,4 @@ grade_1,both,2026-12-22,final,16.1/-18.9,0.0/-44.6,1.9/0.0,0,0,28990/175627,63.0
 grade_2,both,2026-12-22,final,25.7/18.9,0.0,4.0/6.6,0,0,28990/175627,63.0/73.5,69225/61552,tile chains interleaved with scan outputs at the east end of the port edge; every tile scan output buffered to its cluster port; setup repair before routing limited to failing paths; slack by the sign-off command; five attempts on the tile's area recorded
 signoff_9,both,2026-12-22,signoff,25.7/18.9,0.0,4.0/6.6,0,0,28990/175627,63.0/73.5,69225/61552,1.25 GHz grade from an empty build folder: irc_tile_1250 SIGNOFF PASS (160.0 mW; drop 0.94/0.92%); irc_cluster_1250 SIGNOFF OPEN on the ir tool item alone (3.50/4.33% in the sign-off model; own check 1.40/1.46%); 706.4 mW; release 1.1 DEF files rebuilt identical to run 8
 ci_2,all,2026-12-22,ci,,,,,,,,,CI with the 1.25 GHz grade from a clean clone of a2ead3d with an empty HOME: 29 of 29 steps PASS in 1351 s (22 min 31 s) with the hand-off checks running beside it; grade layout 333 s beside the released layout
+saturation_1,irc_cluster_1250_eco2,2026-12-22,sim,,,,,,,,,directed CYCLES saturation run from presets of the counter register: patched RTL and the fix final netlist PASS with 100 reads checked against the model (1 s and 5 s); one read in the saturating cycle among 48 presets; revision 2 grade netlists wrap as the revision 2 model predicts; 11 of 11 mutants caught; every point of the counter block reached; fix synthesized netlist not run (no file)
