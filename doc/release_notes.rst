@@ -1,0 +1,518 @@
+.. ============================================================================
+.. release_notes.rst : changes, build and figures of each release
+.. ============================================================================
+
+============================
+Rayong-IRC release notes
+============================
+
+Rayong-IRC is an FP64 iterative-refinement cluster on ASAP7, delivered as a
+hardened tile placed four times and a hardened cluster around it. Each
+release is named by the commit whose layouts its sign-off run built, and its
+figures come from that run unless another run is named. The levels of the
+releases are listed below.
+
+==========================  =========  ========  ======================================
+Level                       Release    Clock     Content
+==========================  =========  ========  ======================================
+``irc_tile``                1.0        1.15 GHz  tile, unchanged since release 1.0.1
+``irc_cluster``             1.0        1.15 GHz  cluster of release 1.0.1, base of the
+                                                 release 1.1 ECO
+``irc_cluster_eco1``        1.1        1.15 GHz  ECO with ``CYCLES``, ``ID`` revision 2
+``irc_tile_1250``           1.2        1.25 GHz  the grade's tile
+``irc_cluster_1250``        1.2        1.25 GHz  the grade's cluster, rebuilt with spare
+                                                 cells in release 1.3
+``irc_cluster_1250_eco2``   1.3        1.25 GHz  metal-only fix, ``ID`` revision 3
+==========================  =========  ========  ======================================
+
+1. Release 1.3
+==============
+
+1.1 Change
+----------
+
+Release 1.3 is in progress and has no commit yet. It rebuilds the grade's
+cluster ``irc_cluster_1250`` with spare cells in its base layers and makes
+the metal-only fix ``irc_cluster_1250_eco2`` on that base. The fix is
+revision 3 of the register map. ``CYCLES`` stops at 0xFFFFFFFF and holds
+there until the next accepted ``OP`` write or core reset, and ``ID`` reads
+0x49524303. The 1.15 GHz product (``irc_cluster_eco1``) keeps revision 2, and
+the grade's tile ``irc_tile_1250`` is not changed.
+
+The fix's RTL is a patch applied after the release 1.1 patches, and the test
+cases are generated again by the patched model (``make eco2-sources``).
+
+1.2 Spare cells
+---------------
+
+About 100 spare cell groups are placed in the top band of the rebuilt base on
+a 20 um grid, so that every top register lies within about 15 um of a group
+in a straight line. The groups hold about 1,400 cells, about 2% of the top's
+61,552 finished cells in release 1.2. Each group holds spare flops, tie cells
+and gates, among them OR2, NAND4 and NOR4.
+
+Only the spare gates and tie cells are marked dont_touch, which keeps repair
+off them. The spare flops are left free, because a dont_touch flop stops the
+clock tree builder, and they join the clock tree as ordinary sinks. The
+findings behind these rules are given in the design review (section 4).
+
+The tile gets no spare cells. Its outline is at the 63% utilization target,
+so a fix inside a tile takes the all-layer route of release 1.1.
+
+1.3 Fix level
+-------------
+
+The fix level has a sign-off configuration of its own with the limits of
+``irc_cluster_1250``. Its start is the routed base, which ``make`` rebuilds
+from the frozen scripts. The ports, pins, pin order, outline, placement,
+clock tree and base layers with their fill are held, and so is every wire and
+via from V4 upward, so only M1 to M4 and V1 to V3 change (seven masks). The
+fix connects spare cells of the base on these layers. Its size is bounded by
+the goals listed below.
+
+=================  =====
+Figure             Bound
+=================  =====
+``cells_added``    0
+``cells_removed``  0
+``cells_moved``    0
+``cells_resized``  0
+``nets_rerouted``  64
+=================  =====
+
+The count registers have only a QN output, so the saturation detect reads
+all 32 QN pins low through four-input NOR gates.
+
+1.4 Status
+----------
+
+No run of the rebuilt base or of the fix level is recorded, so release 1.3
+has no figures yet. The tests and runs that are to judge it are listed with
+the findings of the design review (section 4).
+
+2. Release 1.2
+==============
+
+2.1 Change
+----------
+
+Release 1.2 (commit cffef20, sign-off run 9) adds a 1.25 GHz speed grade for
+the accelerator's faster bin. It is a second implementation of release 1.1's
+function with the core clock at 800 ps, as the levels ``irc_tile_1250`` and
+``irc_cluster_1250`` (cluster plan, section 9). The grade keeps the RTL,
+model and bench, the outlines, the tile places and the cluster's pins, pin
+order and bumps, so it drops into the same site. The release also delivers
+timing views of each mode for every delivered level. The levels of release
+1.1 are unchanged.
+
+2.2 Build
+---------
+
+The grade is built from the released RTL, model and bench and the ECO's
+patches, with the released flow scripts and each grade level's own settings
+(``flow/irc_tile_1250/setup.tcl``, ``flow/irc_cluster_1250/setup.tcl``).
+``make`` builds the grade with the released levels. ``make signoff`` runs
+the grade's whole sign-off after the released levels' and then its target
+checks (``make checks-grade``). These cover the floorplan, channels,
+insertion, skew, macro clocks, SLVT share, the withdrawn macro, the
+four-state reset, scan shift through all 36 chains, flat timing in both
+modes, the top's drop and the ``CYCLES`` proof. ``make handoff`` delivers the
+grade's views in ``build/handoff/irc_tile_1250/`` and
+``build/handoff/irc_cluster_1250/``, named as in release 1.1 (section 3.4),
+and the manifest names each file's build level and grade.
+
+Sign-off run 9 judged the grade's levels on a clean clone of commit 6682879
+with an empty build folder. The same build rebuilt the layouts of release 1.1
+with DEF files identical to those of sign-off run 8. Commit cffef20 changed
+only the hand-off manifest script, and it is the first commit whose hand-off
+and hand-off checks pass on these layouts.
+
+``irc_tile_1250`` ends in SIGNOFF PASS. ``irc_cluster_1250`` ends in SIGNOFF
+OPEN with every check passed but the static drop, the tool item of release
+1.1 at the grade's power (section 3.5).
+
+2.3 Timing
+----------
+
+Each path class of the grade against 800 ps is listed in the cluster plan
+(section 9.2), from grade runs 1 and 2. Every class met 800 ps by
+implementation. The tiles' scan outputs, whose func budget does not scale
+with the clock, were moved to the east end of each tile's port edge.
+
+The placed layouts of the grade are shown below.
+
+.. figure:: images/irc_cluster_1250.png
+   :width: 480
+
+   ``irc_cluster_1250`` as placed
+
+.. figure:: images/irc_tile_1250.png
+   :width: 480
+
+   ``irc_tile_1250`` as placed
+
+2.4 Power
+---------
+
+At 1.25 GHz the tile draws 160.0 mW in the sign-off command's workload
+(152.3 mW at 1.15 GHz), of which 130.5 mW are its macros (70.5 mW from their
+own views and 60 mW configured). On the specification's SRAM figures alone
+it draws 160.0 - 130.5 + 20 x 3 = 89.5 mW. The cluster draws 706.4 mW in
+sign-off and 410.4 mW on the specification's figures (sign-off run 9, cluster
+plan, section 9.6).
+
+2.5 Closed items
+----------------
+
+The optimistic reset arcs through the cluster's view in shift mode, an open
+item of release 1.1, are closed. Shift mode now has views of its own, and the
+hand-off checks and fault run pass on them (views run 2).
+
+The ``CYCLES`` high bits, also open in release 1.1, are closed by a formal
+proof of the counter's rule from any count on the patched RTL, bits 17 to 31
+and the wrap included (formal run 1, ``make formal-cycles``). The proof fails
+as it must on a counter with its carry cut at bit 20 and on seven other
+faults. It covers the register file's counter and its read, not the ring's
+response path, and takes the busy signal as given.
+
+3. Release 1.1
+==============
+
+3.1 Change
+----------
+
+Release 1.1 (commit 2e046bf, sign-off run 8) adds the read-only ``CYCLES``
+register at 0x18, which gives the length of every operation in core cycles,
+and reads ``ID`` as revision 2 (0x49524302). The change is an ECO on the
+routed cluster of release 1.0.1, as the level ``irc_cluster_eco1`` (cluster
+plan, section 8). The tile is unchanged.
+
+3.2 Build
+---------
+
+The release contains the frozen RTL, its testbenches and reference model, the
+constraints of both modes, the layout flow of both levels, the ECO's patches
+and stage, the sign-off configurations and the documents. It keeps the
+released RTL, testbenches, model, test cases and layout scripts, so ``make``
+still rebuilds the routed cluster of release 1.0.1. The ECO's changes are the
+patches in ``eco/irc_cluster_eco1/``, which ``make eco-sources`` applies to a
+copy under ``build/``, and the ECO stage (``flow/irc_cluster_eco1/``), which
+``make eco`` runs on the released routed cluster.
+
+``make`` builds both released layouts and ``make eco`` the ECO layout on the
+routed cluster. ``make handoff`` gathers the views that the accelerator's
+top-level team takes under ``build/handoff/``, the tile's from ``irc_tile``
+and the cluster's from ``irc_cluster_eco1``. ``make signoff`` runs the whole
+sign-off of the tile, the released cluster and the ECO level and the target
+checks of both cluster layouts (``make checks``, ``make checks-eco``).
+
+Sign-off run 8 judged a build from an empty build folder whose inputs equal
+those of commit 2e046bf, and the CI run of that commit from a clean checkout
+built identical DEF files. Later commits change only documents and run
+records. The tile ends in SIGNOFF PASS, and the released cluster and the ECO
+level end in SIGNOFF OPEN on the static drop alone (section 3.5).
+
+The ECO's cells are highlighted on the finished cluster below. All of them
+lie in the band west of the stores, beside the register file.
+
+.. figure:: images/irc_cluster_eco1.png
+   :width: 480
+
+   ``irc_cluster_eco1`` with the ECO's cells highlighted
+
+3.3 Figures
+-----------
+
+The ECO level changes the cluster's figures as listed below. The tile keeps
+its release 1.0.1 figures (section 4.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 22 26 14
+
+   * - Target
+     - Limit
+     - Released cluster (1.0.1)
+     - ECO level (1.1)
+     - Source
+   * - Setup, func, SS / hold, func, FF
+     - 0
+     - +22.5 / +8.2 ps
+     - +19.2 / +8.1 ps (new worst path: the ``CYCLES`` incrementer)
+     - sign-off runs 6 and 8
+   * - Setup, shift, SS / hold, shift, FF
+     - 0
+     - +147.1 / +8.2 ps
+     - +131.9 / +8.1 ps
+     - sign-off runs 6 and 8
+   * - Flat timing, func SS / FF, shift SS / FF
+     - 0
+     - +13.7 / +6.1, +136.5 / +6.1 ps
+     - +6.3 / +6.1, +125.5 / +6.1 ps
+     - target checks of runs 6 and 8
+   * - Port budgets through the cluster's view
+     - every arc
+     - +15.61 ps (``pnl_data[24]`` hold, FF)
+     - +10.84 ps (``pnl_data[24]`` hold, FF)
+     - hand-off checks of runs 6 and 8
+   * - Insertion delay / skew
+     - 650 ps / 120 ps
+     - 534.4 / 70.2 ps
+     - 534.4 / 70.2 ps
+     - target checks
+   * - Macro clocks ahead
+     - 0 to 40 ps
+     - 4.8 to 26.7 ps
+     - 4.8 to 26.7 ps
+     - target checks
+   * - SLVT share, top
+     - 28%
+     - 7.7%
+     - 7.7%
+     - target checks
+   * - Static drop, own check / sign-off model
+     - 2% per rail at the top
+     - 1.21% / 1.36% (VDD / VSS), 3.33% / 4.12% (open)
+     - 1.21% / 1.36% (VDD / VSS), 3.33% / 4.12% (open)
+     - sign-off runs 6 and 8 and their checks
+   * - Power (workload)
+     - (estimate)
+     - 672.4 mW
+     - 672.2 mW over the longer workload of the ECO's bench
+     - sign-off runs 6 and 8
+   * - FP32 throughput
+     - 32 products a cycle
+     - 32.000
+     - 32.000 at the ports and 32.000 from two ``CYCLES`` totals
+     - bench ``+test=workload``
+   * - Scan
+     - full scan, 36 chains
+     - longest 2,966, ring chain 140
+     - longest 2,998, ring chain 141, all 36 shift
+     - target checks
+   * - Coverage / mutants
+     - 90%, 85% and 70%
+     - 100% / 100%, 28/30, 19/20
+     - 99.93% / 99.83%, 28/30, 19/20
+     - sign-off runs 6 and 8
+   * - ECO size
+     - goals in the cluster plan, section 8.3
+     - n/a
+     - 512 cells added, 226 removed, 0 moved, 1,230 nets rerouted
+     - sign-off run 8
+   * - Equivalence
+     - proved
+     - netlist against RTL
+     - ECO netlist against the patched RTL, 10 s
+     - ``make equiv-irc_cluster_eco1``
+
+3.4 Hand-off views
+------------------
+
+The delivered views of each level are listed below.
+
+=====================================================  ======================================
+View                                                   File under ``build/handoff/LEVEL/``
+=====================================================  ======================================
+Layout, the cluster's with the four tile layouts       ``LEVEL.gds``
+merged in
+Abstract                                               ``LEVEL.lef``
+Timing model of func mode, SS, TT and FF               ``LEVEL_{ss,tt,ff}.lib``
+Timing model of shift mode, SS, TT and FF              ``LEVEL_shift_{ss,tt,ff}.lib``
+Final netlist                                          ``LEVEL.v``
+Parasitics, SS, TT and FF                              ``LEVEL_{ss,tt,ff}.spef``
+Constraints, func and shift at SS, TT and FF           ``LEVEL_{func,shift}_{ss,tt,ff}.sdc``
+=====================================================  ======================================
+
+``build/handoff/MANIFEST.tsv`` lists every file with the build level it comes
+from, its mode and corner, the target that made it and its SHA-256. The SRAM
+macros have no layout in the kit and stay abstracts in both GDS files. The kit
+has one RC model, so the three SPEF files of a level are one extraction. Each
+delivered SDC is the working constraints with the reference register of every
+port budget written out for its corner, so any timer that reads Tcl reads it
+alone.
+
+``make handoff-check`` runs three checks. Each Liberty view must agree with
+its own level's port timing in the view's mode within 5 ps (worst 1.11 ps,
+the release 1.1 cluster at SS in both modes, and 1.04 ps in release 1.0.1).
+Every port arc of each view must meet its budget as the level above sees it
+in that mode, without clock reconvergence credit or driving cell, at SS, TT
+and FF. Each delivered SDC must give the working constraints' port slacks
+within 1 ps (largest difference 0.000 ps). ``make handoff-check-fault`` shows
+each check failing on a bad input: a shifted arc, a late output, the
+cluster's func view in the shift check and a moved reference pin.
+
+At SS the cluster's shift view gives ``rst_n`` a setup margin of +141.36 ps,
+as the level does, where its func view gives +767.80 ps (views run 2). The
+integration notes give the pins, the clock contract, the budgets, resets,
+scan, power and the register map.
+
+3.5 Static drop
+---------------
+
+The static drop at the cluster stands in ``signoff/pending`` as a tool item
+for the released cluster, the ECO level and the grade. The sign-off command
+takes each tile's current from the tile's supply pin shapes as whole block
+pins and reads 3.33% (VDD) and 4.12% (VSS) inside tile 0 at 1.15 GHz, and
+3.50% and 4.33% at 1.25 GHz (command 1.6d, sign-off runs 8 and 9).
+
+The project's own check stands in for it (``make
+checks-top-ir-irc_cluster_eco1``, ``make checks-top-ir-grade``). It runs the
+same analysis with each tile's current drawn along its M6 pins, where the via
+arrays under the cluster's M7 straps take it. It reads 1.21% and 1.36% at
+1.15 GHz and 1.40% and 1.46% at 1.25 GHz against the top's 2% share, and
+with the pins left whole it gives the command's figures.
+
+4. Release 1.0.1
+================
+
+4.1 Change
+----------
+
+Release 1.0.1 (commit e12684d, sign-off run 6) delivers SDC files that stand
+alone and meets every port budget through both timing views. The ring
+chain's scan enable is timed in shift mode. The layouts were rebuilt for the
+tile's scan output drivers, input hold at every corner and the scan enable
+slew.
+
+The release keeps the RTL, testbenches, model and test cases of release 1.0.
+Its layouts were built from commit 3377111 in sign-off run 6. Commits d3a7e42
+and e12684d changed only the hand-off's make rules and slack script and one
+fault script, so e12684d builds the same layouts and is the first commit
+whose hand-off checks and fault run pass on them. The documents and run
+records of later commits describe these layouts.
+
+4.2 Figures
+-----------
+
+The targets of the specification and the measured results of release 1.0.1
+are listed below. Release 1.1 keeps the tile figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Core clock, SS with 5% OCV
+     - 1.15 GHz (869.5 ps)
+     - tile setup +20.7 ps, hold +4.1 ps (FF); cluster setup +22.5 ps, hold
+       +8.2 ps; flat +13.7 ps, +6.1 ps
+     - sign-off run 6
+   * - Ring clock
+     - 250 MHz
+     - met
+     - sign-off run 6
+   * - Scan shift
+     - 100 MHz, 3.0 ns port budgets
+     - tile setup +6.00 ns, hold +4.1 ps; cluster +147.1 ps, +8.2 ps;
+       ``scan_en`` timed to every chain, ring chain included
+     - sign-off run 6, shift run 2
+   * - Port budgets through the timing views
+     - every arc, SS, TT and FF, both modes, each through its own view
+     - worst +5.02 ps (tile, ``scan_in[5]`` hold at SS), +15.61 ps (cluster,
+       ``pnl_data[24]`` hold at FF)
+     - sign-off run 6 views, views runs 1 and 2
+   * - FP32 throughput
+     - 32 products a cycle
+     - 32.000
+     - bench ``+test=workload``
+   * - FP64 throughput
+     - 8 FMAs a cycle
+     - 8.000 issued while every tile holds a panel (2.000 a tile, 1.971 over
+       a 24-panel pass); 3.895 sustained over 1,024 rows by 128 columns,
+       against the 4 that the stream allows when each panel is used once
+     - tile bench ``tile_rate``, bench ``+test=resid``
+   * - Operand latency
+     - at most 4 cycles
+     - 4, asserted in the RTL
+     - ``a_operand_latency``
+   * - Crossbar
+     - 1 cycle register to register
+     - 1
+     - RTL
+   * - Insertion delay
+     - 650 ps
+     - 534.4 ps flat, clock pin to every flop and macro (tile alone
+       272.8 ps)
+     - sign-off run 6 checks
+   * - Skew
+     - 60 ps in a tile, 120 ps across
+     - 34.1 ps in each tile with macro pins, 70.2 ps across the cluster
+     - sign-off run 6 checks
+   * - Macro clocks
+     - early end of the window (cluster plan)
+     - every one of the 84 macros 4.8 to 26.7 ps ahead of its registers
+       (limit 0 to 40 ps)
+     - sign-off run 6 checks
+   * - SLVT share
+     - at most 28%
+     - tile 3.0%, top 7.7%
+     - sign-off run 6 checks
+   * - Tile utilization
+     - 63%
+     - 62.3% placed, 62.8% final (227 x 127.71 um)
+     - sign-off run 6 checks
+   * - Channels between tiles
+     - at most 12 um
+     - 10.0 um
+     - sign-off run 6 checks
+   * - Cluster shape
+     - about 1.3:1
+     - 1.301 (478 x 367.42 um)
+     - sign-off run 6 checks
+   * - Layers
+     - tiles M1-M6, top M1-M7, M8/M9 power
+     - met
+     - sign-off run 6
+   * - Static IR drop
+     - 3% per rail (1% tile, 2% top)
+     - tile 0.90% fed at the M7 crossings; top 1.36% with the tile current
+       along its pins, 4.12% in the sign-off model (open)
+     - sign-off run 6 and its checks
+   * - Power
+     - (estimate)
+     - 672.4 mW in the workload, tiles 152.3 mW each; 400.8 mW on the
+       specification's SRAM figures alone (section 4.3)
+     - sign-off run 6
+   * - Macros
+     - 84, no 256x64
+     - 84 (80 x 128x64, 4 x 256x128), no 256x64
+     - sign-off run 6 checks
+   * - Scan
+     - full scan, 36 chains
+     - every chain shifts (tile 8, top 4, flat 36)
+     - sign-off run 6 checks
+   * - Cells
+     - about 340,000 as placed
+     - 335,528 in the finished layout (322,580 placed, 265,546 synthesized)
+     - sign-off run 6 (cluster plan, section 1.2)
+   * - Testbench coverage
+     - 90% lines and branches
+     - 100% and 100% at both levels
+     - sign-off run 6
+   * - Mutants
+     - 85% of all, 70% of control
+     - tile 29/30, 20/20; cluster 28/30, 19/20
+     - sign-off run 6
+
+4.3 Power
+---------
+
+The sign-off command's power and drop figures are conservative. Its power
+analysis adds the configuration's macro figure (the specification's 3 mW per
+128x64 and 7 mW per 256x128) to each macro's own Liberty power in the
+workload, so a 128x64 macro counts about 6.2 mW and a 256x128 about 10.2 mW.
+The SRAMs then draw 539.6 mW of the cluster's 672.4 mW. On the
+specification's figures alone a tile draws 152.3 - 124.7 + 20 x 3 = 87.6 mW,
+and the cluster 672.4 - 4 x 152.3 - 40.9 + 4 x 87.6 + 4 x 7 = 400.8 mW
+(sign-off run 6, cluster plan, section 6).
+
+5. Release 1.0
+==============
+
+Release 1.0 (commit 7772b08, sign-off run 5) is the first release. Both
+levels are built at full size. The tile is signed off, and the cluster is
+open on the drop tool item.
