@@ -251,3 +251,79 @@ checks were worked through in the same way. They are listed below.
        bounded to one core period.
      - Sign-off slack in shift mode at SS and FF, both levels; the scan enable
        run record.
+
+4. Spare cells and the metal-only fix
+=====================================
+
+The spare cells of the rebuilt grade cluster and the metal-only fix of
+release 1.3 (``irc_cluster_1250_eco2``, ``CYCLES`` held at 0xFFFFFFFF) were
+worked through in the same way. The findings are listed below. Their tests
+and runs are named here, and their results are not yet recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The count reaches 0xFFFFFFFF only after 4.29e9 busy cycles, about
+       4,096 times the longest operation, so no RTL or netlist run reaches
+       saturation. A mutant that drops the hold term, or compares with
+       0xFFFFFFFE, passes every run, and the hold branch is never covered.
+     - serious
+     - The bench presets the counter near the limit by a deposit on its
+       registers, in RTL and in netlist runs. The model takes the same
+       preset.
+     - Directed saturation run from 0xFFFFFFF0 (``make checks-saturation``)
+       on the RTL, the synthesized netlist and the fix netlist. It steps to
+       0xFFFFFFFF, holds while busy, leaves 0xFFFFFFFF by an accepted ``OP``
+       write and by a core reset, and reads in the saturating cycle.
+       Coverage of the hold branch. Mutants of the new condition (``make
+       checks-saturation-mutants``). The formal proof (``make
+       formal-cycles``).
+   * - S2
+     - The spares were kept out of repair by dont_touch, the spare flops
+       included. A dont_touch flop stops the clock tree builder, so the base
+       never reaches a clock tree.
+     - serious
+     - Only the spare gates and tie cells are dont_touch. The spare flops
+       are left free.
+     - The base built through the clock tree with the spare flops among the
+       tree's sinks. The skew and insertion checks on the rebuilt base
+       (``make checks-grade``).
+   * - S3
+     - Every register has only a QN output. Four-input ANDs on the QN pins
+       assert all ones at a count of 0, so the counter never leaves 0 and
+       equivalence fails. The spare group also had no OR gate for the
+       ``ID`` bit.
+     - moderate
+     - The detect reads all 32 QN pins low through four-input NOR gates.
+       Each group holds OR2, NAND4 and NOR4 gates.
+     - Equivalence of the fix netlist with the patched RTL (``make
+       equiv-irc_cluster_1250_eco2`` and the sign-off command's equivalence
+       check). The directed saturation run of S1 on the fix netlist.
+   * - S4
+     - Spares at 2% of the cells give 60 to 103 groups, and every register
+       within 15 um of a group gives 93 to 187. The two rules gave
+       different counts, and each range depends on the count base used.
+     - minor
+     - About 100 groups on a 20 um grid, about 1,400 cells, about 2% of the
+       top's 61,552 finished cells. Every top register lies within about
+       15 um of a group in a straight line.
+     - The base's spare report: group count, pitch, the largest distance
+       from a top register to its nearest group, spare cells by type and
+       chain lengths.
+   * - S5
+     - The incrementer's margin was quoted from grade run 1 (+61.9 ps),
+       where the finished grade is grade run 2 (+87.3 ps). The detect's taps
+       add about 10 to 30 ps at SS to the count nets.
+     - minor
+     - Grade run 2's figure is quoted. The slack is read again on the
+       rebuilt base with the taps counted.
+     - Path classes at SS of the rebuilt base and of the fix level (``make
+       path-classes-LEVEL-STAGE``), the ``CYCLES`` class before and after
+       the fix.
