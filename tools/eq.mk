@@ -108,7 +108,7 @@ $(foreach level,$(EQ_LEVELS),$(eval $(call eq_level,$(level))))
 # A grade level proves its routed netlist of a released module against the
 # RTL that its design file lists (for the grade's cluster, the ECO's patched
 # copy beside the released files), with the hints of its own synthesis.
-EQ_GRADE_LEVELS ?= irc_tile_1250 irc_cluster_1250
+EQ_GRADE_LEVELS ?= irc_tile_1250 irc_cluster_1250 irc_cluster_1250_eco2
 
 define eq_grade_level
 .PHONY: equiv-$(1)

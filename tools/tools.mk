@@ -83,7 +83,7 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 # netlist keeps the module's name, in the level's own folder. The cluster of
 # the grade takes the ECO's patched sources, so synthesis runs inside that
 # copy, where rtl/ holds the patched files.
-SYNTH_GRADE_LEVELS ?= irc_tile_1250 irc_cluster_1250
+SYNTH_GRADE_LEVELS ?= irc_tile_1250 irc_cluster_1250 irc_cluster_1250_eco2
 
 SYNTH_TOP_irc_tile_1250     := irc_tile
 SYNTH_TOP_irc_cluster_1250  := irc_cluster
@@ -92,11 +92,22 @@ SYNTH_SRC_irc_cluster_1250  := build/irc_cluster_eco1/src
 SYNTH_NEEDS_irc_tile_1250   :=
 SYNTH_NEEDS_irc_cluster_1250 := build/irc_cluster_eco1/src.done
 
+# The fix level synthesizes its own patched copy under the grade's
+# constraints; the result is its equivalence reference.
+SYNTH_TOP_irc_cluster_1250_eco2   := irc_cluster
+SYNTH_SRC_irc_cluster_1250_eco2   := build/irc_cluster_1250_eco2/src
+SYNTH_NEEDS_irc_cluster_1250_eco2 := build/irc_cluster_1250_eco2/src.done
+SYNTH_SDC_LEVEL_irc_cluster_1250_eco2 := irc_cluster_1250
+
 # Effort of each grade level
 SYNTH_EFFORT_irc_tile_1250    ?= $(SYNTH_EFFORT)
 SYNTH_EFFORT_irc_cluster_1250 ?= $(SYNTH_EFFORT)
+SYNTH_EFFORT_irc_cluster_1250_eco2 ?= $(SYNTH_EFFORT)
 
-grade_synth_inputs = tools/synth.tcl designs/$(SYNTH_TOP_$(1)).json constraints/$(1)_func.sdc \
+# Constraints of a grade level, by default its own
+synth_sdc = constraints/$(or $(SYNTH_SDC_LEVEL_$(1)),$(1))_func.sdc
+
+grade_synth_inputs = tools/synth.tcl designs/$(SYNTH_TOP_$(1)).json $(call synth_sdc,$(1)) \
   $(wildcard $(SYNTH_SRC_$(1))/rtl/*.sv)
 
 define synth_grade_level
@@ -114,7 +125,7 @@ build/$(1)/synth/$(SYNTH_TOP_$(1)).v: build/$(1)/synth/$(SYNTH_TOP_$(1)).stamp
 	fi
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
 	  designs/$(SYNTH_TOP_$(1)).json > build/$(1)/synth/$(SYNTH_TOP_$(1)).files
-	cd $(SYNTH_SRC_$(1)) && SYNTH_OUT_DIR=$$(abspath build/$(1)/synth) SYNTH_SDC=constraints/$(1)_func.sdc \
+	cd $(SYNTH_SRC_$(1)) && SYNTH_OUT_DIR=$$(abspath build/$(1)/synth) SYNTH_SDC=$(call synth_sdc,$(1)) \
 	  SYNTH_THREADS="$$(SYNTH_THREADS)" SYNTH_EFFORT="$$(SYNTH_EFFORT_$(1))" \
 	  SYNTH_MACROS="$$(call design_field,designs/$(SYNTH_TOP_$(1)).json,macros)" \
 	  SYNTH_RESETS="$$(SYNTH_RESETS_$(SYNTH_TOP_$(1)))" SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(SYNTH_TOP_$(1)))" \
@@ -124,7 +135,7 @@ build/$(1)/synth/$(SYNTH_TOP_$(1)).v: build/$(1)/synth/$(SYNTH_TOP_$(1)).stamp
 	scripts/check_no_256x64.sh $$@
 	cat build/$(1)/synth/cell_counts.txt
 
-build/$(1)/synth/$(SYNTH_TOP_$(1)).sdc: constraints/$(1)_func.sdc
+build/$(1)/synth/$(SYNTH_TOP_$(1)).sdc: $(call synth_sdc,$(1))
 	mkdir -p build/$(1)/synth
 	cp $$< $$@
 
