@@ -44,7 +44,7 @@ PICTURE_WIDTH_irc_cluster_1250 ?= 3000
 .PHONY: all FORCE platform $(LEVELS) \
         $(foreach level,$(ALL_LEVELS),$(addprefix $(level)-,synth floorplan place cts route final abstract picture))
 
-all: $(foreach level,$(ALL_LEVELS),$(level)-final $(level)-abstract $(level)-picture) eco
+all: $(foreach level,$(ALL_LEVELS),$(level)-final $(level)-abstract $(level)-picture) eco eco2
 
 # ============================================================================
 # Platform

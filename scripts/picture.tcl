@@ -22,6 +22,12 @@ proc draw_picture {} {
       select -type Inst -name $pattern -highlight 0
     }
   }
+  # Nets of a change in a second colour
+  if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    foreach name $::env(PICTURE_NETS) {
+      select -type Net -name $name -highlight 1
+    }
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 
