@@ -24,7 +24,8 @@ CI_STEPS := synth $(addprefix function-,$(CI_LEVELS)) layout $(addprefix gate-,$
   $(addprefix slack-,$(CI_LEVELS)) equiv $(addprefix early-,$(CI_LEVELS)) floorplan reset \
   eco-function eco-layout eco-gate eco-slack eco-early eco-equiv \
   grade-synth grade-layout $(addprefix gate-,$(CI_GRADE_LEVELS)) $(addprefix slack-,$(CI_GRADE_LEVELS)) \
-  $(addprefix early-,$(CI_GRADE_LEVELS)) grade-equiv grade-floorplan
+  $(addprefix early-,$(CI_GRADE_LEVELS)) grade-equiv grade-floorplan \
+  eco2-function eco2-layout eco2-gate eco2-slack eco2-early eco2-equiv
 ci_needs_synth    :=
 ci_needs_layout   := synth
 ci_needs_equiv    := layout
@@ -44,6 +45,12 @@ ci_needs_grade-synth     := synth
 ci_needs_grade-layout    := grade-synth
 ci_needs_grade-equiv     := grade-layout
 ci_needs_grade-floorplan := grade-layout
+ci_needs_eco2-function := synth
+ci_needs_eco2-layout   := grade-layout
+ci_needs_eco2-gate     := eco2-layout
+ci_needs_eco2-slack    := eco2-layout
+ci_needs_eco2-early    := eco2-layout
+ci_needs_eco2-equiv    := eco2-layout
 $(foreach level,$(CI_GRADE_LEVELS),$(eval ci_needs_gate-$(level) := grade-layout))
 $(foreach level,$(CI_GRADE_LEVELS),$(eval ci_needs_slack-$(level) := grade-layout))
 $(foreach level,$(CI_GRADE_LEVELS),$(eval ci_needs_early-$(level) := grade-layout))
@@ -361,3 +368,66 @@ ci-grade-floorplan:
 	  grep -q '^CHECK floorplan_.* PASS' $(CI_DIR)/floorplan_$$level.log || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# 10. Metal-only fix of the grade's cluster
+# ============================================================================
+# The fix runs on the base that the grade's layout step routed, and is
+# judged as the ECO of release 1.1 is: the function of its patched RTL, its
+# layout gate, slack, early run and equivalence. The directed saturation run
+# of the patched RTL goes with the function step.
+CI_ECO2_LEVEL := irc_cluster_1250_eco2
+
+.PHONY: ci-eco2-function ci-eco2-layout ci-eco2-gate ci-eco2-slack ci-eco2-early ci-eco2-equiv
+
+ci-eco2-function:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: function of $(CI_ECO2_LEVEL)"
+	@$(MAKE) --no-print-directory eco2-sources
+	@$(CI_SIGNOFF) signoff/$(CI_ECO2_LEVEL).toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/eco2_function > $(CI_DIR)/eco2_function.log 2>&1; \
+	status=$$?; \
+	cat $(CI_DIR)/eco2_function.log; \
+	{ $(call ci_verdict,$(CI_DIR)/eco2_function.log); } && [ $$status -eq 0 ]
+	@$(MAKE) --no-print-directory checks-saturation-rtl
+
+ci-eco2-layout:
+	@echo "ci: $(CI_ECO2_LEVEL) on build/irc_cluster_1250/6_final.odb"
+	@$(MAKE) --no-print-directory synth-$(CI_ECO2_LEVEL)
+	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) eco2-final
+	@sed -n '1,3p;/^Nets wired again/p' build/$(CI_ECO2_LEVEL)/spare_map.txt
+	@cat build/$(CI_ECO2_LEVEL)/logs/splice.log
+
+ci-eco2-gate:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: gate of $(CI_ECO2_LEVEL) on 6_final"
+	@GATE_LEVEL=$(CI_ECO2_LEVEL) GATE_DEF=build/$(CI_ECO2_LEVEL)/6_final.def GATE_STAGE=6_final \
+	GATE_SDC=constraints/irc_cluster_1250_func.sdc GATE_PENDING=$(CI_PENDING) PLATFORM_DIR=$(PLATFORM_DIR) \
+	GATE_DRC_REPORTS="build/$(CI_ECO2_LEVEL)/reports/eco2_route_drc.rpt build/$(CI_ECO2_LEVEL)/reports/6_final_drc.rpt" \
+	GATE_LEFS="$(ci_block_lefs_irc_cluster_1250)" GATE_LIBERTY_SS="$(ci_block_liberty_ss_irc_cluster_1250)" \
+	GATE_LIBERTY_FF="$(ci_block_liberty_ff_irc_cluster_1250)" GATE_ASYNC_INPUTS="$(call ci_async_inputs,irc_cluster_1250)" \
+	$(OPENROAD_RUN) scripts/ci_gate.tcl > $(CI_DIR)/gate_$(CI_ECO2_LEVEL).log 2>&1; \
+	status=$$?; \
+	sed -n '/^Layout gate/,$$p' $(CI_DIR)/gate_$(CI_ECO2_LEVEL).log | grep -E '^(Layout gate|  [a-zA-Z_]+ +(pass|pending|FAIL) |CHECK |error:)'; \
+	grep -q '^CHECK ci_gate_$(CI_ECO2_LEVEL) PASS' $(CI_DIR)/gate_$(CI_ECO2_LEVEL).log && [ $$status -eq 0 ]
+
+ci-eco2-slack:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: slack of $(CI_ECO2_LEVEL)"
+	@$(CI_SIGNOFF) signoff/$(CI_ECO2_LEVEL).toml -j $(CI_STEP_THREADS) --only slack \
+	  --out $(CI_DIR)/eco2_slack > $(CI_DIR)/eco2_slack.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' $(CI_DIR)/eco2_slack.log; \
+	{ $(call ci_verdict,$(CI_DIR)/eco2_slack.log); } && [ $$status -eq 0 ]
+
+ci-eco2-early:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: early sign-off of $(CI_ECO2_LEVEL) on build/$(CI_ECO2_LEVEL)/6_final.def"
+	@$(CI_SIGNOFF) signoff/$(CI_ECO2_LEVEL).toml -j $(CI_STEP_THREADS) --early build/$(CI_ECO2_LEVEL)/6_final.def \
+	  --out $(CI_DIR)/eco2_early > $(CI_DIR)/eco2_early.log 2>&1; \
+	status=$$?; \
+	cat $(CI_DIR)/eco2_early.log; \
+	{ $(call ci_verdict,$(CI_DIR)/eco2_early.log); } && [ $$status -eq 0 ]
+
+ci-eco2-equiv:
+	@$(MAKE) --no-print-directory equiv-$(CI_ECO2_LEVEL)

@@ -10,6 +10,7 @@ ECO2_BASE    = irc_cluster_1250
 ECO2_TOP     = irc_cluster
 ECO2_DIR     = $(BUILD)/$(ECO2_LEVEL)
 ECO2_SRC     = $(ECO2_DIR)/src
+level_setup_$(ECO2_LEVEL) = $(level_setup_$(ECO2_BASE))
 ECO2_PATCHES = $(sort $(wildcard eco/irc_cluster_eco1/*.patch)) $(sort $(wildcard eco/$(ECO2_LEVEL)/*.patch))
 
 .PHONY: eco2 eco2-sources eco2-map eco2-final eco2-abstract
@@ -123,6 +124,9 @@ $(ECO2_VIEWS) &: $(ECO2_DIR)/abstract/$(ECO2_TOP).stamp
 	  $(PNR_RUN) flow/common/abstract.tcl > $(ECO2_DIR)/logs/abstract_$$corner.log 2>&1 \
 	  || { tail -30 $(ECO2_DIR)/logs/abstract_$$corner.log; exit 1; }; \
 	done
+
+# Four-state reset simulation of the fix's patched RTL
+$(eval $(call reset_x_level,cluster_eco2,reset_x_tb,$(ECO2_LEVEL),cluster))
 
 # ============================================================================
 # Spare report

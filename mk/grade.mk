@@ -48,8 +48,16 @@ $(foreach level,$(CLASS_LEVELS),$(foreach stage,3_place 4_cts 5_route 6_final,$(
 # into a folder of their own. The four-state reset runs on the RTL that the
 # grade is built from: the released tile and the ECO's patched cluster.
 GRADE_TILE        := irc_tile_1250
-GRADE_CLUSTER     := irc_cluster_1250
+GRADE_CLUSTER     ?= irc_cluster_1250
 GRADE_CHECKS_OUT  ?= build/checks/grade
+
+# The same checks run on the fix level's layout (checks-grade-eco2), whose
+# placed stage is the base's, whose constraints are the grade's and whose
+# reset simulation runs on its own patched RTL.
+GRADE_CLUSTER_STAGES   ?= 3_place 6_final
+GRADE_CONSTRAINTS      ?= $(GRADE_CLUSTER)
+GRADE_RESET_X_CLUSTER  ?= cluster_eco1
+GRADE_FLAT_DIR         ?= build/flat_grade
 GRADE_SIGNOFF_OUT ?= build/signoff
 GRADE_TILE_LEF     = build/$(GRADE_TILE)/abstract/irc_tile.lef
 GRADE_TILE_NETLIST = build/$(GRADE_TILE)/6_final.v
@@ -59,7 +67,8 @@ GRADE_SPEF         = build/$(GRADE_CLUSTER)/6_final.spef
 
 check_lefs_$(GRADE_TILE)    :=
 check_lefs_$(GRADE_CLUSTER) := $(GRADE_TILE_LEF)
-$(foreach level,$(GRADE_TILE) $(GRADE_CLUSTER),$(foreach stage,3_place 6_final,$(eval $(call floorplan_rules,$(level),$(stage)))))
+$(foreach stage,3_place 6_final,$(eval $(call floorplan_rules,$(GRADE_TILE),$(stage))))
+$(foreach stage,$(GRADE_CLUSTER_STAGES),$(eval $(call floorplan_rules,$(GRADE_CLUSTER),$(stage))))
 $(foreach level,$(GRADE_TILE) $(GRADE_CLUSTER),$(eval $(call vt_rules,$(level))))
 
 grade_clock_netlist_$(GRADE_TILE)    = $(GRADE_TILE_NETLIST)
@@ -97,7 +106,7 @@ checks-no-256x64-grade:
 
 checks-reset-x-grade:
 	$(call simulation_check,reset_x_tile,check-reset-x-tile)
-	$(call simulation_check,reset_x_eco,check-reset-x-cluster_eco1)
+	$(call simulation_check,reset_x_$(GRADE_RESET_X_CLUSTER),check-reset-x-$(GRADE_RESET_X_CLUSTER))
 
 checks-scan-$(GRADE_TILE):
 	$(call simulation_check,scan_$(GRADE_TILE),check-scan-shift SCAN_NETLIST=$(GRADE_TILE_NETLIST) SCAN_TOP=irc_tile SCAN_NAME=$(GRADE_TILE))
@@ -110,7 +119,7 @@ checks-scan-flat-grade:
 
 checks-flat-grade:
 	$(call simulation_check,flat_grade,flat-timing FLAT_CLUSTER_NETLIST=$(GRADE_NETLIST) FLAT_CLUSTER_SPEF=$(GRADE_SPEF) \
-	  FLAT_TILE_NETLIST=$(GRADE_TILE_NETLIST) FLAT_TILE_SPEF=$(GRADE_TILE_SPEF) FLAT_LEVEL=$(GRADE_CLUSTER) FLAT_DIR=build/flat_grade)
+	  FLAT_TILE_NETLIST=$(GRADE_TILE_NETLIST) FLAT_TILE_SPEF=$(GRADE_TILE_SPEF) FLAT_LEVEL=$(GRADE_CONSTRAINTS) FLAT_DIR=$(GRADE_FLAT_DIR))
 
 checks-top-ir-grade:
 	@$(MAKE) --no-print-directory checks-top-ir TOP_IR_DEF=build/$(GRADE_CLUSTER)/6_final.def \
@@ -129,11 +138,18 @@ checks-formal-cycles:
 	echo "$$line"; echo "$$line" >> $(CHECKS_OUT)/results.txt; \
 	case "$$line" in "CHECK formal_cycles PASS "*) true ;; *) false ;; esac
 
-GRADE_CHECK_TARGETS := $(foreach level,$(GRADE_TILE) $(GRADE_CLUSTER),$(foreach stage,3_place 6_final,checks-floorplan-$(level)-$(stage))) \
+GRADE_CHECK_TARGETS := $(foreach stage,3_place 6_final,checks-floorplan-$(GRADE_TILE)-$(stage)) \
+  $(foreach stage,$(GRADE_CLUSTER_STAGES),checks-floorplan-$(GRADE_CLUSTER)-$(stage)) \
   checks-channel-grade $(addprefix checks-clock-,$(GRADE_TILE) $(GRADE_CLUSTER)) \
   $(addprefix checks-vt-,$(GRADE_TILE) $(GRADE_CLUSTER)) checks-no-256x64-grade checks-reset-x-grade \
   checks-scan-$(GRADE_TILE) checks-scan-$(GRADE_CLUSTER) checks-scan-flat-grade checks-flat-grade \
   checks-top-ir-grade checks-formal-cycles
+
+.PHONY: checks-grade-eco2
+checks-grade-eco2:
+	@$(MAKE) --no-print-directory checks-grade GRADE_CLUSTER=irc_cluster_1250_eco2 GRADE_CLUSTER_STAGES=6_final \
+	  GRADE_CONSTRAINTS=irc_cluster_1250 GRADE_RESET_X_CLUSTER=cluster_eco2 GRADE_FLAT_DIR=build/flat_grade_eco2 \
+	  GRADE_CHECKS_OUT=build/checks/grade_eco2
 
 checks-grade:
 	@mkdir -p $(GRADE_CHECKS_OUT)

@@ -36,9 +36,13 @@ HANDOFF_TARGET_irc_cluster ?= eco
 HANDOFF_LEVELS += irc_tile_1250 irc_cluster_1250
 HANDOFF_SOURCE_irc_tile_1250    := irc_tile_1250
 HANDOFF_MODULE_irc_tile_1250    := irc_tile
-HANDOFF_SOURCE_irc_cluster_1250 := irc_cluster_1250
 HANDOFF_MODULE_irc_cluster_1250 := irc_cluster
 HANDOFF_BLOCK_irc_cluster_1250  := irc_tile_1250
+
+# Release 1.3 delivers the grade's cluster from its metal-only fix, which
+# keeps the base's ports, pins and outline.
+HANDOFF_SOURCE_irc_cluster_1250 := irc_cluster_1250_eco2
+HANDOFF_TARGET_irc_cluster_1250 := eco2
 
 # Speed grade of each delivered level's views, for the manifest
 HANDOFF_GRADE_irc_tile         := 1.15GHz
@@ -71,7 +75,7 @@ handoff_block_views = $(if $(call handoff_block,$(1)),$(call handoff_module,$(ca
 # Targets that build the views. Emptied on the command line, the hand-off
 # takes the build as it stands.
 HANDOFF_LEVEL_TARGETS ?= irc_tile-final irc_tile-abstract eco-final eco-abstract \
-  irc_tile_1250-final irc_tile_1250-abstract irc_cluster_1250-final irc_cluster_1250-abstract
+  irc_tile_1250-final irc_tile_1250-abstract eco2-final eco2-abstract
 
 # Mismatch allowed between a timing view and its level, in ps. The ports are
 # timed without driving cells from an ideal clock source, so every lookup
