@@ -253,7 +253,7 @@ checks-faults:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Both levels, the ECO and the grade's levels are rebuilt first, then each
+# Both levels, the ECO, the grade's levels and the fix are rebuilt first, then each
 # gets its own full run, one after the other because a whole run fills most of the memory. The runs write to
 # the command's own folders, where the cluster's levels check finds the
 # tile's run and the drop check finds both. Only SIGNOFF PASS counts; an open
@@ -265,11 +265,11 @@ SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-SIGNOFF_LEVELS := $(CHECK_LEVELS) irc_cluster_eco1 irc_tile_1250 irc_cluster_1250
+SIGNOFF_LEVELS := $(CHECK_LEVELS) irc_cluster_eco1 irc_tile_1250 irc_cluster_1250 irc_cluster_1250_eco2
 
 signoff:
 	$(MAKE) --no-print-directory irc_tile-final irc_tile-abstract irc_cluster-final eco-final eco-abstract \
-	  irc_tile_1250-final irc_tile_1250-abstract irc_cluster_1250-final irc_cluster_1250-abstract
+	  irc_tile_1250-final irc_tile_1250-abstract irc_cluster_1250-final irc_cluster_1250-abstract eco2-final eco2-abstract
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -285,6 +285,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-eco ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)/irc_cluster_eco1 \
 	  TOP_IR_TILE_RUN=$(SIGNOFF_OUT)/irc_tile || status=1; \
 	$(MAKE) --no-print-directory checks-grade GRADE_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks-grade-eco2 GRADE_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 

@@ -11,6 +11,8 @@ ECO2_TOP     = irc_cluster
 ECO2_DIR     = $(BUILD)/$(ECO2_LEVEL)
 ECO2_SRC     = $(ECO2_DIR)/src
 level_setup_$(ECO2_LEVEL) = $(level_setup_$(ECO2_BASE))
+design_$(ECO2_LEVEL)      = $(design_$(ECO2_BASE))
+tile_level_$(ECO2_LEVEL)  = $(tile_level_$(ECO2_BASE))
 ECO2_PATCHES = $(sort $(wildcard eco/irc_cluster_eco1/*.patch)) $(sort $(wildcard eco/$(ECO2_LEVEL)/*.patch))
 
 .PHONY: eco2 eco2-sources eco2-map eco2-final eco2-abstract
@@ -160,6 +162,7 @@ $(ECO2_DIR)/picture/fix.png: $(ECO2_DIR)/6_final.odb scripts/picture.tcl
 	PICTURE_PNG=$@ PICTURE_WIRES=0 PICTURE_WIDTH=$(PICTURE_WIDTH_$(ECO2_BASE)) \
 	PICTURE_HIGHLIGHT="$$(cut -d' ' -f1 $(ECO2_DIR)/spare_used.txt)" \
 	PICTURE_NETS="$$(sed -n 's/^  {\(.*\)}$$/\1/p' $(ECO2_NETS))" \
+	PICTURE_AREA="$$(python3 scripts/eco/change_area.py $(ECO2_DIR)/6_final.def $(ECO2_DIR)/spare_used.txt 12)" \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $(@D)/fix.log 2>&1
 
 $(ECO2_DIR)/picture/6_final.png: $(ECO2_DIR)/6_final.odb scripts/picture.tcl
@@ -167,3 +170,10 @@ $(ECO2_DIR)/picture/6_final.png: $(ECO2_DIR)/6_final.odb scripts/picture.tcl
 	@PICTURE_LEFS="$(abspath $(call picture_lefs,$(ECO2_BASE)))" PICTURE_DEF=$(ECO2_DIR)/6_final.def \
 	PICTURE_PNG=$@ PICTURE_WIRES=1 PICTURE_WIDTH=$(PICTURE_WIDTH_$(ECO2_BASE)) \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $(@D)/6_final.log 2>&1
+
+# Pictures of the documents: the base with its spares, the fix on its area
+.PHONY: images-eco2
+images-eco2: $(BUILD)/$(ECO2_BASE)/picture/spares.png $(ECO2_DIR)/picture/fix.png
+	@mkdir -p doc/images
+	convert $(BUILD)/$(ECO2_BASE)/picture/spares.png -resize 1000x doc/images/$(ECO2_BASE)_spares.png
+	convert $(ECO2_DIR)/picture/fix.png -resize 1000x doc/images/$(ECO2_LEVEL).png

@@ -13,7 +13,7 @@ GRADE_MK_INCLUDED := 1
 # (placement or global-route estimates, or extraction once routed). The
 # stage is read as it stands and is not rebuilt.
 CLASS_DIR  ?= build/classes
-CLASS_LEVELS := irc_tile irc_cluster irc_tile_1250 irc_cluster_1250
+CLASS_LEVELS := irc_tile irc_cluster irc_tile_1250 irc_cluster_1250 irc_cluster_1250_eco2
 CLASS_KIND_irc_tile          := tile
 CLASS_KIND_irc_tile_1250     := tile
 CLASS_KIND_irc_cluster       := cluster
@@ -22,6 +22,8 @@ CLASS_PERIOD_irc_tile         := 869.5
 CLASS_PERIOD_irc_cluster      := 869.5
 CLASS_PERIOD_irc_tile_1250    := 800.0
 CLASS_PERIOD_irc_cluster_1250 := 800.0
+CLASS_KIND_irc_cluster_1250_eco2   := cluster
+CLASS_PERIOD_irc_cluster_1250_eco2 := 800.0
 
 # class_rules: level, stage
 define class_rules

@@ -25,10 +25,15 @@ proc draw_picture {} {
   # Nets of a change in a second colour
   if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
     foreach name $::env(PICTURE_NETS) {
-      select -type Net -name $name -highlight 1
+      select -type Net -name $name -highlight 4
     }
   }
-  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  # A change is shown on its own area (um) where one is given
+  if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  } else {
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  }
 }
 
 gui::show draw_picture false
