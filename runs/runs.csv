@@ -40,3 +40,5 @@ signoff_9,both,2026-12-22,signoff,25.7/18.9,0.0,4.0/6.6,0,0,28990/175627,63.0/73
 ci_2,all,2026-12-22,ci,,,,,,,,,CI with the 1.25 GHz grade from a clean clone of a2ead3d with an empty HOME: 29 of 29 steps PASS in 1351 s (22 min 31 s) with the hand-off checks running beside it; grade layout 333 s beside the released layout
 formal_2,irc_cluster_1250_eco2,2026-12-22,formal,,,,,,,,,CYCLES rule for both revisions side by side: revision 2 on the ECO RTL shared with irc_cluster_1250 and revision 3 on the fix level; one more per busy cycle below all ones and 0xFFFFFFFF kept while busy proved by k-induction from an arbitrary count with clear; hold; reset and the read of 0x18; ID read response proved per revision by PDR; the wrapping counter (full_busy); one stopping at 0xFFFFFFFE (count_busy) and one not cleared from all ones (clear_start) fail at step 1; 18 of 18 fault runs end with a counterexample; CHECK formal_cycles PASS 42 42 in 35 s from an empty build folder
 saturation_1,irc_cluster_1250_eco2,2026-12-22,sim,,,,,,,,,directed CYCLES saturation run from presets of the counter register: patched RTL and the fix final netlist PASS with 100 reads checked against the model (1 s and 5 s); one read in the saturating cycle among 48 presets; revision 2 grade netlists wrap as the revision 2 model predicts; 11 of 11 mutants caught; every point of the counter block reached; fix synthesized netlist not run (no file)
+spares_1,irc_cluster_1250,2026-12-22,final,22.6,0.0,6.8,,0,175627,73.6,63716,spare cells in the grade's top band: 117 groups of 14 LVT cells on a 20 um grid (90 on the grid and 27 moved off the store macros into their channels and strips) or 1638 cells and 2.66% of release 1.2's top; largest distance from a top register 14.2 um where the first version's 90 groups left 1328 registers beyond 15 um (farthest 70.8 um); spare flops free on clk and ring_clk and stitched into the top chains; slack from the flow report after route; CYCLES class +88.0 ps; released DEF files unchanged
+eco2_1,irc_cluster_1250_eco2,2026-12-22,final,16.8,0.0,,,0,175627,73.6,63716,revision 3 as a metal-only fix on the base of spares_1: 21 spares of 8 groups wired on M2 to M4 with every other net held as fixed shapes; 64 nets changed and 1203 um of new wire; no cell added removed moved or resized; CYCLES class +16.8 ps at SS after four mappings that missed by 434.7 to 16.5 ps; fix netlist equivalent to the patched RTL; saturation run PASS on the RTL and both netlists; sign-off run 10 not run yet
