@@ -674,3 +674,237 @@ with each tile's current drawn along its pins is 1.40% and 1.46% against 2%
 (``make checks-top-ir-grade``). The sign-off command's own model, which draws
 each tile's current at its whole pin shapes, reads 3.50% and 4.33%, the tool
 item of release 1.1 at the grade's power.
+
+10. Spare cells and the metal-only fix (release 1.3)
+====================================================
+
+10.1 Levels and method
+----------------------
+
+Release 1.3 brings the grade's cluster to revision 3 of the register map
+(interface specification, sections 5.2 and 5.3). ``CYCLES`` stops at
+0xFFFFFFFF until the next accepted ``OP`` write or core reset, and ``ID``
+reads 0x49524303. The change is made as a metal-only fix on a base with
+spare cells. The base ``irc_cluster_1250`` is rebuilt with the scripts and
+settings of section 9 and spare cell groups in its top band. The fix level
+``irc_cluster_1250_eco2`` starts from the routed base, which ``make``
+rebuilds, and wires spares of it on M1 to M4 and V1 to V3. Its RTL is the
+released RTL with the release 1.1 patches and then its own, and its
+synthesis under the grade's constraints is its equivalence reference. The
+grade's tile and the 1.15 GHz product are not changed. The tile has no
+spares, because its outline is at the 63% target (section 9.5).
+
+10.2 Spare group
+----------------
+
+Each group holds 14 LVT cells, one of each kind. The cells and the use that
+each is kept for are listed below.
+
+===============================  ============================================================
+Cell                             Use
+===============================  ============================================================
+``TIELOx1``                      holds every spare input and the flop's D pin low
+``INVx2``, ``INVx4``             inverts a term, and the INVx4 drives it over a few groups
+``BUFx2``, ``BUFx4``             repeats the output of a weak gate toward a distant group
+``NAND2xp5``, ``NOR2xp33``       two-input terms
+``OR2x2``                        forces a select into a read value, such as a new ``ID`` bit
+``XOR2xp5``                      a compare, or a data bit inverted
+``AO21x1``                       a gated enable, (A1 and A2) or B
+``OA21x2``                       a gated clear, (A1 or A2) and B
+``NAND4xp25``, ``NOR4xp25``      a detect of four register bits, on Q (NAND4) or QN (NOR4)
+``SDFHx1``                       a new state bit, as a scan flop on an ungated clock
+===============================  ============================================================
+
+The gates' inputs and the flop's D pin are tied to the group's tie cell,
+and the gate outputs are left open. The gates, the tie cell and its net are
+dont_touch, which keeps repair and resizing off them. The flop is left free,
+because a dont_touch flop stops the clock tree builder (design review,
+section 4, S2).
+
+10.3 Count and pitch
+--------------------
+
+Every top register is to lie within 15 um of a group in a straight line,
+so that a fix reaches a spare without a long wire. On a square grid of pitch
+``p`` the point farthest from every grid point is the centre of a square,
+``p / 1.414`` away. A 15 um reach allows up to 21.2 um, and the pitch is
+20 um (14.1 um at the centres). The grid keeps 8 um from the band's edges
+and the die's sides and is centred on the band, which gives the points
+below.
+
+* ``floor((104 - 2 x 8) / 20) + 1 = 5`` rows, at y = 143.7 to 223.7 um
+* ``floor((478 - 2 x 8) / 20) + 1 = 24`` columns, at x = 9 to 469 um
+* ``5 x 24 = 120`` points
+
+The four store macros (x 189.55 to 288.40 um, y 141.7 to 225.7 um) with
+2 um of clearance cover six columns in every row, so 30 points fall on them
+and 90 are clear. With those 30 dropped, 1,328 top registers lay beyond
+15 um of a group, as far as 70.8 um, around and between the macros (spare
+run 1). A point on a macro therefore moves to the nearest clear place within
+half a pitch, first along its row and then along its column, into the
+channels between the macros and the strips above and below them. A point
+that lands within half a pitch of a placed group is dropped. This moves 27
+points and drops 3, since in the three middle rows two points move into the
+12 um channel between the second and third macro. The count follows.
+
+* ``90 + 27 = 117`` groups
+* ``117 x 14 = 1,638`` cells, which are ``1,638 / 61,552 = 2.66%`` of the
+  top's finished cells in release 1.2
+
+The earlier estimate was about 100 groups and 1,400 cells (2%). The 27 groups
+beside the macros are the ones that close the reach there. The largest
+distance from a top register to its nearest group is 14.2 um, and none lies
+beyond 15 um (spare run 1).
+
+10.4 Clocks and chains of the spare flops
+-----------------------------------------
+
+The spare flops take the ungated core clock from the ``clk`` port net, so
+the tree builder takes them as top sinks. The four groups nearest the ring
+node (nearest the centroid of its registers, at (127.0, 148.8) um) take
+``ring_clk`` instead, so that a fix in the ring's domain finds a flop of
+that clock nearby. That puts 113 spare flops on ``clk`` and 4 on
+``ring_clk``. Their scan enable is ``scan_en``, and they are stitched into
+the top chains after placement with the other flops. The top chains of the
+rebuilt base are listed below (spare run 1). In release 1.2 the core chains
+held 2,977 flops at most and the ring chain 141.
+
+=====  ============  ======  ===========
+Chain  Clock         Flops   Spare flops
+=====  ============  ======  ===========
+32     ``clk``       3,015   36
+33     ``clk``       3,015   23
+34     ``clk``       3,013   54
+35     ``ring_clk``  145     4
+=====  ============  ======  ===========
+
+A load of the longest chain takes 3,015 shift cycles (30.15 us at 100 MHz).
+
+10.5 Logic of the fix
+---------------------
+
+Revision 3 counts a busy cycle only while the count is below all ones. The
+synthesized counter reads busy inverted (busy_n, a buffered QN of
+``u_ctrl.busy``) at seven pins: the carry chain's entry, an OR3 at the start
+of the chain of the low count bits, and six per-bit selects. The fix gives
+these seven pins busy_n OR full, where full is the AND of the 32 count bits,
+so that the count holds at all ones as it holds while idle. Six other loads
+of busy_n (the ``OP`` write lock, the ``STATUS`` read and the control's own
+logic) keep it.
+
+Every register has only a QN output. A NOR4 of four QN pins is high when
+the four bits are ones, which gives a term of the detect in one stage, where
+four-input ANDs on QN would assert at a count of 0 (design review, section
+4, S3). Three count bits (5, 12 and 17) have QN nets wired on M5 through V4,
+which the fix must not touch. They are tapped at the existing inverters on
+their QN (Q polarity) into a NAND4, which is low when its bits are ones, and
+bit 13, the Q tap nearest them, fills its fourth input. The 28 QN taps feed
+seven NOR4 gates.
+
+The detect has three levels and ends in AO21 cells beside the chain's entry,
+in the group nearest it (the hub). Each term leaves its group through that
+group's BUFx4 or INVx4, so the weak four-input gates never drive a long
+wire. The groups farthest from the counter choose their four taps first, so
+that no tap runs past a nearer group. The levels are listed below.
+
+=====  ==================================================  ===================================
+Level  Cells                                               Output
+=====  ==================================================  ===================================
+1      seven NOR4 on QN taps, one NAND4 on Q taps (hub)    eight terms, each of four bits
+2      NAND4 of four NOR4 terms and its INVx4 in a         ``ones_b``, high when those 16
+       neighbouring group, three of the terms through      bits are ones
+       their groups' BUFx4
+2      INVx4 on each of the other three NOR4 terms, in     three inverted terms
+       their own groups
+3      NOR4 of the Q term and the three inverted terms     ``ones_a``, high when the other
+       (hub)                                               16 bits are ones
+3      two AO21, busy_n OR (``ones_a`` AND ``ones_b``)     the hub's into the chain's entry
+                                                           alone, the neighbour's into the
+                                                           six other pins
+=====  ==================================================  ===================================
+
+The neighbour's AO21 takes ``ones_a`` through the hub's BUFx4, so the hub's
+NOR4 drives only its own AO21 and that buffer.
+
+``ID`` changes from 0x49524302 to 0x49524303, only bit 0 from 0 to 1. The
+bits where ``ID`` is one take the ID read select (the AND of node access,
+read and address 0x00) into their read value gate. Bit 0 takes the same
+select through an OR2 in front of its value input, at the AO32 that loads
+``u_ring.u_node.response_data_q[0]``, so an ``ID`` read returns a one there
+and every other read is unchanged. The fix takes 21 spares in 8 groups
+(fix run 1).
+
+10.6 Routing and masks
+----------------------
+
+The fix keeps the base's placement, clock tree, fill and every wire and via
+from V4 upward. Only M1, V1, M2, V2, M3, V3 and M4 change, seven masks. The
+changed nets lose their wires on the base database. A routing session of
+their own holds every other net (about 52,000) as a special net whose wires
+are fixed shapes, so the router can neither move nor reroute them. The
+changed nets are routed on M2 to M4, with V1 down to the pins, because M1
+carries the cells' pins and rails. Antenna repair stays off, since it would
+add cells. The routing of the changed nets is then put into the edited
+layout, which is checked and timed as the fix's final stage.
+
+10.7 Goals of the fix
+---------------------
+
+The fix's own goals bound its size. They are listed below with their
+derivation and the figures of the two final DEF files compared (fix run 1).
+The sign-off command's frozen check of sign-off run 10 is to read them again
+(not run yet).
+
+==================  =====  =====================================================  ========
+Figure              Bound  Derivation                                             Measured
+==================  =====  =====================================================  ========
+``cells_added``     0      the fix uses spares of the base only                   0
+``cells_removed``   0      unused spares stay in place                            0
+``cells_moved``     0      the placement is held                                  0
+``cells_resized``   0      a size change alters the base layers                   0
+``nets_rerouted``   64     32 count taps, busy_n, the ``ID`` value and select     64
+                           nets, the tie nets of the 8 groups and 21 new nets
+==================  =====  =====================================================  ========
+
+10.8 Timing budget of the detect
+--------------------------------
+
+The detect's delay adds to the carry chain's, because the gated enable
+enters the chain at its entry. The budget is set in the base's clock frame
+at SS, which the fix keeps:
+
+* The low count bits' D pins are due about 1,230 ps after the clock edge
+  (800 ps period and about 430 ps of capture clock, less 25 ps of
+  uncertainty and 24 ps of setup, plus a 49 ps reconvergence credit).
+* The carry chain takes about 360 ps from its entry to a low count bit, so
+  the entry needs the gated enable by about 870 ps.
+* A count register's QN switches about 605 ps after the edge (about 490 ps
+  of clock and 115 ps to QN under the taps' load).
+
+That leaves the detect about 265 ps from QN to the chain's entry. A
+NOR4xp25 alone took 238 ps into a long wire, which is why every four-input
+gate drives only a buffer or an inverter in its own group. The kept mapping
+takes 200 ps from QN to the entry, and the ``CYCLES`` class reads +16.8 ps
+at SS against +88.0 ps on the base (fix run 1).
+
+10.9 Size
+---------
+
+The measured sizes with the spares are listed below beside release 1.2,
+counted as in section 1.2.
+
+==================================  ===========  ===========  ===========
+Figure                              Release 1.2  Base, 1.3    Fix, 1.3
+==================================  ===========  ===========  ===========
+top cells, finished                 61,552       63,716       63,716
+cluster cells, finished             338,452      340,616      340,616
+spare groups                        0            117          117
+spare cells                         0            1,638        1,638
+spare cells used                    n/a          0            21 in 8 groups
+groups left free                    n/a          117          109
+``CYCLES`` incrementer class, SS    +87.3 ps     +88.0 ps     +16.8 ps
+==================================  ===========  ===========  ===========
+
+The release 1.2 column is grade run 2, the base column spare run 1 and the
+fix column fix run 1. The cluster counts add the four tiles of release 1.2
+(69,225 cells each).
