@@ -31,64 +31,179 @@ Level                       Release    Clock     Content
 1.1 Change
 ----------
 
-Release 1.3 is in progress and has no commit yet. It rebuilds the grade's
-cluster ``irc_cluster_1250`` with spare cells in its base layers and makes
-the metal-only fix ``irc_cluster_1250_eco2`` on that base. The fix is
-revision 3 of the register map. ``CYCLES`` stops at 0xFFFFFFFF and holds
-there until the next accepted ``OP`` write or core reset, and ``ID`` reads
-0x49524303. The 1.15 GHz product (``irc_cluster_eco1``) keeps revision 2, and
-the grade's tile ``irc_tile_1250`` is not changed.
+Release 1.3 brings the grade's cluster to revision 3 of the register map.
+``CYCLES`` stops at 0xFFFFFFFF and holds there until the next accepted
+``OP`` write or core reset, and ``ID`` reads 0x49524303 (interface
+specification, sections 5.2 and 5.3). The grade's cluster
+``irc_cluster_1250`` is rebuilt with spare cells in its top band, and the
+metal-only fix ``irc_cluster_1250_eco2`` wires spares of that base on M1 to
+M4 (cluster plan, section 10). The 1.15 GHz product (``irc_cluster_eco1``)
+keeps revision 2, and the grade's tile ``irc_tile_1250`` is not changed.
+Sign-off run 10 has not run yet, so the release is not signed off and is
+named by no commit yet.
 
-The fix's RTL is a patch applied after the release 1.1 patches, and the test
-cases are generated again by the patched model (``make eco2-sources``).
+1.2 Build
+---------
 
-1.2 Spare cells
+The fix's RTL is a patch applied after the release 1.1 patches, and the
+test cases are generated again by the patched model (``make
+eco2-sources``). ``make`` builds the rebuilt base with the grade, and ``make
+eco2`` builds the fix on the routed base with its GDS, views and pictures.
+The fix stage maps the change onto the base's spares by rules over its
+netlist and DEF, wires the spares, routes the changed nets in a session that
+holds every other net, puts their routing into the edited layout and checks
+and times the result (16 s, fix run 1). ``make handoff`` delivers the
+grade's cluster from the fix level, in ``build/handoff/irc_cluster_1250/``
+with the file names of release 1.2.
+
+The released cluster's place stage ran again with the changed placement
+script and wrote the same database, so its later stages did not run. The
+final DEF files of ``irc_cluster``, ``irc_cluster_eco1``, ``irc_tile`` and
+``irc_tile_1250`` equal those of sign-off runs 8 and 9 (spare run 1).
+
+1.3 Spare cells
 ---------------
 
-About 100 spare cell groups are placed in the top band of the rebuilt base on
-a 20 um grid, so that every top register lies within about 15 um of a group
-in a straight line. The groups hold about 1,400 cells, about 2% of the top's
-61,552 finished cells in release 1.2. Each group holds spare flops, tie cells
-and gates, among them OR2, NAND4 and NOR4.
+The base holds 117 spare groups of 14 LVT cells on a 20 um grid over the
+band, 90 on grid points and 27 moved off the store macros into the channels
+between them and the strips above and below them. Together they are 1,638
+cells, 2.66% of the top's 61,552 finished cells in release 1.2. Every top
+register lies within 14.2 um of a group, where the 90 grid groups alone had
+left 1,328 registers beyond 15 um and the farthest at 70.8 um (spare run 1).
 
-Only the spare gates and tie cells are marked dont_touch, which keeps repair
-off them. The spare flops are left free, because a dont_touch flop stops the
-clock tree builder, and they join the clock tree as ordinary sinks. The
-findings behind these rules are given in the design review (section 4).
+Only the spare gates, tie cells and tie nets are dont_touch. The spare flops
+are left free, on the ungated ``clk`` in 113 groups and on ``ring_clk`` in
+the four nearest the ring node. The base reached its clock tree with every
+spare flop among the sinks, and the flops are stitched into the top chains,
+which now hold 3,015 flops at most and 145 in the ring chain. The rebuilt
+base's ``CYCLES`` class reads +88.0 ps at SS against +87.3 ps in grade run 2,
+and its netlist was proved equivalent to its RTL in 10 s. The tile gets no
+spare cells, because its outline is at the 63% utilization target, so a fix
+inside a tile takes the all-layer route of release 1.1.
 
-The tile gets no spare cells. Its outline is at the 63% utilization target,
-so a fix inside a tile takes the all-layer route of release 1.1.
-
-1.3 Fix level
+1.4 Fix level
 -------------
 
-The fix level has a sign-off configuration of its own with the limits of
-``irc_cluster_1250``. Its start is the routed base, which ``make`` rebuilds
-from the frozen scripts. The ports, pins, pin order, outline, placement,
-clock tree and base layers with their fill are held, and so is every wire and
-via from V4 upward, so only M1 to M4 and V1 to V3 change (seven masks). The
-fix connects spare cells of the base on these layers. Its size is bounded by
-the goals listed below.
+The fix takes 21 spares in 8 groups. Seven NOR4 gates read 28 count bits on
+their QN pins, and a NAND4 reads bits 5, 12 and 17, whose QN nets are wired
+on M5, with bit 13 at the existing inverters on QN. A three-level detect
+ends in two AO21 cells that give the counter's seven enable pins busy_n OR
+all ones, and an OR2 puts the ``ID`` read select into bit 0. The 64 changed
+nets were routed on M2 to M4 with every other net held (1,203 um of new
+wire, 1,230 vias, no violation). The fix's size is bounded by the goals
+listed below (cluster plan, section 10.7).
 
-=================  =====
-Figure             Bound
-=================  =====
-``cells_added``    0
-``cells_removed``  0
-``cells_moved``    0
-``cells_resized``  0
-``nets_rerouted``  64
-=================  =====
+=================  =====  ==============================  ==========================
+Figure             Bound  Fix run 1, DEF comparison       Sign-off run 10
+=================  =====  ==============================  ==========================
+``cells_added``    0      0                               not run yet
+``cells_removed``  0      0                               not run yet
+``cells_moved``    0      0                               not run yet
+``cells_resized``  0      0                               not run yet
+``nets_rerouted``  64     64                              not run yet
+=================  =====  ==============================  ==========================
 
-The count registers have only a QN output, so the saturation detect reads
-all 32 QN pins low through four-input NOR gates.
+The final DEF files of the base and the fix differ only in 64 nets, whose
+wiring differs on M1, V1, M2, V2, M3, V3 and M4, seven masks. V4 and every
+layer above it, the cells, their places and the fill are unchanged.
 
-1.4 Status
+The detect adds to the carry chain, because the gated enable enters at the
+chain's entry. The first mapping missed by 434.7 ps, with weak four-input
+gates driving long wires, and the kept one drives every term out of its
+group through a BUFx4 or INVx4 and meets with +16.8 ps (fix run 1).
+
+1.5 Figures
+-----------
+
+The figures of release 1.3 are listed below beside release 1.2. Sign-off
+figures are not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 22 26 14
+
+   * - Target
+     - Limit
+     - Release 1.2 (``irc_cluster_1250``)
+     - Release 1.3 (``irc_cluster_1250_eco2``)
+     - Source
+   * - Setup, func, SS / hold, func, FF
+     - 0
+     - +18.9 / +6.6 ps
+     - not run yet
+     - sign-off runs 9 and 10
+   * - ``CYCLES`` incrementer class, SS
+     - 0
+     - +87.3 ps
+     - +16.8 ps (base +88.0 ps)
+     - grade run 2, spare run 1, fix run 1
+   * - Hold of the count endpoints, FF
+     - 0
+     - n/a
+     - +44.1 ps (base +36.8 ps)
+     - fix run 1
+   * - ``ID`` bit 0, setup SS / hold FF
+     - 0
+     - n/a
+     - +512.0 / +49.7 ps
+     - fix run 1
+   * - Insertion delay / skew
+     - 650 ps / 120 ps
+     - 555.7 / 73.3 ps
+     - not run yet
+     - target checks of runs 9 and 10
+   * - Port budgets through the cluster's view
+     - every arc
+     - +8.98 ps (``pnl_data[232]`` hold, FF)
+     - not run yet
+     - hand-off checks of runs 9 and 10
+   * - Static drop, own check / sign-off model
+     - 2% per rail at the top
+     - 1.40% / 1.46%, 3.50% / 4.33% (open)
+     - not run yet
+     - sign-off runs 9 and 10
+   * - Power (workload, TT)
+     - (estimate)
+     - 706.4 mW
+     - not run yet
+     - sign-off runs 9 and 10
+   * - Scan
+     - full scan, 36 chains
+     - all 36 shift
+     - longest top chain 3,015, ring chain 145 (traced), shift not run yet
+     - spare run 1, target checks of run 10
+   * - Spare cells
+     - every top register within about 15 um of a group
+     - none
+     - 117 groups, 1,638 cells, 14.2 um at most, 109 groups free
+     - spare run 1, fix run 1
+   * - Equivalence
+     - proved
+     - netlist against RTL
+     - fix netlist against the patched RTL, 9 s
+     - ``make equiv-irc_cluster_1250_eco2``
+   * - Saturation of ``CYCLES``
+     - stops at 0xFFFFFFFF
+     - n/a (revision 2 wraps)
+     - PASS on the patched RTL, its synthesized netlist and the fix netlist
+     - ``make checks-saturation``
+
+The directed saturation run loads the counter with presets near the limit,
+because no simulation counts 2^32 cycles. Its 11 mutants of the hold, detect
+and ``ID`` are all caught and the hold branch is covered (saturation run 1),
+and formal run 2 proves the stop at all ones from any count on the patched
+RTL. CI's gate of the fix (``make ci-eco2-gate``) passes with the placement
+legal, no open net and no router DRC violation.
+
+1.6 Status
 ----------
 
-No run of the rebuilt base or of the fix level is recorded, so release 1.3
-has no figures yet. The tests and runs that are to judge it are listed with
-the findings of the design review (section 4).
+Release 1.3 is not signed off. Sign-off run 10, which builds both cluster
+levels from an empty build folder and records them with ``--record``, the
+grade's target checks on the base and the fix layouts (``make
+checks-grade``, ``make checks-grade-eco2``) and the hand-off with its checks
+have not run yet. The open items are listed in the integration notes,
+section 13.
 
 2. Release 1.2
 ==============
