@@ -257,8 +257,8 @@ checks were worked through in the same way. They are listed below.
 
 The spare cells of the rebuilt grade cluster and the metal-only fix of
 release 1.3 (``irc_cluster_1250_eco2``, ``CYCLES`` held at 0xFFFFFFFF) were
-worked through in the same way. The findings are listed below. Their tests
-and runs are named here, and their results are not yet recorded.
+worked through in the same way. The findings are listed below. Each cover
+names its test or run and, where it has run, what it gave.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,10 @@ and runs are named here, and their results are not yet recorded.
        write and by a core reset, and reads in the saturating cycle.
        Coverage of the hold branch. Mutants of the new condition (``make
        checks-saturation-mutants``). The formal proof (``make
-       formal-cycles``).
+       formal-cycles``). The run passes on all three designs, all 11 of its
+       own mutants are caught and the hold branch is covered (saturation
+       run 1, fix run 1). The stop at all ones is proved from any count
+       (formal run 2).
    * - S2
      - The spares were kept out of repair by dont_touch, the spare flops
        included. A dont_touch flop stops the clock tree builder, so the base
@@ -294,18 +297,24 @@ and runs are named here, and their results are not yet recorded.
        are left free.
      - The base built through the clock tree with the spare flops among the
        tree's sinks. The skew and insertion checks on the rebuilt base
-       (``make checks-grade``).
+       (``make checks-grade``). The base reached its clock tree with every
+       spare flop among the sinks (spare run 1). ``make checks-grade`` is not
+       run yet.
    * - S3
      - Every register has only a QN output. Four-input ANDs on the QN pins
        assert all ones at a count of 0, so the counter never leaves 0 and
        equivalence fails. The spare group also had no OR gate for the
        ``ID`` bit.
      - moderate
-     - The detect reads all 32 QN pins low through four-input NOR gates.
-       Each group holds OR2, NAND4 and NOR4 gates.
+     - The detect reads the QN pins low through four-input NOR gates. Bits
+       whose QN net is wired above M4 are read at the existing inverters on
+       QN through a NAND4. Each group holds OR2, NAND4 and NOR4 gates.
      - Equivalence of the fix netlist with the patched RTL (``make
        equiv-irc_cluster_1250_eco2`` and the sign-off command's equivalence
-       check). The directed saturation run of S1 on the fix netlist.
+       check). The directed saturation run of S1 on the fix netlist. The fix
+       netlist is proved equivalent in 9 s, and the saturation run passes on
+       it (fix run 1). The sign-off command's check is not run yet (sign-off
+       run 10).
    * - S4
      - Spares at 2% of the cells give 60 to 103 groups, and every register
        within 15 um of a group gives 93 to 187. The two rules gave
@@ -316,7 +325,9 @@ and runs are named here, and their results are not yet recorded.
        15 um of a group in a straight line.
      - The base's spare report: group count, pitch, the largest distance
        from a top register to its nearest group, spare cells by type and
-       chain lengths.
+       chain lengths. It reads 117 groups at a 20 um pitch (1,638 cells,
+       2.66%) and 14.2 um at most, with no register beyond 15 um (spare
+       run 1).
    * - S5
      - The incrementer's margin was quoted from grade run 1 (+61.9 ps),
        where the finished grade is grade run 2 (+87.3 ps). The detect's taps
@@ -326,4 +337,5 @@ and runs are named here, and their results are not yet recorded.
        rebuilt base with the taps counted.
      - Path classes at SS of the rebuilt base and of the fix level (``make
        path-classes-LEVEL-STAGE``), the ``CYCLES`` class before and after
-       the fix.
+       the fix. The class reads +88.0 ps on the base and +16.8 ps on the fix
+       (spare run 1, fix run 1).
