@@ -81,6 +81,13 @@ and its netlist was proved equivalent to its RTL in 10 s. The tile gets no
 spare cells, because its outline is at the 63% utilization target, so a fix
 inside a tile takes the all-layer route of release 1.1.
 
+The spare groups are highlighted on the rebuilt base below.
+
+.. figure:: images/irc_cluster_1250_spares.png
+   :width: 480
+
+   ``irc_cluster_1250`` with its 117 spare groups highlighted (spare run 1)
+
 1.4 Fix level
 -------------
 
@@ -111,6 +118,15 @@ The detect adds to the carry chain, because the gated enable enters at the
 chain's entry. The first mapping missed by 434.7 ps, with weak four-input
 gates driving long wires, and the kept one drives every term out of its
 group through a BUFx4 or INVx4 and meets with +16.8 ps (fix run 1).
+
+The area of the fix is shown below, with the 21 spares it takes and the 64
+nets it routes highlighted.
+
+.. figure:: images/irc_cluster_1250_eco2.png
+   :width: 480
+
+   ``irc_cluster_1250_eco2`` around the fix, its spares and rerouted nets
+   highlighted (fix run 1)
 
 1.5 Figures
 -----------
