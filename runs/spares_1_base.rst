@@ -67,7 +67,7 @@ Every group holds the same 14 LVT cells, 117 of each kind in the report:
 the scan flop ``SDFHx1`` and ``TIELOx1``. The gates' inputs and the flop's D
 pin are tied to the group's tie cell, and the gate outputs are left open.
 Gates, tie cells and tie nets are dont_touch, so repair leaves the 117 tie
-nets with their 13 loads each.
+nets with their 27 loads each (26 gate inputs and the flop's D pin).
 
 The spare flops are left free. Each takes the ungated core clock from the
 ``clk`` port net, except in the four groups nearest the centroid of the ring
