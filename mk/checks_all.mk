@@ -269,7 +269,7 @@ SIGNOFF_LEVELS := $(CHECK_LEVELS) irc_cluster_eco1 irc_tile_1250 irc_cluster_125
 
 signoff:
 	$(MAKE) --no-print-directory irc_tile-final irc_tile-abstract irc_cluster-final eco-final eco-abstract \
-	  irc_tile_1250-final irc_tile_1250-abstract irc_cluster_1250-final irc_cluster_1250-abstract eco2-final eco2-abstract
+	  irc_tile_1250-final irc_tile_1250-abstract irc_cluster_1250-final irc_cluster_1250-abstract eco2
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \

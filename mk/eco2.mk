@@ -17,7 +17,7 @@ ECO2_PATCHES = $(sort $(wildcard eco/irc_cluster_eco1/*.patch)) $(sort $(wildcar
 
 .PHONY: eco2 eco2-sources eco2-map eco2-final eco2-abstract
 
-eco2: eco2-final eco2-abstract eco2-pictures
+eco2: synth-$(ECO2_LEVEL) eco2-final eco2-abstract eco2-pictures
 
 # ============================================================================
 # Patched sources
