@@ -298,8 +298,9 @@ names its test or run and, where it has run, what it gave.
      - The base built through the clock tree with the spare flops among the
        tree's sinks. The skew and insertion checks on the rebuilt base
        (``make checks-grade``). The base reached its clock tree with every
-       spare flop among the sinks (spare run 1). ``make checks-grade`` is not
-       run yet.
+       spare flop among the sinks (spare run 1). ``make checks-grade`` passes
+       on the base with 534.7 ps of insertion and 92.9 ps of skew across the
+       cluster, within 650 and 120 ps (sign-off run 10).
    * - S3
      - Every register has only a QN output. Four-input ANDs on the QN pins
        assert all ones at a count of 0, so the counter never leaves 0 and
@@ -313,8 +314,9 @@ names its test or run and, where it has run, what it gave.
        equiv-irc_cluster_1250_eco2`` and the sign-off command's equivalence
        check). The directed saturation run of S1 on the fix netlist. The fix
        netlist is proved equivalent in 9 s, and the saturation run passes on
-       it (fix run 1). The sign-off command's check is not run yet (sign-off
-       run 10).
+       it (fix run 1). In the sign-off command the fix's final netlist
+       equals its synthesized netlist and that netlist equals the patched
+       RTL, 6 of 6 items each (sign-off run 10).
    * - S4
      - Spares at 2% of the cells give 60 to 103 groups, and every register
        within 15 um of a group gives 93 to 187. The two rules gave

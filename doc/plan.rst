@@ -852,8 +852,8 @@ layout, which is checked and timed as the fix's final stage.
 
 The fix's own goals bound its size. They are listed below with their
 derivation and the figures of the two final DEF files compared (fix run 1).
-The sign-off command's frozen check of sign-off run 10 is to read them again
-(not run yet).
+The sign-off command's goals read the same five figures, and its frozen
+check finds 0 changes in all 17 of its items (sign-off run 10).
 
 ==================  =====  =====================================================  ========
 Figure              Bound  Derivation                                             Measured
