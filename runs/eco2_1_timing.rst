@@ -161,7 +161,7 @@ router violations, DRC, antennas             0, 0, 0                     0, 0, 0
 free spare groups, cells                     117, 1,638                  109, 1,617
 equivalence with the RTL                     proved, 10 s                proved against the patched
                                                                          RTL, 9 s
-sign-off (sign-off run 10)                   not run yet                 not run yet
+sign-off (sign-off run 10)                   SIGNOFF OPEN (ir)           SIGNOFF OPEN (ir)
 ===========================================  ==========================  ==========================
 
 The class figures come from ``make path-classes-irc_cluster_1250-6_final``
@@ -191,13 +191,14 @@ placement legal, 0 open routed nets and 0 router DRC violations.
 7. Not run
 ----------
 
-Sign-off run 10, which builds both cluster levels from an empty build folder
-and records them with ``--record``, has not run yet. Its slack, power, drop
-and frozen check figures (``cells_added``, ``cells_removed``,
-``cells_moved``, ``cells_resized``, ``nets_rerouted``) are not run yet, and
-the DEF comparison above stands for the frozen check until then. ``make
-checks-grade`` on the base and ``make checks-grade-eco2`` on the fix have not
-run yet, nor has the hand-off with its checks (not run yet). The timing above
-is the flow's at SS and FF in func mode. Shift mode and TT were not read. The
-four mappings that missed were not kept, and their figures come from their
-own flow reports.
+Sign-off run 10 judged both levels later, on a build from an empty folder
+whose final DEF files equal those of this run. Both end in SIGNOFF OPEN on
+the drop tool item alone, with +30.5 ps of setup at SS, 706.9 mW and
+3.50% and 4.33% of drop in the command's model. Its goals read 0 cells
+added, removed, moved and resized and 64 nets rerouted, as the DEF
+comparison above, and its frozen check finds 0 changes in all 17 items.
+The grade's target checks and the hand-off ran in the same run.
+
+The timing above is the flow's at SS and FF in func mode. Shift mode and TT
+were not read here. The four mappings that missed were not kept, and their
+figures come from their own flow reports.

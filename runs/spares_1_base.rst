@@ -137,10 +137,13 @@ group passed on the base, 6 of 6 items.
 6. Not run
 ----------
 
-Sign-off run 10, which judges the base from an empty build folder, has not
-run yet, so the base has no sign-off slack, power, drop or frozen figures
-(not run yet). ``make checks-grade`` has not run on the rebuilt base either,
-so its insertion, skew, macro clock and scan shift figures are not run yet.
-The chain lengths above are traced from the netlist by the spare report, not
-shifted in simulation. The first version's layout was not kept, and its
+Sign-off run 10 judged the base later, from an empty build folder with the
+final DEF of this run. It ends in SIGNOFF OPEN on the drop tool item alone,
+with +30.5 ps of setup at SS, +7.4 ps of hold at FF and 706.9 mW, and
+``make checks-grade`` passes on it with 534.7 ps of insertion, 92.9 ps of
+skew across the cluster, 0.2 to 39.7 ps of macro clock lead and all 36
+chains shifting (sign-off run 10).
+
+The chain lengths above are traced from the netlist by the spare report and
+were not shifted in this run. The first version's layout was not kept, and its
 figures come from its own flow report and spare report.
