@@ -42,3 +42,5 @@ formal_2,irc_cluster_1250_eco2,2026-12-22,formal,,,,,,,,,CYCLES rule for both re
 saturation_1,irc_cluster_1250_eco2,2026-12-22,sim,,,,,,,,,directed CYCLES saturation run from presets of the counter register: patched RTL and the fix final netlist PASS with 100 reads checked against the model (1 s and 5 s); one read in the saturating cycle among 48 presets; revision 2 grade netlists wrap as the revision 2 model predicts; 11 of 11 mutants caught; every point of the counter block reached; fix synthesized netlist not run (no file)
 spares_1,irc_cluster_1250,2026-12-22,final,22.6,0.0,6.8,,0,175627,73.6,63716,spare cells in the grade's top band: 117 groups of 14 LVT cells on a 20 um grid (90 on the grid and 27 moved off the store macros into their channels and strips) or 1638 cells and 2.66% of release 1.2's top; largest distance from a top register 14.2 um where the first version's 90 groups left 1328 registers beyond 15 um (farthest 70.8 um); spare flops free on clk and ring_clk and stitched into the top chains; slack from the flow report after route; CYCLES class +88.0 ps; released DEF files unchanged
 eco2_1,irc_cluster_1250_eco2,2026-12-22,final,16.8,0.0,,,0,175627,73.6,63716,revision 3 as a metal-only fix on the base of spares_1: 21 spares of 8 groups wired on M2 to M4 with every other net held as fixed shapes; 64 nets changed and 1203 um of new wire; no cell added removed moved or resized; CYCLES class +16.8 ps at SS after four mappings that missed by 434.7 to 16.5 ps; fix netlist equivalent to the patched RTL; saturation run PASS on the RTL and both netlists; sign-off run 10 not run yet
+signoff_10,all,2026-12-23,signoff,25.7/30.5/30.5,0.0,4.0/7.4/7.4,0,0,28990/175627/175627,63.0/73.6/73.6,69225/63716/63716,release 1.3 from a clean clone of b5288e3 with an empty build folder: irc_tile_1250 SIGNOFF PASS; spare base irc_cluster_1250 and fix irc_cluster_1250_eco2 SIGNOFF OPEN on the ir tool item alone (3.50/4.33% in the sign-off model; own check 1.50/1.57%); 706.9 mW; fix goals 0 added 0 removed 0 moved 0 resized 64 nets rerouted; frozen 17 of 17; checks-grade 21 of 21 and checks-grade-eco2 20 of 20 PASS; hand-off delivered but its check FAIL on 3 of 24 comparisons (shift views of the fix off the level by up to 26.67 ps on rst_n setup); fault cases not run
+ci_3,all,2026-12-23,ci,,,,,,,,,CI with the fix level from a clean clone of 109d027 with an empty HOME: 35 of 35 steps PASS in 1491 s (24 min 51 s) with the target checks of sign-off run 10 and the start of its hand-off beside it; longest step the fix level's function checks (757 s)
