@@ -39,8 +39,9 @@ specification, sections 5.2 and 5.3). The grade's cluster
 metal-only fix ``irc_cluster_1250_eco2`` wires spares of that base on M1 to
 M4 (cluster plan, section 10). The 1.15 GHz product (``irc_cluster_eco1``)
 keeps revision 2, and the grade's tile ``irc_tile_1250`` is not changed.
-Sign-off run 10 has not run yet, so the release is not signed off and is
-named by no commit yet.
+The release is named by commit b5288e3, whose layouts sign-off run 10
+built. It is not signed off, because both cluster levels end in SIGNOFF
+OPEN on the drop tool item (section 1.6).
 
 1.2 Build
 ---------
@@ -60,6 +61,12 @@ The released cluster's place stage ran again with the changed placement
 script and wrote the same database, so its later stages did not run. The
 final DEF files of ``irc_cluster``, ``irc_cluster_eco1``, ``irc_tile`` and
 ``irc_tile_1250`` equal those of sign-off runs 8 and 9 (spare run 1).
+
+Sign-off run 10 judged the grade's tile, the base and the fix on a clean
+clone of commit b5288e3 with an empty build folder. Its ``make`` built every
+level in 657 s, with the DEF files of release 1.1 and of the grade's tile
+identical to sign-off runs 8 and 9, and those of the base and the fix
+identical to the build of fix run 1.
 
 1.3 Spare cells
 ---------------
@@ -103,16 +110,19 @@ listed below (cluster plan, section 10.7).
 =================  =====  ==============================  ==========================
 Figure             Bound  Fix run 1, DEF comparison       Sign-off run 10
 =================  =====  ==============================  ==========================
-``cells_added``    0      0                               not run yet
-``cells_removed``  0      0                               not run yet
-``cells_moved``    0      0                               not run yet
-``cells_resized``  0      0                               not run yet
-``nets_rerouted``  64     64                              not run yet
+``cells_added``    0      0                               0
+``cells_removed``  0      0                               0
+``cells_moved``    0      0                               0
+``cells_resized``  0      0                               0
+``nets_rerouted``  64     64                              64
 =================  =====  ==============================  ==========================
 
 The final DEF files of the base and the fix differ only in 64 nets, whose
 wiring differs on M1, V1, M2, V2, M3, V3 and M4, seven masks. V4 and every
-layer above it, the cells, their places and the fill are unchanged.
+layer above it, the cells, their places and the fill are unchanged. The
+sign-off command's frozen check confirms this with 0 changes in each of its
+17 items, which are the ports, pins, pin order, outline, placement, base
+layers, clock tree and every layer from V4 to M9 (sign-off run 10).
 
 The detect adds to the carry chain, because the gated enable enters at the
 chain's entry. The first mapping missed by 434.7 ps, with weak four-input
@@ -131,8 +141,9 @@ nets it routes highlighted.
 1.5 Figures
 -----------
 
-The figures of release 1.3 are listed below beside release 1.2. Sign-off
-figures are not run yet.
+The figures of release 1.3 are listed below beside release 1.2. The
+sign-off figures come from sign-off run 10, in which the base reads the same
+slack, power and drop as the fix.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +157,7 @@ figures are not run yet.
    * - Setup, func, SS / hold, func, FF
      - 0
      - +18.9 / +6.6 ps
-     - not run yet
+     - +30.5 / +7.4 ps
      - sign-off runs 9 and 10
    * - ``CYCLES`` incrementer class, SS
      - 0
@@ -166,27 +177,28 @@ figures are not run yet.
    * - Insertion delay / skew
      - 650 ps / 120 ps
      - 555.7 / 73.3 ps
-     - not run yet
+     - 534.7 / 92.7 ps (base 534.7 / 92.9 ps)
      - target checks of runs 9 and 10
    * - Port budgets through the cluster's view
      - every arc
      - +8.98 ps (``pnl_data[232]`` hold, FF)
-     - not run yet
+     - +10.19 ps (``pnl_data[243]`` hold, FF), shift views 26.67 ps off the
+       level on ``rst_n`` (open)
      - hand-off checks of runs 9 and 10
    * - Static drop, own check / sign-off model
      - 2% per rail at the top
      - 1.40% / 1.46%, 3.50% / 4.33% (open)
-     - not run yet
+     - 1.50% / 1.57%, 3.50% / 4.33% (open)
      - sign-off runs 9 and 10
    * - Power (workload, TT)
      - (estimate)
      - 706.4 mW
-     - not run yet
+     - 706.9 mW
      - sign-off runs 9 and 10
    * - Scan
      - full scan, 36 chains
      - all 36 shift
-     - longest top chain 3,015, ring chain 145 (traced), shift not run yet
+     - all 36 shift, longest top chain 3,015, ring chain 145
      - spare run 1, target checks of run 10
    * - Spare cells
      - every top register within about 15 um of a group
@@ -208,18 +220,31 @@ The directed saturation run loads the counter with presets near the limit,
 because no simulation counts 2^32 cycles. Its 11 mutants of the hold, detect
 and ``ID`` are all caught and the hold branch is covered (saturation run 1),
 and formal run 2 proves the stop at all ones from any count on the patched
-RTL. CI's gate of the fix (``make ci-eco2-gate``) passes with the placement
-legal, no open net and no router DRC violation.
+RTL. The sign-off command's mutant draw for the fix holds no mutant of the
+new condition, and its coverage counts the new ``if`` both ways without
+saturation, so the saturating hold is reached only by the directed run. CI's
+gate of the fix (``make ci-eco2-gate``) passes with the placement legal, no
+open net and no router DRC violation.
 
 1.6 Status
 ----------
 
-Release 1.3 is not signed off. Sign-off run 10, which builds both cluster
-levels from an empty build folder and records them with ``--record``, the
-grade's target checks on the base and the fix layouts (``make
-checks-grade``, ``make checks-grade-eco2``) and the hand-off with its checks
-have not run yet. The open items are listed in the integration notes,
-section 13.
+Release 1.3 is not signed off. In sign-off run 10 the grade's tile ends in
+SIGNOFF PASS, and the base and the fix end in SIGNOFF OPEN with every other
+check passed. Their open check is the static drop, the tool item of
+releases 1.1 and 1.2, which the command reads at 3.50% (VDD) and 4.33%
+(VSS) inside tile 0 at both levels. The own drop check reads 1.50% and
+1.57% on the fix's layout, within the top's 2% share. The grade's target
+checks pass on the base and on the fix (``make checks-grade``, ``make
+checks-grade-eco2``).
+
+The hand-off delivers the grade's cluster from the fix and meets every port
+budget through its views, but its view check fails. The shift views of the
+fix give the ``rst_n`` setup arcs 26.67 ps (SS), 20.06 ps (TT) and 15.31 ps
+(FF) longer than the level, against 5 ps allowed, while every other arc
+agrees within 0.79 ps. The hand-off's fault cases did not run after that
+failure (sign-off run 10). The open items are listed in the integration
+notes, section 13.
 
 2. Release 1.2
 ==============
