@@ -197,7 +197,9 @@ the drop tool item alone, with +30.5 ps of setup at SS, 706.9 mW and
 3.50% and 4.33% of drop in the command's model. Its goals read 0 cells
 added, removed, moved and resized and 64 nets rerouted, as the DEF
 comparison above, and its frozen check finds 0 changes in all 17 items.
-The grade's target checks and the hand-off ran in the same run.
+The grade's target checks pass on both layouts in the same run. Its
+hand-off delivered the fix's views, and the view check failed on their
+``rst_n`` setup arcs in shift mode (sign-off run 10).
 
 The timing above is the flow's at SS and FF in func mode. Shift mode and TT
 were not read here. The four mappings that missed were not kept, and their

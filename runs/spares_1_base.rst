@@ -141,8 +141,8 @@ Sign-off run 10 judged the base later, from an empty build folder with the
 final DEF of this run. It ends in SIGNOFF OPEN on the drop tool item alone,
 with +30.5 ps of setup at SS, +7.4 ps of hold at FF and 706.9 mW, and
 ``make checks-grade`` passes on it with 534.7 ps of insertion, 92.9 ps of
-skew across the cluster, 0.2 to 39.7 ps of macro clock lead and all 36
-chains shifting (sign-off run 10).
+skew across the cluster, every macro clocked 0.2 to 39.7 ps ahead of its
+registers and all 36 chains shifting (sign-off run 10).
 
 The chain lengths above are traced from the netlist by the spare report and
 were not shifted in this run. The first version's layout was not kept, and its
