@@ -246,7 +246,11 @@ rise setup   FF      102.93     97.91       5.02      +434.28       +439.30
 In run 9 the same arcs of the release 1.2 cluster matched to 0.00 ps
 (181.38 ps for the fall at SS). The cause was not investigated in this run.
 Because ``handoff-check`` failed, make stopped before
-``handoff-check-fault``, so the fault cases did not run.
+``handoff-check-fault``. It was then run alone on the same clone (17 min,
+with the hand-off made again), and all four fault cases were caught: the
+moved clock reference pin in the SDC comparison, the shifted ``bc_slot``
+arc, the lengthened ``scan_out[2]`` output budget and the func view in
+shift mode on ``rst_n``.
 
 The worst port arcs through the delivered views are listed below. The
 views of release 1.1 and of the grade's tile give the figures of run 9.
@@ -267,7 +271,8 @@ every corner.
 Not run
 -------
 
-The hand-off's fault cases (``make handoff-check-fault``) did not run, and
+The hand-off's fault cases (``make handoff-check-fault``) ran alone after
+the failing step and caught all four faults, but
 the hand-off checks of release 1.3 fail until the shift views of the grade's
 cluster agree with the fix level. The levels of release 1.1 were rebuilt
 with DEF files identical to run 8 and were not judged again. The grade's

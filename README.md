@@ -123,7 +123,7 @@ The known open items are listed below.
 | Cluster static drop (tool item), released cluster, ECO level, grade, spare base and fix | 4.12% VSS, 3.33% VDD in the sign-off model at 1.15 GHz, 4.33% and 3.50% at 1.25 GHz; own check 1.36% and 1.21%, 1.46% and 1.40% in release 1.2, and 1.57% and 1.50% in release 1.3 | the sign-off command takes a hardened tile's current at its whole supply pins |
 | Grade tile utilization | 63.01% of the released outline in the finished layout (63.0% as the check rounds it; 62.4% placed) | setup repair at 800 ps; five attempts to lower it are in grade run 2 |
 | No spare cells in the grade tile | `irc_tile_1250` has none | its outline is at the 63% utilization target, so a fix inside a tile takes the all-layer route of release 1.1 |
-| Shift views of the fix level | `rst_n` setup arcs 26.67, 20.06 and 15.31 ps longer than the level at SS, TT and FF (5 ps allowed); every other arc within 0.79 ps | not yet investigated; the views are pessimistic on these arcs, and the hand-off's fault cases did not run on release 1.3 |
+| Shift views of the fix level | `rst_n` setup arcs 26.67, 20.06 and 15.31 ps longer than the level at SS, TT and FF (5 ps allowed); every other arc within 0.79 ps | not yet investigated; the views are pessimistic on these arcs; the hand-off's fault cases, run alone after the failing check, caught all four faults |
 | `CYCLES` saturation | reached from presets of the counter only; no mutant of the new condition in the sign-off command's draw | no run counts 2^32 cycles, so the directed run (saturation run 1) and its 11 own mutants stand for it, and the stop at all ones is proved on the RTL |
 | Result queue's last-flag mutant | survives in the cluster's draw | believed equivalent for the reason in the plan (section 7.2); its proof did not decide within the time box |
 | SRAM figures | 3 and 7 mW, typical views | the memory release gives estimates only; power, drop and macro timing rest on them |
