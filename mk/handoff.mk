@@ -230,6 +230,20 @@ HANDOFF_MODE_FAULT_CORNER  := ss
 HANDOFF_MODE_FAULT_PIN     := rst_n
 HANDOFF_MODE_FAULT_LIBERTY := $(call handoff_view,$(HANDOFF_MODE_FAULT_LEVEL),func,$(HANDOFF_MODE_FAULT_CORNER))
 
+# A copy of the grade cluster's shift view at SS whose rst_n rise setup arc
+# is lowered to the check value of the worst top register (245.77 ps in
+# release 1.3) must fail on that arc. The arc's largest check value lies at
+# a tile's rst_n pin, whose clock pin is reached about 175 ps before the top
+# registers' and whose slack under the -ignore_clock_latency bound is
+# therefore larger; a check that ranked the ends by slack alone passed this
+# copy and failed the true view.
+HANDOFF_BOUND_FAULT_LEVEL   := irc_cluster_1250
+HANDOFF_BOUND_FAULT_MODE    := shift
+HANDOFF_BOUND_FAULT_CORNER  := ss
+HANDOFF_BOUND_FAULT_PIN     := rst_n
+HANDOFF_BOUND_FAULT_SHIFT   := -17.36
+HANDOFF_BOUND_FAULT_LIBERTY := $(HANDOFF_WORK)/fault/$(HANDOFF_BOUND_FAULT_LEVEL)_$(HANDOFF_BOUND_FAULT_MODE)_$(HANDOFF_BOUND_FAULT_CORNER)_bound.lib
+
 handoff-check-fault: handoff
 	@mkdir -p $(HANDOFF_WORK)/fault
 	@python3 scripts/handoff/fault_liberty.py \
@@ -267,6 +281,18 @@ handoff-check-fault: handoff
 	  echo "handoff-check-fault: the $(HANDOFF_MODE_FAULT_MODE) check fails on $(HANDOFF_MODE_FAULT_PIN) with the func view, as it must"; \
 	else \
 	  echo "handoff-check-fault: the func view passed the $(HANDOFF_MODE_FAULT_MODE) check on $(HANDOFF_MODE_FAULT_PIN)"; exit 1; \
+	fi
+	@python3 scripts/handoff/fault_liberty.py \
+	  $(call handoff_view,$(HANDOFF_BOUND_FAULT_LEVEL),$(HANDOFF_BOUND_FAULT_MODE),$(HANDOFF_BOUND_FAULT_CORNER)) \
+	  $(HANDOFF_BOUND_FAULT_LIBERTY) --pin $(HANDOFF_BOUND_FAULT_PIN) --shift $(HANDOFF_BOUND_FAULT_SHIFT)
+	@$(call model_check,$(HANDOFF_BOUND_FAULT_LEVEL),$(HANDOFF_BOUND_FAULT_CORNER),$(HANDOFF_BOUND_FAULT_MODE),$(HANDOFF_BOUND_FAULT_LIBERTY),bound_fault)
+	@result=$(HANDOFF_WORK)/check/bound_fault.txt; \
+	name=handoff_model_$(HANDOFF_BOUND_FAULT_LEVEL)_$(HANDOFF_BOUND_FAULT_MODE)_$(HANDOFF_BOUND_FAULT_CORNER); \
+	if grep -Eq "^CHECK $$name FAIL [0-9.]+ " $$result \
+	   && grep -Eq '^MODEL .* worst [0-9.]+ \($(HANDOFF_BOUND_FAULT_PIN) rise setup\)$$' $$result; then \
+	  echo "handoff-check-fault: the check fails on the lowered $(HANDOFF_BOUND_FAULT_PIN) arc of the $(HANDOFF_BOUND_FAULT_MODE) view, as it must"; \
+	else \
+	  echo "handoff-check-fault: the lowered $(HANDOFF_BOUND_FAULT_PIN) arc of the $(HANDOFF_BOUND_FAULT_MODE) view was not caught"; exit 1; \
 	fi
 
 # ============================================================================
@@ -425,5 +451,42 @@ handoff-sdc-fault: handoff-sdc
 
 handoff-check: handoff-sdc-check
 handoff-check-fault: handoff-sdc-fault
+
+
+# ============================================================================
+# Trace of one port
+# ============================================================================
+# Every setup end of one input port, ranked by check value, timed both as the
+# view is written (the build level's database and parasitics) and as the
+# check times the level (the delivered netlist and SPEF), with the block's
+# delivered view of the mode. It reads the hand-off as the last make handoff
+# left it:
+#   make handoff-trace TRACE=irc_cluster_1250:shift:ss:rst_n
+TRACE_SPLIT  = $(subst :, ,$(TRACE))
+TRACE_LEVEL  = $(word 1,$(TRACE_SPLIT))
+TRACE_MODE   = $(word 2,$(TRACE_SPLIT))
+TRACE_CORNER = $(word 3,$(TRACE_SPLIT))
+TRACE_PORT   = $(word 4,$(TRACE_SPLIT))
+TRACE_DIR    = $(HANDOFF_WORK)/trace/$(TRACE_LEVEL)_$(TRACE_MODE)_$(TRACE_CORNER)_$(TRACE_PORT)
+
+.PHONY: handoff-trace
+handoff-trace:
+	@test -n "$(TRACE_PORT)" || { echo "handoff-trace: give TRACE=level:mode:corner:port"; exit 1; }
+	@for side in view level; do \
+	  work=$(TRACE_DIR)/$$side; rm -rf $$work; mkdir -p $$work; \
+	  cp constraints/$(TRACE_LEVEL)_$(TRACE_MODE).sdc $$work/$(call handoff_module,$(TRACE_LEVEL)).sdc; \
+	  $(call handoff_env,$(TRACE_LEVEL),$(TRACE_CORNER)) RESULT_DIR=$$work SYNTH_DIR=$$work TRACE_SIDE=$$side \
+	  $(if $(level_setup_$(call handoff_source,$(TRACE_LEVEL))),LEVEL_SETUP=$(level_setup_$(call handoff_source,$(TRACE_LEVEL)))) \
+	  TRACE_DATABASE=$(BUILD)/$(call handoff_source,$(TRACE_LEVEL))/6_final.odb \
+	  TRACE_NETLIST=$(HANDOFF_DIR)/$(TRACE_LEVEL)/$(TRACE_LEVEL).v \
+	  TRACE_SPEF=$$(if [ $$side = view ]; then echo $(BUILD)/$(call handoff_source,$(TRACE_LEVEL))/6_final.spef; \
+	    else echo $(HANDOFF_DIR)/$(TRACE_LEVEL)/$(TRACE_LEVEL)_$(TRACE_CORNER).spef; fi) \
+	  TRACE_FREE_PORTS="$(HANDOFF_FREE_PORTS)" TRACE_PORT=$(TRACE_PORT) TRACE_COUNT=1000000 \
+	  TRACE_OUTPUT=$$work/ends.tsv \
+	  $(if $(call handoff_block,$(TRACE_LEVEL)),VIEW_BLOCK_LIBERTY="$(call handoff_block_views,$(TRACE_LEVEL),$(TRACE_MODE),$(TRACE_CORNER))") \
+	  $(PNR_RUN) scripts/handoff/trace_port.tcl > $$work/trace.log 2>&1 || { tail -20 $$work/trace.log; exit 1; }; \
+	  grep '^TRACE ' $$work/trace.log; \
+	  head -n 6 $$work/ends.tsv | column -t; \
+	done
 
 endif

@@ -116,8 +116,53 @@ if {[info exists ::env(HANDOFF_PATH_COUNT)]} {
   set path_count $::env(HANDOFF_PATH_COUNT)
 }
 
+# A bound set with -ignore_clock_latency leaves each end's capture latency
+# out of its slack, while the check value that a timing view holds is
+# arrival - capture + margin. Ends of such a bound are therefore ranked by
+# slack and check value apart: where a port has one, all its ends are found
+# and the path_count largest check values are kept beside the worst slacks.
+# Ranked by slack alone, the shift mode's rst_n in the cluster kept five top
+# registers and missed a tile's rst_n pin, whose clock pin is reached about
+# 175 ps sooner and whose check value was the largest.
+set all_ends 1000000
+if {[info exists ::env(HANDOFF_ALL_ENDS)]} {
+  set all_ends $::env(HANDOFF_ALL_ENDS)
+}
+
+# check_value: end, side
+proc check_value {end side} {
+  set data [sta::time_sta_ui [$end data_arrival_time]]
+  set capture [capture_latency $end $side]
+  set margin [sta::time_sta_ui [$end margin]]
+  if {$side eq "max"} {
+    return [expr {$data - $capture + $margin}]
+  }
+  return [expr {$capture - $data + $margin}]
+}
+
+# ends_by_check: ends that are already kept, every end, side
+# The path_count ends of the largest check value that are not kept yet
+proc ends_by_check {kept ends side} {
+  global path_count
+  set names {}
+  foreach end $kept {
+    lappend names [get_full_name [get_property $end endpoint]]
+  }
+  set ranked {}
+  foreach end $ends {
+    if {[get_full_name [get_property $end endpoint]] ni $names} {
+      lappend ranked [list [check_value $end $side] $end]
+    }
+  }
+  set chosen {}
+  foreach pair [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$path_count - 1}]] {
+    lappend chosen [lindex $pair 1]
+  }
+  return $chosen
+}
+
 proc port_paths {kind ports direction} {
-  global path_count clock_ports
+  global path_count clock_ports all_ends
   foreach port $ports {
     set name [get_full_name $port]
     if {$name in $clock_ports} {
@@ -128,6 +173,20 @@ proc port_paths {kind ports direction} {
         if {$direction eq "from"} {
           set ends [find_timing_paths -${transition}_from $port -path_delay $side \
             -group_path_count $path_count -endpoint_path_count 1]
+          set bounded 0
+          foreach end $ends {
+            if {[$end is_path_delay]} {
+              set bounded 1
+            }
+          }
+          if {$bounded} {
+            set every [find_timing_paths -${transition}_from $port -path_delay $side \
+              -group_path_count $all_ends -endpoint_path_count 1]
+            if {[llength $every] >= $all_ends} {
+              error "$name has $all_ends ends or more: raise HANDOFF_ALL_ENDS"
+            }
+            set ends [concat $ends [ends_by_check $ends $every $side]]
+          }
         } else {
           set ends [find_timing_paths -${transition}_to $port -path_delay $side \
             -group_path_count $path_count -endpoint_path_count $path_count]
