@@ -78,13 +78,19 @@ grade_clock_spef_$(GRADE_TILE)       = $(GRADE_TILE_SPEF)
 grade_clock_netlist_$(GRADE_CLUSTER) = $(GRADE_TILE_NETLIST) $(GRADE_NETLIST)
 grade_clock_spef_$(GRADE_CLUSTER)    = $(GRADE_SPEF) $(foreach tile,$(TILE_INSTANCES),$(tile)=$(GRADE_TILE_SPEF))
 
+# Spare flops of the cluster's base, by instance name (flow/irc_cluster/spares.tcl)
+grade_clock_spares_$(GRADE_CLUSTER) = spare_g*_flop
+
+# CLOCK_TRACE=1 adds the clock paths of the earliest and latest sink to the log
+CLOCK_TRACE ?= 0
+
 # grade_clock_rules: level, module
 define grade_clock_rules
 .PHONY: checks-clock-$(1)
 checks-clock-$(1):
 	@mkdir -p $(CHECKS_OUT)
 	@CHECK_NETLIST="$(grade_clock_netlist_$(1))" CHECK_SPEF="$(grade_clock_spef_$(1))" CHECK_LEVEL=$(2) \
-	PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_SPARES="$(grade_clock_spares_$(1))" CHECK_TRACE=$(CLOCK_TRACE) \
 	$(CLOCK_TIMER) scripts/checks/clock_check.tcl > $(CHECKS_OUT)/clock_$(1).log 2>&1; \
 	status=$$$$?; \
 	grep -E '^(Clock check|  [a-z]|error:)' $(CHECKS_OUT)/clock_$(1).log; \

@@ -239,6 +239,23 @@ proc spread {names} {
   return [list $low $high [expr {$high - $low}]]
 }
 
+proc mean {names} {
+  global latency
+  set values [lmap name $names {dict get $latency $name}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc earliest {names} {
+  global latency
+  set first [lindex $names 0]
+  foreach name $names {
+    if {[dict get $latency $name] < [dict get $latency $first]} {
+      set first $name
+    }
+  }
+  return $first
+}
+
 proc latest {names} {
   global latency
   set worst [lindex $names 0]
@@ -270,15 +287,57 @@ dict for {name value} $latency {
 }
 set level_skew_limit [expr {$level eq "irc_tile" ? $tile_skew_limit_ps : $cluster_skew_limit_ps}]
 
+# Spare flops (CHECK_SPARES, a pattern of their instance names) are sinks of
+# the tree like any other register and count in the skew against its limit.
+# Beside it stand the skew over the functional sinks alone and the arrival
+# range of the spare flops, so that a fix that takes a spare flop knows its
+# clock. The earliest and latest sink of each range are named.
+set spare_pattern [env_or CHECK_SPARES ""]
+proc is_spare {name} {
+  global spare_pattern
+  return [expr {$spare_pattern ne "" && [string match $spare_pattern [file dirname $name]]}]
+}
+
 dict for {clock names} $by_clock {
   lassign [spread $names] low high skew
   item "skew_ps $clock" [expr {$skew <= $level_skew_limit ? "pass" : "fail"}] \
-    [format %.1f $skew] $level_skew_limit [format "%d sinks, latency %.1f to %.1f" [llength $names] $low $high]
+    [format %.1f $skew] $level_skew_limit [format "%d sinks, latency %.1f (%s) to %.1f (%s)" [llength $names] \
+    $low [earliest $names] $high [latest $names]]
+  if {$spare_pattern ne ""} {
+    set spares [lmap name $names {expr {[is_spare $name] ? $name : [continue]}}]
+    set functional [lmap name $names {expr {[is_spare $name] ? [continue] : $name}}]
+    if {[llength $functional] > 0} {
+      lassign [spread $functional] low high skew
+      item "functional_skew_ps $clock" info [format %.1f $skew] - \
+        [format "%d sinks without spare flops, latency %.1f (%s) to %.1f (%s)" [llength $functional] \
+        $low [earliest $functional] $high [latest $functional]]
+    }
+    if {[llength $spares] > 0} {
+      lassign [spread $spares] low high skew
+      item "spare_clock_ps $clock" info [format %.1f $skew] - \
+        [format "%d spare flops, latency %.1f (%s) to %.1f (%s)" [llength $spares] \
+        $low [earliest $spares] $high [latest $spares]]
+    } else {
+      item "spare_clock_ps $clock" info - - "no spare flop on this clock"
+    }
+  }
   set registers [lmap name $names {expr {[dict exists $macro_pins $name] ? [continue] : $name}}]
   if {[llength $registers] > 0 && [llength $registers] < [llength $names]} {
     lassign [spread $registers] low high skew
     item "register_skew_ps $clock" info [format %.1f $skew] - \
       [format "%d registers without macros, latency %.1f to %.1f" [llength $registers] $low $high]
+  }
+}
+
+# With CHECK_TRACE set, the capture clock path of the earliest and the
+# latest sink of the skew clock is reported in full, through each one's
+# worst data path.
+if {[env_or CHECK_TRACE 0] && [dict exists $by_clock $skew_clock]} {
+  set names [dict get $by_clock $skew_clock]
+  foreach {end name} [list earliest [earliest $names] latest [latest $names]] {
+    puts "Clock path of the $end sink $name"
+    report_checks -to [get_pins [file dirname $name]/D] -path_delay max -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 1
   }
 }
 
@@ -303,7 +362,8 @@ if {[llength $blocks] > 0 && [dict exists $by_clock $skew_clock]} {
     set names [dict get $grouped $block]
     lassign [spread $names] low high skew
     item "tile_skew_ps $block" [expr {$skew <= $tile_skew_limit_ps ? "pass" : "fail"}] \
-      [format %.1f $skew] $tile_skew_limit_ps [format "%d sinks, latency %.1f to %.1f" [llength $names] $low $high]
+      [format %.1f $skew] $tile_skew_limit_ps [format "%d sinks, latency %.1f to %.1f, mean %.1f" [llength $names] \
+      $low $high [mean $names]]
 
     # The tile pin is a hierarchical pin without a timing node, so the
     # arrival at the first cells on its net stands for it.
@@ -323,9 +383,11 @@ if {[llength $blocks] > 0 && [dict exists $by_clock $skew_clock]} {
     }
   }
   if {[dict exists $grouped top]} {
-    lassign [spread [dict get $grouped top]] low high skew
+    set names [dict get $grouped top]
+    lassign [spread $names] low high skew
     item top_latency_ps info [format %.1f $high] - \
-      [format "%d top sinks, %.1f to %.1f" [llength [dict get $grouped top]] $low $high]
+      [format "%d top sinks, %.1f (%s) to %.1f (%s), mean %.1f" [llength $names] $low [earliest $names] $high \
+      [latest $names] [mean $names]]
   }
 }
 
