@@ -44,3 +44,6 @@ spares_1,irc_cluster_1250,2026-12-22,final,22.6,0.0,6.8,,0,175627,73.6,63716,spa
 eco2_1,irc_cluster_1250_eco2,2026-12-22,final,16.8,0.0,,,0,175627,73.6,63716,revision 3 as a metal-only fix on the base of spares_1: 21 spares of 8 groups wired on M2 to M4 with every other net held as fixed shapes; 64 nets changed and 1203 um of new wire; no cell added removed moved or resized; CYCLES class +16.8 ps at SS after four mappings that missed by 434.7 to 16.5 ps; fix netlist equivalent to the patched RTL; saturation run PASS on the RTL and both netlists; sign-off run 10 not run yet
 signoff_10,all,2026-12-23,signoff,25.7/30.5/30.5,0.0,4.0/7.4/7.4,0,0,28990/175627/175627,63.0/73.6/73.6,69225/63716/63716,release 1.3 from a clean clone of b5288e3 with an empty build folder: irc_tile_1250 SIGNOFF PASS; spare base irc_cluster_1250 and fix irc_cluster_1250_eco2 SIGNOFF OPEN on the ir tool item alone (3.50/4.33% in the sign-off model; own check 1.50/1.57%); 706.9 mW; fix goals 0 added 0 removed 0 moved 0 resized 64 nets rerouted; frozen 17 of 17; checks-grade 21 of 21 and checks-grade-eco2 20 of 20 PASS; hand-off delivered but its check FAIL on 3 of 24 comparisons (shift views of the fix off the level by up to 26.67 ps on rst_n setup); fault cases not run
 ci_3,all,2026-12-23,ci,,,,,,,,,CI with the fix level from a clean clone of 109d027 with an empty HOME: 35 of 35 steps PASS in 1491 s (24 min 51 s) with the target checks of sign-off run 10 and the start of its hand-off beside it; longest step the fix level's function checks (757 s)
+views_3,irc_cluster_1250_eco2,2026-12-23,handoff,,,,,,,,,rst_n arcs of the fix's shift views traced: view and level give the same ends and figures (775 rise and 773 fall ends at SS); the largest check value is tile 3's rst_n pin (248.09 ps fall; capture 232.42 ps at the tile clock pin) whose slack under the -ignore_clock_latency bound is large so the check's five least-slack ends missed it and compared results_done (221.42 ps); check fixed to rank bound ends by check value too; handoff-check 24 of 24 comparisons and 24 of 24 budgets with every rst_n row 0.00 ps apart; new fault case caught; layouts and views unchanged
+clock_1,irc_cluster_1250,2026-12-23,checks,,,,,,,,,skew across the spare base traced: earliest sink u_update.g_adder[1].u_add.c3_total[13] at 441.8 ps and latest u_tile0/u_resid0.addend[5] at 534.7 ps (run 9: g_adder[0] sum[0] 482.4 and top x_write_data[204] 555.7); no spare flop at either end (113 on clk at 470.4 to 515.7 ps); the top's tap delay line took one buffer instead of three so the top's mean came 24 ps ahead of the tiles' (run 9 2.8 behind); functional skew 92.9 ps now reported beside the skew over every sink
+shift_3,irc_cluster_1250,2026-12-23,checks,96.5,0.0,,,,,,,flat shift slack traced: rst_n through the reset bypass to tile 3's reset register; nine buffers along the top band take 450.3 of its 680.2 ps (run 9: six buffers 308.4 ps and the worst end a top register at +146.2 ps); not a scan path and not caused by the spare stitching; meets its 800 ps bound so no change
