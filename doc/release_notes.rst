@@ -10,7 +10,8 @@ Rayong-IRC is an FP64 iterative-refinement cluster on ASAP7, delivered as a
 hardened tile placed four times and a hardened cluster around it. Each
 release is named by the commit whose layouts its sign-off run built, and its
 figures come from that run unless another run is named. The levels of the
-releases are listed below.
+releases are listed below. Release 1.3.1 changes no layout: it is named by
+the commit whose build its hand-off run made.
 
 ==========================  =========  ========  ======================================
 Level                       Release    Clock     Content
@@ -25,10 +26,75 @@ Level                       Release    Clock     Content
 ``irc_cluster_1250_eco2``   1.3        1.25 GHz  metal-only fix, ``ID`` revision 3
 ==========================  =========  ========  ======================================
 
-1. Release 1.3
-==============
+1. Release 1.3.1
+================
 
 1.1 Change
+----------
+
+Release 1.3.1 delivers the layouts of release 1.3 unchanged with a hand-off
+whose own checks pass. It changes no RTL, constraint, flow script or
+layout: every level's ``6_final.def`` is identical to sign-off run 10's,
+and so is every delivered view, netlist, LEF, SPEF and SDC file. It is named
+by commit 20e9329, whose clean build hand-off run 3 made.
+
+* The hand-off's view check compared the fix's shift views with the wrong
+  end of the ``rst_n`` bound. The shift mode bounds ``rst_n`` with
+  ``set_max_delay -ignore_clock_latency``, whose slack leaves out each end's
+  capture clock, and the check kept the ends of least slack. The end of the
+  largest setup arc is tile 3's ``rst_n`` pin, which is clocked at the
+  tile's pin about 175 ps before the top registers. The check now ranks the
+  ends of such a bound by their setup arc as well, and the views, which
+  were right, pass: 24 of 24 comparisons (views run 3). A fifth fault case,
+  a shift view with that arc lowered to the top register's value, must fail
+  and does.
+* The grade's clock check names the earliest and latest sink and reports,
+  beside the skew over every sink, the skew over functional sinks and the
+  clock arrival range of the spare flops (clock run 1).
+* ``make handoff-trace`` lists every end of one input port in both the
+  view's and the check's timing.
+
+1.2 Traced figures
+------------------
+
+Three figures that the spares moved in release 1.3 were traced on the
+layouts of sign-off run 10. None shows a fault in the layouts, so they
+stay.
+
+=====================  ============  ============  ==========================================
+Figure                 Release 1.2   Release 1.3   Cause
+=====================  ============  ============  ==========================================
+``rst_n`` fall setup   181.38 ps     248.09 ps     ``rst_n`` reaches tile 3 151 ps later
+arc, shift, SS                                     through nine buffers along the top band
+                                                   (six before), and the top's clock came
+                                                   forward (views run 3)
+skew across, ``clk``   73.3 ps       92.9 ps       the delay line ahead of the top's tap took
+                                                   one buffer instead of three, so the top's
+                                                   mean arrival sits 24 ps ahead of the tiles';
+                                                   no spare flop at either end (clock run 1)
+flat shift setup, SS   +146.2 ps     +96.5 ps      the same ``rst_n`` path to tile 3's reset
+                                                   register; not a scan path, not the spare
+                                                   stitching (shift run 3)
+=====================  ============  ============  ==========================================
+
+1.3 Status
+----------
+
+Release 1.3.1 is not signed off, for the reason given for release 1.3
+(section 2.6): both cluster levels end in SIGNOFF OPEN on the drop tool
+item. That item was run again on the fix level (``--only ir``, 711 s) and
+reads as before, 3.50% (VDD) and 4.33% (VSS) inside tile 0, so its rows
+stay. The hand-off passes ``make handoff-check`` (24 of 24 comparisons, 24
+of 24 budgets, delivered SDC within 0.000 ps) and ``make
+handoff-check-fault`` (five fault cases caught), and the grade's target
+checks pass on the base and the fix (hand-off run 3). The skew across the
+grade's cluster stands as an open item within its limit (integration notes,
+section 13).
+
+2. Release 1.3
+==============
+
+2.1 Change
 ----------
 
 Release 1.3 brings the grade's cluster to revision 3 of the register map.
@@ -41,9 +107,9 @@ M4 (cluster plan, section 10). The 1.15 GHz product (``irc_cluster_eco1``)
 keeps revision 2, and the grade's tile ``irc_tile_1250`` is not changed.
 The release is named by commit b5288e3, whose layouts sign-off run 10
 built. It is not signed off, because both cluster levels end in SIGNOFF
-OPEN on the drop tool item (section 1.6).
+OPEN on the drop tool item (section 2.6).
 
-1.2 Build
+2.2 Build
 ---------
 
 The fix's RTL is a patch applied after the release 1.1 patches, and the
@@ -68,7 +134,7 @@ level in 657 s, with the DEF files of release 1.1 and of the grade's tile
 identical to sign-off runs 8 and 9, and those of the base and the fix
 identical to the build of fix run 1.
 
-1.3 Spare cells
+2.3 Spare cells
 ---------------
 
 The base holds 117 spare groups of 14 LVT cells on a 20 um grid over the
@@ -95,7 +161,7 @@ The spare groups are highlighted on the rebuilt base below.
 
    ``irc_cluster_1250`` with its 117 spare groups highlighted (spare run 1)
 
-1.4 Fix level
+2.4 Fix level
 -------------
 
 The fix takes 21 spares in 8 groups. Seven NOR4 gates read 28 count bits on
@@ -138,7 +204,7 @@ nets it routes highlighted.
    ``irc_cluster_1250_eco2`` around the fix, its spares and rerouted nets
    highlighted (fix run 1)
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The figures of release 1.3 are listed below beside release 1.2. The
@@ -226,7 +292,7 @@ saturation, so the saturating hold is reached only by the directed run. CI's
 gate of the fix (``make ci-eco2-gate``) passes with the placement legal, no
 open net and no router DRC violation.
 
-1.6 Status
+2.6 Status
 ----------
 
 Release 1.3 is not signed off. In sign-off run 10 the grade's tile ends in
@@ -246,10 +312,10 @@ agrees within 0.79 ps. The hand-off's fault cases, run alone after that
 failure, caught all four faults (sign-off run 10). The open items are listed in the integration
 notes, section 13.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 (commit cffef20, sign-off run 9) adds a 1.25 GHz speed grade for
@@ -261,7 +327,7 @@ order and bumps, so it drops into the same site. The release also delivers
 timing views of each mode for every delivered level. The levels of release
 1.1 are unchanged.
 
-2.2 Build
+3.2 Build
 ---------
 
 The grade is built from the released RTL, model and bench and the ECO's
@@ -274,7 +340,7 @@ insertion, skew, macro clocks, SLVT share, the withdrawn macro, the
 four-state reset, scan shift through all 36 chains, flat timing in both
 modes, the top's drop and the ``CYCLES`` proof. ``make handoff`` delivers the
 grade's views in ``build/handoff/irc_tile_1250/`` and
-``build/handoff/irc_cluster_1250/``, named as in release 1.1 (section 3.4),
+``build/handoff/irc_cluster_1250/``, named as in release 1.1 (section 4.4),
 and the manifest names each file's build level and grade.
 
 Sign-off run 9 judged the grade's levels on a clean clone of commit 6682879
@@ -285,9 +351,9 @@ and hand-off checks pass on these layouts.
 
 ``irc_tile_1250`` ends in SIGNOFF PASS. ``irc_cluster_1250`` ends in SIGNOFF
 OPEN with every check passed but the static drop, the tool item of release
-1.1 at the grade's power (section 3.5).
+1.1 at the grade's power (section 4.5).
 
-2.3 Timing
+3.3 Timing
 ----------
 
 Each path class of the grade against 800 ps is listed in the cluster plan
@@ -307,7 +373,7 @@ The placed layouts of the grade are shown below.
 
    ``irc_tile_1250`` as placed
 
-2.4 Power
+3.4 Power
 ---------
 
 At 1.25 GHz the tile draws 160.0 mW in the sign-off command's workload
@@ -317,7 +383,7 @@ it draws 160.0 - 130.5 + 20 x 3 = 89.5 mW. The cluster draws 706.4 mW in
 sign-off and 410.4 mW on the specification's figures (sign-off run 9, cluster
 plan, section 9.6).
 
-2.5 Closed items
+3.5 Closed items
 ----------------
 
 The optimistic reset arcs through the cluster's view in shift mode, an open
@@ -331,10 +397,10 @@ as it must on a counter with its carry cut at bit 20 and on seven other
 faults. It covers the register file's counter and its read, not the ring's
 response path, and takes the busy signal as given.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 (commit 2e046bf, sign-off run 8) adds the read-only ``CYCLES``
@@ -343,7 +409,7 @@ and reads ``ID`` as revision 2 (0x49524302). The change is an ECO on the
 routed cluster of release 1.0.1, as the level ``irc_cluster_eco1`` (cluster
 plan, section 8). The tile is unchanged.
 
-3.2 Build
+4.2 Build
 ---------
 
 The release contains the frozen RTL, its testbenches and reference model, the
@@ -366,7 +432,7 @@ Sign-off run 8 judged a build from an empty build folder whose inputs equal
 those of commit 2e046bf, and the CI run of that commit from a clean checkout
 built identical DEF files. Later commits change only documents and run
 records. The tile ends in SIGNOFF PASS, and the released cluster and the ECO
-level end in SIGNOFF OPEN on the static drop alone (section 3.5).
+level end in SIGNOFF OPEN on the static drop alone (section 4.5).
 
 The ECO's cells are highlighted on the finished cluster below. All of them
 lie in the band west of the stores, beside the register file.
@@ -376,11 +442,11 @@ lie in the band west of the stores, beside the register file.
 
    ``irc_cluster_eco1`` with the ECO's cells highlighted
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The ECO level changes the cluster's figures as listed below. The tile keeps
-its release 1.0.1 figures (section 4.2).
+its release 1.0.1 figures (section 5.2).
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +528,7 @@ its release 1.0.1 figures (section 4.2).
      - ECO netlist against the patched RTL, 10 s
      - ``make equiv-irc_cluster_eco1``
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 The delivered views of each level are listed below.
@@ -503,7 +569,7 @@ as the level does, where its func view gives +767.80 ps (views run 2). The
 integration notes give the pins, the clock contract, the budgets, resets,
 scan, power and the register map.
 
-3.5 Static drop
+4.5 Static drop
 ---------------
 
 The static drop at the cluster stands in ``signoff/pending`` as a tool item
@@ -519,10 +585,10 @@ arrays under the cluster's M7 straps take it. It reads 1.21% and 1.36% at
 1.15 GHz and 1.40% and 1.46% at 1.25 GHz against the top's 2% share, and
 with the pins left whole it gives the command's figures.
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.0.1 (commit e12684d, sign-off run 6) delivers SDC files that stand
@@ -538,7 +604,7 @@ fault script, so e12684d builds the same layouts and is the first commit
 whose hand-off checks and fault run pass on them. The documents and run
 records of later commits describe these layouts.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The targets of the specification and the measured results of release 1.0.1
@@ -631,7 +697,7 @@ are listed below. Release 1.1 keeps the tile figures.
    * - Power
      - (estimate)
      - 672.4 mW in the workload, tiles 152.3 mW each; 400.8 mW on the
-       specification's SRAM figures alone (section 4.3)
+       specification's SRAM figures alone (section 5.3)
      - sign-off run 6
    * - Macros
      - 84, no 256x64
@@ -654,7 +720,7 @@ are listed below. Release 1.1 keeps the tile figures.
      - tile 29/30, 20/20; cluster 28/30, 19/20
      - sign-off run 6
 
-4.3 Power
+5.3 Power
 ---------
 
 The sign-off command's power and drop figures are conservative. Its power
@@ -666,7 +732,7 @@ specification's figures alone a tile draws 152.3 - 124.7 + 20 x 3 = 87.6 mW,
 and the cluster 672.4 - 4 x 152.3 - 40.9 + 4 x 87.6 + 4 x 7 = 400.8 mW
 (sign-off run 6, cluster plan, section 6).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 (commit 7772b08, sign-off run 5) is the first release. Both

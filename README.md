@@ -14,20 +14,21 @@ residual max-norm. Panels enter on a 256-bit stream, results leave on a
 
 ## Status
 
-Release 1.3 is the current release. It brings the 1.25 GHz grade's cluster
-to revision 3 of the register map with a metal-only fix,
-`irc_cluster_1250_eco2`, on a rebuild of `irc_cluster_1250` that holds 117
-spare cell groups (1,638 cells) in its top band. The fix stops `CYCLES` at
-0xFFFFFFFF until the next accepted `OP` write or core reset and reads `ID` as
-revision 3 (0x49524303). It wires 21 spares of 8 groups and reroutes 64 nets,
-so seven masks (M1 to M4, V1 to V3) change and no cell is added, removed,
-moved or resized. The grade's tile `irc_tile_1250` is unchanged, and the
-1.15 GHz product keeps release 1.1 (`irc_cluster_eco1`, revision 2). Every
-level is built at full size and routed to GDS with no router or DRC
-violation: four tiles of 227 x 127.71 um and a cluster of 478 x 367.42 um
-(1.301:1), 84 macros, and 340,616 cells in the finished layout over all
-levels of the fix (sign-off run 10), against 335,814 at 1.15 GHz (sign-off
-run 8).
+Release 1.3.1 is the current release. It delivers the layouts of release
+1.3 unchanged, with a hand-off whose own checks pass. Release 1.3 brought
+the 1.25 GHz grade's cluster to revision 3 of the register map with a
+metal-only fix, `irc_cluster_1250_eco2`, on a rebuild of `irc_cluster_1250`
+that holds 117 spare cell groups (1,638 cells) in its top band. The fix
+stops `CYCLES` at 0xFFFFFFFF until the next accepted `OP` write or core
+reset and reads `ID` as revision 3 (0x49524303). It wires 21 spares of 8
+groups and reroutes 64 nets, so seven masks (M1 to M4, V1 to V3) change and
+no cell is added, removed, moved or resized. The grade's tile
+`irc_tile_1250` is unchanged, and the 1.15 GHz product keeps release 1.1
+(`irc_cluster_eco1`, revision 2). Every level is built at full size and
+routed to GDS with no router or DRC violation: four tiles of 227 x
+127.71 um and a cluster of 478 x 367.42 um (1.301:1), 84 macros, and
+340,616 cells in the finished layout over all levels of the fix (sign-off
+run 10), against 335,814 at 1.15 GHz (sign-off run 8).
 
 - The tiles are **signed off**. `irc_tile_1250` ends in SIGNOFF PASS again in
   sign-off run 10, and `irc_tile` in sign-off run 8.
@@ -37,10 +38,11 @@ run 8).
   release 1.2 cluster (sign-off run 9). The drop is a tool item, listed under
   the open items below, and the own drop check passes on every cluster
   layout.
-- The hand-off of release 1.3 does not pass its checks. The grade's cluster
-  is delivered from the fix, and its shift views give the `rst_n` setup arcs
-  up to 26.67 ps longer than the level does, so 3 of the 24 view comparisons
-  fail (sign-off run 10). Every port budget is met through the views.
+- The hand-off passes its checks. The views of every delivered level agree
+  with their levels within 1.11 ps, every port budget is met through them,
+  and the check's five fault cases are caught (hand-off run 3). Release 1.3
+  had failed 3 of 24 view comparisons on `rst_n`: the views were right, and
+  the check had compared them with the wrong end (views run 3).
 
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) give each
 release's changes, build and figures. Figures that rest on the typical-only
@@ -57,6 +59,7 @@ Each release is named by the commit whose layouts its sign-off run built.
 | 1.1 | 2e046bf | `CYCLES` register at 0x18 and `ID` revision 2, an ECO on the routed cluster of 1.0.1 (level `irc_cluster_eco1`); tile unchanged | sign-off run 8 |
 | 1.2 | cffef20 | 1.25 GHz speed grade of release 1.1's function (levels `irc_tile_1250` and `irc_cluster_1250`); timing views of each mode for every delivered level; release 1.1's levels unchanged | sign-off run 9 (grade), run 8 (1.1) |
 | 1.3 | b5288e3 | `irc_cluster_1250` rebuilt with 117 spare cell groups in its base layers; metal-only fix `irc_cluster_1250_eco2` on it (`CYCLES` stops at all ones, `ID` revision 3); `irc_tile_1250` unchanged | sign-off run 10 |
+| 1.3.1 | 20e9329 | hand-off only: the view check compares the `rst_n` arcs at the right end, so the release 1.3 views pass it unchanged; the grade's clock check reports functional skew and the spare flops' clock; layouts of release 1.3, DEF files identical | hand-off run 3 (layouts: sign-off run 10) |
 
 ## Targets and results
 
@@ -71,9 +74,9 @@ fix level `irc_cluster_1250_eco2`.
 | Core clock, setup SS with 5% OCV / hold FF | 869.5 ps; 800 ps for the grade | tile +20.7 / +4.1 ps; cluster +19.2 / +8.1 ps (worst path: the `CYCLES` incrementer) | tile +25.7 / +4.0 ps; cluster +18.9 / +6.6 ps | +30.5 / +7.4 ps (worst path: the update adder; base the same) | sign-off runs 8, 9 and 10 |
 | Shift mode, setup SS / hold FF | 100 MHz, 3.0 ns port budgets | tile +6.00 ns / +4.1 ps; cluster +131.9 / +8.1 ps | not recorded at the level (flat figures below) | +139.8 / +7.4 ps (base +139.9 / +7.4 ps) | sign-off runs 6, 8 and 10 |
 | Flat timing, func SS / FF; shift SS / FF | 0 | +6.3 / +6.1; +125.5 / +6.1 ps | +18.5 / +6.1; +146.2 / +6.1 ps | +16.8 / +6.1; +96.4 / +6.1 ps (base +19.5 / +6.1; +96.5 / +6.1 ps) | target checks of runs 8, 9 and 10 |
-| Port budgets through the timing views | every arc, SS, TT and FF, both modes | tile +5.02 ps (`scan_in[5]` hold, SS); cluster +10.84 ps (`pnl_data[24]` hold, FF) | tile +4.46 ps (`bc_data[35]` hold, SS); cluster +8.98 ps (`pnl_data[232]` hold, FF) | cluster +10.19 ps (`pnl_data[243]` hold, FF); the shift views fail their comparison with the level on `rst_n` (open) | hand-off checks of runs 6, 8, 9 and 10; views runs 1 and 2 |
+| Port budgets through the timing views | every arc, SS, TT and FF, both modes | tile +5.02 ps (`scan_in[5]` hold, SS); cluster +10.84 ps (`pnl_data[24]` hold, FF) | tile +4.46 ps (`bc_data[35]` hold, SS); cluster +8.98 ps (`pnl_data[232]` hold, FF) | cluster +10.19 ps (`pnl_data[243]` hold, FF); views within 0.79 ps of the level, `rst_n` included (release 1.3.1) | hand-off checks of runs 6, 8, 9 and 10 and hand-off run 3; views runs 1 to 3 |
 | Insertion delay | 650 ps | 534.4 ps flat (tile alone 272.8 ps) | 555.7 ps flat | 534.7 ps flat | target checks of runs 6, 8, 9 and 10 |
-| Skew | 60 ps in a tile, 120 ps across | 34.1 / 70.2 ps | 48.5 / 73.3 ps | 48.5 / 92.7 ps (base 48.5 / 92.9 ps) | target checks of runs 6, 8, 9 and 10 |
+| Skew | 60 ps in a tile, 120 ps across | 34.1 / 70.2 ps | 48.5 / 73.3 ps | 48.5 / 92.7 ps (base 48.5 / 92.9 ps), the same over functional sinks alone; spare flops 470.4 to 515.7 ps | target checks of runs 6, 8, 9 and 10; clock run 1 |
 | Macro clocks ahead of their registers | 0 to 40 ps | 4.8 to 26.7 ps, all 84 macros | 0.2 to 39.7 ps | 0.2 to 39.7 ps | target checks of runs 6, 8, 9 and 10 |
 | SLVT share | at most 28% | tile 3.0%, top 7.7% | tile 5.0%, top 8.8% | tile 5.0%, top 8.2% | target checks of runs 6, 8, 9 and 10 |
 | Tile utilization | 63% | 62.8% (62.3% placed) | 63.0% (63.01% unrounded; 62.4% placed) | 63.0% (tile of release 1.2) | target checks of runs 6, 9 and 10 |
@@ -112,7 +115,13 @@ spares and the fix of release 1.3 are recorded in
 [runs/spares_1_base.rst](runs/spares_1_base.rst) and
 [runs/eco2_1_timing.rst](runs/eco2_1_timing.rst), and the saturation of
 `CYCLES` in
-[runs/saturation_1_directed.rst](runs/saturation_1_directed.rst).
+[runs/saturation_1_directed.rst](runs/saturation_1_directed.rst). Release
+1.3.1's hand-off is recorded in
+[runs/handoff_3_release.rst](runs/handoff_3_release.rst), the trace of the
+views' `rst_n` arcs in [runs/views_3_bound.rst](runs/views_3_bound.rst), the
+skew of the spare base in [runs/clock_1_skew.rst](runs/clock_1_skew.rst) and
+its flat shift path in
+[runs/shift_3_reset_path.rst](runs/shift_3_reset_path.rst).
 
 ## Open items
 
@@ -123,7 +132,7 @@ The known open items are listed below.
 | Cluster static drop (tool item), released cluster, ECO level, grade, spare base and fix | 4.12% VSS, 3.33% VDD in the sign-off model at 1.15 GHz, 4.33% and 3.50% at 1.25 GHz; own check 1.36% and 1.21%, 1.46% and 1.40% in release 1.2, and 1.57% and 1.50% in release 1.3 | the sign-off command takes a hardened tile's current at its whole supply pins |
 | Grade tile utilization | 63.01% of the released outline in the finished layout (63.0% as the check rounds it; 62.4% placed) | setup repair at 800 ps; five attempts to lower it are in grade run 2 |
 | No spare cells in the grade tile | `irc_tile_1250` has none | its outline is at the 63% utilization target, so a fix inside a tile takes the all-layer route of release 1.1 |
-| Shift views of the fix level | `rst_n` setup arcs 26.67, 20.06 and 15.31 ps longer than the level at SS, TT and FF (5 ps allowed); every other arc within 0.79 ps | not yet investigated; the views are pessimistic on these arcs; the hand-off's fault cases, run alone after the failing check, caught all four faults |
+| Skew across the grade's cluster | 92.9 ps at the spare base and 92.7 ps at the fix (limit 120 ps), against 73.3 ps in release 1.2; set by functional sinks (earliest an update adder register at 441.8 ps, latest a tile 0 register at 534.7 ps) | the delay line ahead of the top's tap took one buffer instead of three, so the top's mean clock arrival came 24 ps ahead of the tiles'; a next base would step the line by the registers' mean, end it with a finer step and aim at the routed offset (clock run 1) |
 | `CYCLES` saturation | reached from presets of the counter only; no mutant of the new condition in the sign-off command's draw | no run counts 2^32 cycles, so the directed run (saturation run 1) and its 11 own mutants stand for it, and the stop at all ones is proved on the RTL |
 | Result queue's last-flag mutant | survives in the cluster's draw | believed equivalent for the reason in the plan (section 7.2); its proof did not decide within the time box |
 | SRAM figures | 3 and 7 mW, typical views | the memory release gives estimates only; power, drop and macro timing rest on them |
