@@ -300,7 +300,10 @@ names its test or run and, where it has run, what it gave.
        (``make checks-grade``). The base reached its clock tree with every
        spare flop among the sinks (spare run 1). ``make checks-grade`` passes
        on the base with 534.7 ps of insertion and 92.9 ps of skew across the
-       cluster, within 650 and 120 ps (sign-off run 10).
+       cluster, within 650 and 120 ps (sign-off run 10). No spare flop sets
+       either end of the skew: the spare flops are clocked at 470.4 to
+       515.7 ps, inside the functional sinks' 441.8 to 534.7 ps (clock
+       run 1).
    * - S3
      - Every register has only a QN output. Four-input ANDs on the QN pins
        assert all ones at a count of 0, so the counter never leaves 0 and
