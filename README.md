@@ -187,11 +187,11 @@ RTL, its stage on the grade's cluster that CI routed, and that stage's gate,
 slack check, early run and equivalence check. Each step prints its log,
 result and time, and a summary ends the run. Results are in `build/ci/`.
 
-The last clean run (CI run 3), of commit 109d027 from a clean clone with an
-empty HOME, passed every one of its 35 steps in 24 minutes 51 seconds
-(1,491 s, with the target checks of sign-off run 10 and the start of its
-hand-off running beside it), against the 30 minute aim. The longest steps were the function
-checks of the fix level, the cluster and the ECO level (757, 741 and 737 s).
+The last clean run (CI run 4), of commit 452ffef from a clean clone with an
+empty HOME, passed every one of its 35 steps in 26 minutes 42 seconds
+(1,602 s of wall time in the summary), against the 30 minute aim. The
+longest steps were the function checks of the fix level, the cluster and
+the ECO level (704, 695 and 686 s).
 [runs/ci_1_time.rst](runs/ci_1_time.rst) has the earlier breakdown.
 
 `make signoff` rebuilds both levels, the ECO, the grade and the fix and runs
