@@ -54,6 +54,34 @@ End (fall)                            Arrival  Capture  Margin   Check    Slack
 All figures are in ps. The rise ends are alike: ``u_tile3/rst_n`` 263.13 ps,
 ``results_done`` 245.77 ps.
 
+The path that sets the fall arc, at SS, on both sides (cell, its output
+net, arrival at the output in ps)::
+
+   rst_n (port)                     rst_n             0.00
+   rebuffer191     BUFx3_SL         net191           18.70
+   rebuffer5312    BUFx3_SL         net5312          41.23
+   rebuffer190     BUFx16f_SL       net190           64.03
+   load_slew6073   BUFx3_SL         net6073         106.12
+   _37327_         NAND2x1_SL       _10421_         125.42   reset bypass
+   _37328_         AND2x4_SL        _10422_         152.85   reset bypass
+   _37329_         INVx2_L          _10423_         181.87   reset bypass
+   rebuffer3630    BUFx6f_L         net3630         224.57   fanout 27
+   rebuffer3631    BUFx3_SL         net3631         267.24   fanout 9
+   load_slew13235  BUFx3_L          net12907        316.86
+   rebuffer3635    BUFx2_L          net3635         372.59   fanout 3
+   load_slew13514  BUFx3_L          net13186        418.07   fanout 3
+   rebuffer3637    BUFx3_L          net3637         463.10   fanout 5
+   load_slew13666  BUFx3_L          net13338        507.25   fanout 11
+   rebuffer3636    BUFx3_R          net3636         563.63   fanout 2
+   load_slew13817  BUFx2_L          net13489        616.14
+   u_tile3/rst_n   tile pin                         621.90
+   tile setup arc at u_tile3/clk (tile shift view)  -141.39
+   u_tile3/clk arrival                              232.42
+
+The capture side is the tile's clock pin, reached through the cluster's clock
+trunk at 232.42 ps; the tile view's setup arc of
+-141.39 ps holds the tile's own data and clock paths behind the pin.
+
 Cause
 -----
 
