@@ -82,9 +82,11 @@ flat shift setup, SS   +146.2 ps     +96.5 ps      the same ``rst_n`` path to ti
 
 Release 1.3.1 is not signed off, for the reason given for release 1.3
 (section 2.6): both cluster levels end in SIGNOFF OPEN on the drop tool
-item. That item was run again on the fix level (``--only ir``, 711 s) and
-reads as before, 3.50% (VDD) and 4.33% (VSS) inside tile 0, so its rows
-stay. The hand-off passes ``make handoff-check`` (24 of 24 comparisons, 24
+item. That item was run again at every cluster level (``--only ir``) and
+reads as before, 3.50% (VDD) and 4.33% (VSS) inside tile 0 at 1.25 GHz and
+3.33% and 4.12% at 1.15 GHz, so its rows stay. The released tile's whole
+sign-off run, made first for those runs, ends in SIGNOFF PASS with the
+figures of sign-off run 8 (hand-off run 3). The hand-off passes ``make handoff-check`` (24 of 24 comparisons, 24
 of 24 budgets, delivered SDC within 0.000 ps) and ``make
 handoff-check-fault`` (five fault cases caught), and the grade's target
 checks pass on the base and the fix (hand-off run 3). The skew across the

@@ -92,19 +92,39 @@ top drop (own check)        1.50% / 1.57%                   1.50% / 1.57%
 Drop tool item
 --------------
 
-The sign-off command's drop check was run again on the fix level alone
-(``signoff run signoff/irc_cluster_1250_eco2.toml --only ir``, 711 s, on
-the build of this session, whose DEF files are the same). It reads as in
-sign-off run 10, so the two ``tool:`` rows stay::
+The sign-off command's drop check was run again alone (``signoff run
+signoff/LEVEL.toml --only ir``) at every cluster level, on the build of this
+session, whose DEF files are the same. It reads as before, so the four
+``tool:`` rows stay:
 
-   OPEN  ir           0 of 2 items passed, 711 s
-         fail drop/VDD: 3.4969 % (at most 2), 24.5 mV at u_tile0 (35.211, 96.56) [open: tool: ...]
-         fail drop/VSS: 4.3256 % (at most 2), 30.3 mV at u_tile0 (44.154, 85.623) [open: tool: ...]
+==========================  ======  ==================  =================
+Level                       Time    VDD                 VSS
+==========================  ======  ==================  =================
+``irc_cluster_1250_eco2``   711 s   3.4969%, 24.5 mV    4.3256%, 30.3 mV
+``irc_cluster_1250``        681 s   3.4969%, 24.5 mV    4.3256%, 30.3 mV
+``irc_cluster_eco1``        765 s   3.327%, 23.3 mV     4.1154%, 28.8 mV
+``irc_cluster``             761 s   3.3269%, 23.3 mV    4.1153%, 28.8 mV
+==========================  ======  ==================  =================
+
+Each worst point lies inside tile 0, at (35.211, 96.56) for VDD and
+(44.154, 85.623) for VSS. The two 1.15 GHz levels read each tile's power
+from the tile's own whole run, so the released tile's run was made first
+(``signoff run signoff/irc_tile.toml -j 6``, 1,335 s): SIGNOFF PASS, 29
+passed, setup +20.7 ps at SS, hold +4.1 ps at FF, 152.3 mW, drop 0.90%, the
+figures of sign-off run 8.
+
+A first try of ``irc_cluster_eco1``, made before that tile run existed in
+this build folder, passed with 1.0733% and 1.1683% at a top clock buffer
+(``clkbuf_0_clk_top_1_out``), and said that nothing failed under its
+pending row. Without the tile's run the check counted no tile current, and
+said so in no line of the command's printed output. That try is not a result: the row stays,
+and the figures above, with the tile's run in place, stand. A whole run is
+not exposed to this, since its ``levels`` check needs the tile's run to say
+PASS.
 
 Not run
 -------
 
 * No whole sign-off run, since no layout changed. The sign-off figures of
   release 1.3.1 are those of sign-off run 10.
-* The sign-off command's drop check was not run again on the base level or
-  on the released cluster levels.
+* The drop figures of the try without the tile's run were not used.

@@ -47,5 +47,5 @@ ci_3,all,2026-12-23,ci,,,,,,,,,CI with the fix level from a clean clone of 109d0
 views_3,irc_cluster_1250_eco2,2026-12-23,handoff,,,,,,,,,rst_n arcs of the fix's shift views traced: view and level give the same ends and figures (775 rise and 773 fall ends at SS); the largest check value is tile 3's rst_n pin (248.09 ps fall; capture 232.42 ps at the tile clock pin) whose slack under the -ignore_clock_latency bound is large so the check's five least-slack ends missed it and compared results_done (221.42 ps); check fixed to rank bound ends by check value too; handoff-check 24 of 24 comparisons and 24 of 24 budgets with every rst_n row 0.00 ps apart; new fault case caught; layouts and views unchanged
 clock_1,irc_cluster_1250,2026-12-23,checks,,,,,,,,,skew across the spare base traced: earliest sink u_update.g_adder[1].u_add.c3_total[13] at 441.8 ps and latest u_tile0/u_resid0.addend[5] at 534.7 ps (run 9: g_adder[0] sum[0] 482.4 and top x_write_data[204] 555.7); no spare flop at either end (113 on clk at 470.4 to 515.7 ps); the top's tap delay line took one buffer instead of three so the top's mean came 24 ps ahead of the tiles' (run 9 2.8 behind); functional skew 92.9 ps now reported beside the skew over every sink
 shift_3,irc_cluster_1250,2026-12-23,checks,96.5,0.0,,,,,,,flat shift slack traced: rst_n through the reset bypass to tile 3's reset register; nine buffers along the top band take 450.3 of its 680.2 ps (run 9: six buffers 308.4 ps and the worst end a top register at +146.2 ps); not a scan path and not caused by the spare stitching; meets its 800 ps bound so no change
-handoff_3,all,2026-12-23,handoff,,,,,,,,,release 1.3.1 from a clean clone of 20e9329 with an empty build folder: make 839 s; every level's DEF identical to sign-off run 10; make handoff handoff-check handoff-check-fault 2044 s with 24 of 24 comparisons and 24 of 24 budgets and 5 fault cases caught; checks-grade 21 of 21 and checks-grade-eco2 20 of 20 PASS with the figures of run 10; ir of the fix run again alone (3.50/4.33%, rows stay); no whole sign-off since no layout changed
+handoff_3,all,2026-12-23,handoff,,,,,,,,,release 1.3.1 from a clean clone of 20e9329 with an empty build folder: make 839 s; every level's DEF identical to sign-off run 10; make handoff handoff-check handoff-check-fault 2044 s with 24 of 24 comparisons and 24 of 24 budgets and 5 fault cases caught; checks-grade 21 of 21 and checks-grade-eco2 20 of 20 PASS with the figures of run 10; ir run again alone at all four cluster levels (3.50/4.33% at 1.25 GHz and 3.33/4.12% at 1.15 GHz; rows stay) after a whole irc_tile run (SIGNOFF PASS in 1335 s); a first eco1 try without the tile run passed at 1.07/1.17% with no tile current and is not used; no whole sign-off since no layout changed
 ci_4,all,2026-12-23,ci,,,,,,,,,CI of release 1.3.1 from a clean clone of 452ffef with an empty HOME: 35 of 35 steps PASS in 1602 s of wall time (26 min 42 s with the package step); longest step the fix level's function checks (704 s)
