@@ -31,7 +31,8 @@ routed to GDS with no router or DRC violation: four tiles of 227 x
 run 10), against 335,814 at 1.15 GHz (sign-off run 8).
 
 - The tiles are **signed off**. `irc_tile_1250` ends in SIGNOFF PASS again in
-  sign-off run 10, and `irc_tile` in sign-off run 8.
+  sign-off run 10, and `irc_tile` in sign-off run 8 and again, with the
+  same figures, in hand-off run 3.
 - No cluster is **signed off**. The whole runs of the spare base and the fix
   (sign-off run 10) end in SIGNOFF OPEN with every check passed but the
   static drop, as do those of `irc_cluster_eco1` (sign-off run 8) and the
