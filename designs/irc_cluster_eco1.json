@@ -4,7 +4,7 @@
     "build/irc_cluster_eco1/src/rtl/irc_pkg.sv",
     "rtl/irc_bcast.sv",
     "rtl/irc_clock_gate.sv",
-    "rtl/irc_cluster.sv",
+    "build/irc_cluster_eco1/src/rtl/irc_cluster.sv",
     "rtl/irc_ctrl.sv",
     "rtl/irc_dot32.sv",
     "rtl/irc_dot32_csa.sv",
@@ -80,7 +80,10 @@
       "+test=reset",
       "+test=ring",
       "+test=panel",
-      "+test=cycles"
+      "+test=cycles",
+      "+test=pulse_write",
+      "+test=reset_edge",
+      "+test=pulse_read"
     ]
   },
   "spec": "doc/interface.rst",
@@ -94,7 +97,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/irc_cluster_func.sdc"
+      "constraints/irc_cluster_eco1_func.sdc"
     ]
   },
   "goal": {

@@ -10,7 +10,9 @@ ECO_LEVEL    = irc_cluster_eco1
 ECO_TOP      = irc_cluster
 ECO_DIR      = $(BUILD)/$(ECO_LEVEL)
 ECO_SRC      = $(ECO_DIR)/src
-ECO_PATCHES  = $(sort $(wildcard eco/$(ECO_LEVEL)/*.patch))
+# The reset handshake patches follow the release 1.1 patches. The grade's
+# cluster is built from these sources too, so it carries both.
+ECO_PATCHES  = $(sort $(wildcard eco/$(ECO_LEVEL)/*.patch)) $(sort $(wildcard eco/reset_handshake/*.patch))
 ECO_START    = $(BUILD)/irc_cluster/6_final.odb
 ECO_SCRIPTS  = $(COMMON_TCL) $(level_scripts_irc_cluster) flow/irc_cluster/setup.tcl \
                 flow/$(ECO_LEVEL)/eco.tcl scripts/eco/netlist_patch.py
@@ -177,7 +179,7 @@ checks-scan-flat-$(ECO_LEVEL):
 	$(call simulation_check,scan_flat_eco,check-scan-shift SCAN_NETLIST="$(TILE_NETLIST) $(ECO_NETLIST)" SCAN_TOP=$(ECO_TOP) SCAN_NAME=$(ECO_LEVEL)_flat)
 
 checks-flat-$(ECO_LEVEL):
-	$(call simulation_check,flat_eco,flat-timing FLAT_CLUSTER_NETLIST=$(ECO_NETLIST) FLAT_CLUSTER_SPEF=$(ECO_SPEF) FLAT_DIR=build/flat_eco)
+	$(call simulation_check,flat_eco,flat-timing FLAT_CLUSTER_NETLIST=$(ECO_NETLIST) FLAT_CLUSTER_SPEF=$(ECO_SPEF) FLAT_DIR=build/flat_eco FLAT_LEVEL=$(ECO_LEVEL))
 
 checks-no-256x64-$(ECO_LEVEL):
 	@$(MAKE) --no-print-directory checks-no-256x64 CLUSTER_NETLIST=$(ECO_NETLIST) \

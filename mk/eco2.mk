@@ -13,7 +13,8 @@ ECO2_SRC     = $(ECO2_DIR)/src
 level_setup_$(ECO2_LEVEL) = $(level_setup_$(ECO2_BASE))
 design_$(ECO2_LEVEL)      = $(design_$(ECO2_BASE))
 tile_level_$(ECO2_LEVEL)  = $(tile_level_$(ECO2_BASE))
-ECO2_PATCHES = $(sort $(wildcard eco/irc_cluster_eco1/*.patch)) $(sort $(wildcard eco/$(ECO2_LEVEL)/*.patch))
+ECO2_PATCHES = $(sort $(wildcard eco/irc_cluster_eco1/*.patch)) $(sort $(wildcard eco/reset_handshake/*.patch)) \
+  $(sort $(wildcard eco/$(ECO2_LEVEL)/*.patch))
 
 .PHONY: eco2 eco2-sources eco2-map eco2-final eco2-abstract
 
@@ -23,7 +24,8 @@ eco2: synth-$(ECO2_LEVEL) eco2-final eco2-abstract eco2-pictures
 # Patched sources
 # ============================================================================
 # The released RTL, bench and model are copied and patched with the release
-# 1.1 patches and then with the fix's own, in that order. The test cases are
+# 1.1 patches, the reset handshake patches and then the fix's own, in that
+# order. The test cases are
 # generated again by the patched model.
 ECO2_SOURCE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) $(ECO2_PATCHES)
 

@@ -39,7 +39,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
        count_idle = response_cycle;
      if (head == 16'h4013 && rhead === 16'hC013) begin
        load_target       = wdata[1:0];
-@@ -518,6 +520,10 @@
+@@ -525,6 +527,10 @@
  
    logic [1:0] race_outcome = 0;
  
@@ -50,7 +50,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
    task automatic clk_wait(input int count);
      repeat (count) @(posedge clk);
    endtask
-@@ -681,6 +687,156 @@
+@@ -688,6 +694,156 @@
      end
    endtask
  
@@ -207,7 +207,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
    // Access with more than one allowed outcome. Bit 0 of the allow mask
    // stands for no response, bit 1 for a normal and bit 2 for an error response.
    task automatic race_access(input logic [31:0] args [10], input int mode);
-@@ -693,6 +849,10 @@
+@@ -700,6 +856,10 @@
      want_head = args[3][15:0];
      want_mask = {args[6][15:0], args[7][15:0]};
      operation_write(args[0][15:0]);
@@ -218,7 +218,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
      ring_push(RING_FLIT, 1'b1, args[0][15:0]);
      ring_push(RING_FLIT, 1'b0, args[1][15:0]);
      if (mode == 1)
-@@ -721,6 +881,8 @@
+@@ -728,6 +888,8 @@
        expect_abort <= 1'b0;
      end
      ring_response(120, found, head, data);
@@ -227,7 +227,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
      if (mode == 2 || mode == 3) begin
        count_state       = COUNT_ZERO;
        load_target_known = 1'b0;
-@@ -742,6 +904,10 @@
+@@ -749,6 +911,10 @@
      end
      if (race_outcome != 3 && !args[8][race_outcome])
        fail($sformatf("race access %h: outcome %0d not allowed here", args[0][15:0], race_outcome));
@@ -238,7 +238,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
      $display("[%0d] race access %h: %s", cycle, args[0][15:0],
               race_outcome == 0 ? "no response" : race_outcome == 1 ? "completed" : "error");
    endtask
-@@ -798,7 +964,9 @@
+@@ -1069,7 +1235,9 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -249,7 +249,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
      if (fd == 0) begin
        $display("cannot open the script of %s", test_name);
        $display("BENCH FAIL");
-@@ -898,6 +1066,11 @@
+@@ -1169,6 +1337,11 @@
          stream_abort <= 1'b0;
          expect_abort <= 1'b0;
          race_access(args, 1);
@@ -261,7 +261,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
        end else if (command == "rchk" || command == "reither") begin
          ring_read(args[0][6:0], data);
          if (command == "rchk" && (data & args[3]) !== ((race_outcome == 1 ? args[1] : args[2]) & args[3]))
-@@ -907,10 +1080,22 @@
+@@ -1178,6 +1351,12 @@
              (data & args[3]) !== (args[2] & args[3]))
            fail($sformatf("line %0d: register %h reads %h, expected %h or %h", lineno, args[0][6:0], data,
                           args[1], args[2]));
@@ -273,6 +273,9 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
 +        race_error = 0;
        end else if (command == "race_op_tail") begin
          race_op_tail(args[0]);
+       end else if (command == "pulse_acc") begin
+@@ -1188,6 +1367,12 @@
+         pulse_operation(args[0]);
        end else if (command == "cyc") begin
          count_read(args[0], args[1], args[2]);
 +      end else if (command == "cpre") begin
