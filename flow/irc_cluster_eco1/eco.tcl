@@ -15,6 +15,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 apply_design_settings
 set_test_ports
+# The port handshakes are gated with the resets, whose bypass paths reach
+# them here with test_mode held at 1. Sign-off times these three pairs in
+# neither mode, so repair leaves them alone as well.
+set_false_path -from [get_ports rst_n] -to [get_ports {pnl_ready res_valid}]
+set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

@@ -62,6 +62,24 @@ proc eco_disconnect {name pin} {
   $iterm disconnect
 }
 
+# The port keeps its net for the new driver. The old driver and the port
+# net's other loads move to a net of their own.
+proc eco_split_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on port $name"
+  }
+  set net [$bterm getNet]
+  set inner [odb::dbNet_create $block "eco1_[string map {[ _ ] _} $name]_inner"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  eco_touch $net
+  eco_touch $inner
+}
+
 proc eco_cell {name master} {
   set inst [odb::dbInst_create [ord::get_db_block] [eco_find_master $master] $name]
   lappend ::eco_new_insts $inst
@@ -188,11 +206,16 @@ proc clock_new_registers {share} {
 
 # Each group of new registers goes into the chain of its clock reference,
 # just ahead of it, in name order, and takes that register's scan enable.
+# Registers without a scan twin, the reset synchronizers, stay out of the chains.
 proc stitch_new_registers {} {
   set groups [dict create]
   set anchors [dict create]
   foreach entry $::eco_new_registers {
     lassign $entry inst reference
+    if {[$inst findITerm SI] eq "NULL"} {
+      puts "ECO: [$inst getName] has no scan input and stays out of the chains"
+      continue
+    }
     dict lappend groups [$reference getName] $inst
     dict set anchors [$reference getName] $reference
   }

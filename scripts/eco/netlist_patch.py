@@ -7,13 +7,16 @@
 
 Compares the released and the patched synthesis register by register. An
 endpoint (a register's data input, a macro or block input, an output port)
-whose fan-in cone differs in structure, or that only the patched synthesis
+whose fan-in cone differs in function, or that only the patched synthesis
 has, is changed. The patch disconnects the changed endpoints in the routed
 netlist, removes the gates that are left without loads, and copies the
 patched synthesis' cones of the changed endpoints in under new names. Cone
 leaves (register outputs, ports, macro outputs) are joined to the routed
-netlist's own nets, found by register name. Exits 1 when a leaf or endpoint
-has no counterpart in the routed netlist.
+netlist's own nets, found by register name. A register that only the
+released synthesis has is removed, and its scan chain is closed over it. A
+changed output port keeps its net, whose other loads move to a net of their
+own. Exits 1 when a leaf or endpoint has no counterpart in the routed
+netlist.
 """
 
 import argparse
@@ -384,15 +387,24 @@ def main():
             changed.append(point)
         elif new_values.of(net) != old_values.of(old_points[point]):
             changed.append(point)
+    old_registers = {register_key(name) for name, (master, pins) in old.cells.items()
+                     if SEQUENTIAL.match(master)}
+    new_register_keys = {register_key(name) for name, (master, pins) in new.cells.items()
+                         if SEQUENTIAL.match(master)}
     removed_points = sorted(set(old_points) - set(new_points))
-    if removed_points:
-        raise PatchError(f"endpoints only in the released synthesis: {removed_points[:5]}")
+    dropped_keys = sorted({key for kind, key, pin in removed_points})
+    for kind, key, pin in removed_points:
+        if kind != "pin" or key not in old_registers or key in new_register_keys:
+            raise PatchError(f"endpoint {key}/{pin} is only in the released synthesis")
 
     # Routed counterparts
     routed_registers = {}
     for name, (master, pins) in routed.cells.items():
         if SEQUENTIAL.match(master):
             routed_registers[register_key(name)] = name
+    for key in dropped_keys:
+        if key not in routed_registers:
+            raise PatchError(f"removed register {key} is not in the routed netlist")
     new_registers = {}
     for name, (master, pins) in new.cells.items():
         if SEQUENTIAL.match(master) and register_key(name) not in routed_registers:
@@ -410,10 +422,14 @@ def main():
 
     # Disconnect changed endpoints
     disconnected = []
+    changed_ports = []
     for point in changed:
         kind, key, pin = point
         if kind == "port":
-            raise PatchError(f"output port {key} changed; ports are not patched")
+            if key not in routed.outputs or key not in routed.drivers:
+                raise PatchError(f"changed output port {key} has no driven net in the routed netlist")
+            changed_ports.append(key)
+            continue
         if key in new_registers:
             continue
         target = routed_pin(point)
@@ -434,6 +450,24 @@ def main():
     removed = set()
     work = set(routed.drivers[net][0] for name, pin in disconnected
                for net in [routed.cells[name][1][pin]] if net in routed.drivers)
+
+    # A changed port leaves its old driver, which may then have no loads
+    for port in changed_ports:
+        load_count[port] -= 1
+        work.add(routed.drivers[port][0])
+
+    # Removed registers give up their data inputs. The clock, scan input and
+    # scan enable stay wired, since the chain is closed over the register and
+    # the clock and enable trees stay as released.
+    dropped = [routed_registers[key] for key in dropped_keys]
+    for name in dropped:
+        removed.add(name)
+        for pin, net in routed.cells[name][1].items():
+            if (name, pin) in routed.output_pins or pin in ("CLK", "SI", "SE"):
+                continue
+            load_count[net] -= 1
+            if net in routed.drivers:
+                work.add(routed.drivers[net][0])
     while work:
         name = work.pop()
         if name in removed:
@@ -452,6 +486,52 @@ def main():
             if load_count[net] == 0 and net in routed.drivers:
                 work.add(routed.drivers[net][0])
 
+    # Loads left on a removed register's outputs must be its scan path. The
+    # path is followed through buffers and further removed registers to the
+    # next kept scan input, which moves to the scan input of the first
+    # removed register of the run. Buffers on the way go with the registers.
+    disconnected_set = set(disconnected)
+    dropped_set = set(dropped)
+
+    def is_buffer(name):
+        return CELL_FUNCTION.sub("", routed.cells[name][0]).startswith(("BUF", "HB"))
+
+    def outputs_of(name):
+        return [net for pin, net in routed.cells[name][1].items() if (name, pin) in routed.output_pins]
+
+    def scan_source(name):
+        net = routed.cells[name][1].get("SI")
+        while net in routed.drivers and is_buffer(routed.drivers[net][0]):
+            net = routed.cells[routed.drivers[net][0]][1]["A"]
+        return routed.drivers.get(net, (None, None))[0]
+
+    bridges = []
+    for head in dropped:
+        if "SI" not in routed.cells[head][1]:
+            raise PatchError(f"removed register {head} is not a scan flop")
+        if scan_source(head) in dropped_set:
+            continue
+        stack = [head]
+        while stack:
+            name = stack.pop()
+            for net in outputs_of(name):
+                if net in routed.outputs:
+                    raise PatchError(f"scan path of removed register {head} reaches port {net}")
+                for load, load_pin in routed.loads[net]:
+                    if load in removed and load not in dropped_set:
+                        continue
+                    if (load, load_pin) in disconnected_set:
+                        continue
+                    if load in dropped_set and load_pin == "SI":
+                        stack.append(load)
+                    elif is_buffer(load) and load not in dropped_set:
+                        removed.add(load)
+                        stack.append(load)
+                    elif load_pin == "SI":
+                        bridges.append((load, load_pin, head))
+                    else:
+                        raise PatchError(f"{load}/{load_pin} still reads removed register {name}")
+
     # Cones to copy from the patched synthesis
     new_names = {}
     for name, (master, pins) in new.cells.items():
@@ -459,6 +539,11 @@ def main():
     roots = []
     for point in changed:
         kind, key, pin = point
+        if kind == "port":
+            if Signatures(new).leaf(key) is not None:
+                raise PatchError(f"changed port {key} is driven by a leaf, not by a gate")
+            roots.append(key)
+            continue
         if pin == "CLK":
             continue
         roots.append(new.cells[new_names[key]][1][pin])
@@ -470,6 +555,8 @@ def main():
 
     def routed_net(net):
         """Net of the routed design for a net of the patched synthesis."""
+        if net in changed_ports:
+            return ("port", net)
         leaf = signatures.leaf(net)
         if leaf is None or (leaf[0] == "register" and leaf[1] in new_registers):
             if net not in new_net_names:
@@ -501,7 +588,15 @@ def main():
         return f"pin {tcl_name(reference[1])} {reference[2]}"
 
     lines = ["# generated by scripts/eco/netlist_patch.py; do not edit", ""]
-    lines.append("# Gates left without loads")
+    lines.append("# Scan chains closed over removed registers")
+    for load, load_pin, name in sorted(bridges):
+        lines.append(f"eco_connect {tcl_name(load)} {load_pin} pin {tcl_name(name)} SI")
+    lines.append("")
+    lines.append("# Changed ports, whose other loads move off the port's net")
+    for port in sorted(changed_ports):
+        lines.append(f"eco_split_port {tcl_name(port)}")
+    lines.append("")
+    lines.append("# Removed registers and gates left without loads")
     for name in sorted(removed):
         lines.append(f"eco_remove {tcl_name(name)}")
     lines.append("")
@@ -515,10 +610,36 @@ def main():
     for name, (master, pins) in new.cells.items():
         if SEQUENTIAL.match(master) and register_key(name) in routed_registers:
             registers_by_clock[pins.get("CLK")].append(register_key(name))
+    def reached_registers(name):
+        """Released registers fed by a new register, through gates and new registers."""
+        reached = set()
+        seen = {name}
+        stack = [name]
+        while stack:
+            current = stack.pop()
+            for pin, net in new.cells[current][1].items():
+                if (current, pin) not in new.output_pins:
+                    continue
+                for load, load_pin in new.loads[net]:
+                    if load in seen:
+                        continue
+                    seen.add(load)
+                    if not SEQUENTIAL.match(new.cells[load][0]):
+                        stack.append(load)
+                    elif register_key(load) in routed_registers:
+                        reached.add(register_key(load))
+                    else:
+                        stack.append(load)
+        return reached
+
+    # A new register takes the clock of a released one of its own module, or
+    # else of one that it feeds, so that it is placed and clocked beside it.
     for key, name in sorted(new_registers.items()):
         master, pins = new.cells[name]
         prefix = key.rsplit(".", 1)[0]
-        candidates = sorted(registers_by_clock[pins.get("CLK")], key=lambda k: (not k.startswith(prefix), k))
+        fed = reached_registers(name)
+        candidates = sorted(registers_by_clock[pins.get("CLK")],
+                            key=lambda k: (not k.startswith(prefix), k not in fed, k))
         if not candidates:
             raise PatchError(f"no routed register shares the clock of {key}")
         clock_reference[key] = routed_registers[candidates[0]]
@@ -542,7 +663,7 @@ def main():
             lines.append(f"eco_connect {tcl_name(name)} {pin} {tcl_net(routed_net(net))}")
     for point in changed:
         kind, key, pin = point
-        if key in new_registers or pin == "CLK":
+        if kind == "port" or key in new_registers or pin == "CLK":
             continue
         name = new_names[key]
         target = routed_pin(point)
@@ -558,6 +679,8 @@ def main():
         report.write(f"changed endpoints   {len(changed)}\n")
         report.write(f"new registers       {len(new_registers)}\n")
         report.write(f"disconnected pins   {len(disconnected)}\n")
+        report.write(f"removed registers   {len(dropped)}\n")
+        report.write(f"changed ports       {len(changed_ports)}\n")
         report.write(f"removed cells       {len(removed)}\n")
         report.write(f"copied cells        {len(copied)}\n")
         report.write(f"new nets            {len(new_net_names)}\n")

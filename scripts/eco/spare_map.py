@@ -181,8 +181,10 @@ select_net = cells[one_value][1]["C"]
 select_source = select_net
 while net_driver_cell(select_source) and cells[net_driver_cell(select_source)][0].startswith("BUF"):
     select_source = cells[net_driver_cell(select_source)][1]["A"]
-if not cells[net_driver_cell(select_source)][0].startswith("AND3"):
-    fail("the ID select %s is not the AND of access, read and address 0x00" % select_source)
+# The select is an AND gate or a tree of them (access, read and address
+# 0x00); the equivalence check proves the bit that takes it.
+if not cells[net_driver_cell(select_source)][0].startswith("AND"):
+    fail("the ID select %s is not driven by an AND gate" % select_source)
 zero_value_net = cells[zero_gate][1][value_pin]
 
 # ----------------------------------------------------------------------------
@@ -347,13 +349,16 @@ def depth_to_registers(net, seen):
 
 
 chain = max(enable_loads, key=lambda entry: depth_to_registers(cells[entry[0]][1]["Y"], set()))
+gates = [(hub, "eco2_chain_enable_n", "eco2_ones_a")]
 # The hub's NOR4 drives its own AO21 and, through the hub's BUFx4, the other
-buffer = spare(hub, "buf4")
-connect(buffer, "A", "eco2_ones_a")
-output(buffer, "eco2_ones_a_buffered")
-report.append("%s  BUFx4 of eco2_ones_a to %s" % (buffer, neighbour))
-for group, name, ones_a in ((hub, "eco2_chain_enable_n", "eco2_ones_a"),
-                            (neighbour, "eco2_count_enable_n", "eco2_ones_a_buffered")):
+# one, where the enable reaches counter pins beside the chain's entry
+if len(enable_loads) > 1:
+    buffer = spare(hub, "buf4")
+    connect(buffer, "A", "eco2_ones_a")
+    output(buffer, "eco2_ones_a_buffered")
+    report.append("%s  BUFx4 of eco2_ones_a to %s" % (buffer, neighbour))
+    gates.append((neighbour, "eco2_count_enable_n", "eco2_ones_a_buffered"))
+for group, name, ones_a in gates:
     gate = spare(group, "ao21")
     connect(gate, "A1", ones_a)
     connect(gate, "A2", "eco2_ones_b")
