@@ -104,3 +104,15 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 800.0 -from [get_ports {rst_n ring_rst_n}]
 # The reset pins have no launch clock, so no hold check applies to them.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ============================================================================
+# Port handshakes in reset
+# ============================================================================
+
+# pnl_ready, res_valid and ring_out_valid are gated with the resets, which
+# reach them through logic with the synchronizers bypassed. The tester holds
+# both resets steady during shift, and a 3.0 ns output budget leaves no room
+# for the bound of one core period, so these three pairs are not timed.
+set_false_path -from [get_ports rst_n] -to [get_ports {pnl_ready res_valid}]
+# Same for the ring reset and the ring output handshake.
+set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]

@@ -302,7 +302,7 @@ ci-eco-gate:
 	@mkdir -p $(CI_DIR)
 	@echo "ci: gate of $(CI_ECO_LEVEL) on 6_final"
 	@GATE_LEVEL=$(CI_ECO_LEVEL) GATE_DEF=build/$(CI_ECO_LEVEL)/6_final.def GATE_STAGE=6_final \
-	GATE_SDC=constraints/irc_cluster_func.sdc GATE_PENDING=$(CI_PENDING) PLATFORM_DIR=$(PLATFORM_DIR) \
+	GATE_SDC=constraints/$(CI_ECO_LEVEL)_func.sdc GATE_PENDING=$(CI_PENDING) PLATFORM_DIR=$(PLATFORM_DIR) \
 	GATE_DRC_REPORTS="build/$(CI_ECO_LEVEL)/reports/eco_route_drc.rpt build/$(CI_ECO_LEVEL)/reports/6_final_drc.rpt" \
 	GATE_LEFS="$(ci_block_lefs_irc_cluster)" GATE_LIBERTY_SS="$(ci_block_liberty_ss_irc_cluster)" \
 	GATE_LIBERTY_FF="$(ci_block_liberty_ff_irc_cluster)" GATE_ASYNC_INPUTS="$(call ci_async_inputs,irc_cluster)" \

@@ -24,11 +24,13 @@ HANDOFF_MODES     := func shift
 # the cluster of the ECO beside the released tile. A level whose module has
 # another name sets HANDOFF_MODULE_<level>, and HANDOFF_TARGET_<level> is
 # the prefix of its build level's make targets where that differs from the
-# build level's name. A speed grade is added by lines here, ahead of the
-# rules that are made for each level, with its build targets in
+# build level's name. HANDOFF_SDC_<level> names the constraints where they
+# are the build level's own. A speed grade is added by lines here, ahead of
+# the rules that are made for each level, with its build targets in
 # HANDOFF_LEVEL_TARGETS.
 HANDOFF_SOURCE_irc_tile    ?= irc_tile
 HANDOFF_SOURCE_irc_cluster ?= irc_cluster_eco1
+HANDOFF_SDC_irc_cluster    ?= irc_cluster_eco1
 HANDOFF_BLOCK_irc_cluster  ?= irc_tile
 HANDOFF_TARGET_irc_cluster ?= eco
 
@@ -54,6 +56,7 @@ handoff_source    = $(or $(HANDOFF_SOURCE_$(1)),$(1))
 handoff_module    = $(or $(HANDOFF_MODULE_$(1)),$(1))
 handoff_block     = $(HANDOFF_BLOCK_$(1))
 handoff_target    = $(or $(HANDOFF_TARGET_$(1)),$(call handoff_source,$(1)))
+handoff_sdc       = constraints/$(or $(HANDOFF_SDC_$(1)),$(1))_$(2).sdc
 handoff_mode_name = $(if $(filter-out func,$(1)),_$(1))
 
 # handoff_view: level, mode, corner
@@ -152,7 +155,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views_rules,$(level))))
 define model_check
 work=$(HANDOFF_WORK)/$(1)_$(3)_$(2); \
 mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_WORK)/logs $$work; \
-cp constraints/$(1)_$(3).sdc $$work/$(call handoff_module,$(1)).sdc; \
+cp $(call handoff_sdc,$(1),$(3)) $$work/$(call handoff_module,$(1)).sdc; \
 record=$(HANDOFF_WORK)/check/$(5).timing.tsv; \
 log=$(HANDOFF_WORK)/logs/timing_$(5).log; \
 result=$(HANDOFF_WORK)/check/$(5).txt; \
@@ -330,7 +333,7 @@ handoff-sdc: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
 	  rm -f $(HANDOFF_DIR)/$(level)/$$name.sdc; \
 	  $(call handoff_env,$(level),$${corner}) RESULT_DIR=$(HANDOFF_SDC_WORK)/$$name SYNTH_DIR=$(HANDOFF_SDC_WORK)/$$name \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(level)/$(level).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef \
-	  HANDOFF_SDC_SOURCE=constraints/$(level)_$$mode.sdc HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$(level)/$$name.sdc \
+	  HANDOFF_SDC_SOURCE=constraints/$(or $(HANDOFF_SDC_$(level)),$(level))_$$mode.sdc HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$(level)/$$name.sdc \
 	  HANDOFF_SDC_RECORD=$(HANDOFF_SDC_WORK)/$$name.reference.tsv PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
 	  $(HANDOFF_OPENROAD) -no_splash -exit scripts/handoff/delivered_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^REFERENCE ' $$log | cut -d ' ' -f 2-; \
@@ -377,7 +380,7 @@ endef
 # slack_rules: level, mode, corner
 define slack_rules
 $(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).working.tsv:
-	@$$(call port_slacks,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$$@,$(HANDOFF_OPENROAD),$(call handoff_sdc_lefs,$(1)))
+	@$$(call port_slacks,$(1),$(2),$(3),$(call handoff_sdc,$(1),$(2)),$$@,$(HANDOFF_OPENROAD),$(call handoff_sdc_lefs,$(1)))
 
 $(HANDOFF_SDC_WORK)/slacks/$(1)_$(2)_$(3).delivered.tsv:
 	@$$(call port_slacks,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$$@,$(HANDOFF_STA),)

@@ -27,7 +27,7 @@ VIEW_MODES := $(filter-out func,$(HANDOFF_MODES))
 define view_rules
 $(call view_stamp,$(1),$(2)): FORCE | $(call view_database,$(1)) $(call view_block_files,$(1),$(2))
 	$$(call write_stamp,$$@,$$(COMMON_TCL) $$(level_scripts_$(call handoff_module,$(1))) flow/common/abstract.tcl \
-	  flow/$(call handoff_module,$(1))/setup.tcl constraints/$(1)_$(2).sdc $(call view_database,$(1)) \
+	  flow/$(call handoff_module,$(1))/setup.tcl $(call handoff_sdc,$(1),$(2)) $(call view_database,$(1)) \
 	  $(call view_block_files,$(1),$(2)),6_final)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(call build_view,$(1),$(2),$(corner))) &: $(call view_stamp,$(1),$(2))
@@ -39,7 +39,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call build_view,$(1),$(2),$(corner))) &: $
 	  SYNTH_DIR=$(BUILD)/$(call handoff_source,$(1))/synth TILE_VIEW_DIR=$(call handoff_block_dir,$(1)) \
 	  THREADS=$(HANDOFF_THREADS) VIEW_SOURCE=6_final VIEW_CORNER=$$$$corner VIEW_MODE=$(2) \
 	  $$(if $$(level_setup_$(call handoff_source,$(1))),LEVEL_SETUP=$$(level_setup_$(call handoff_source,$(1)))) \
-	  VIEW_SDC=constraints/$(1)_$(2).sdc \
+	  VIEW_SDC=$(call handoff_sdc,$(1),$(2)) \
 	  $(if $(call handoff_block,$(1)),VIEW_BLOCK_LIBERTY="$(call handoff_module,$(call handoff_block,$(1))) $(call build_view,$(call handoff_block,$(1)),$(2),$$$$corner)") \
 	  $$(PNR_RUN) flow/common/abstract.tcl > $$$$log 2>&1 || { tail -30 $$$$log; exit 1; }; \
 	done

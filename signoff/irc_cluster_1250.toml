@@ -76,6 +76,12 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly and holds them during shift"
 
+# The core side of the ring handshake takes the ring reset from the ring side's synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset.stage2_q"]
+reason = "the synchronized ring reset asserts asynchronously at the core side's own two-stage synchronizer and is released through it in clk"
+
 # Ring to core handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -96,7 +102,7 @@ reason = "acknowledge level and core reset status from clk into the ring node"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.u_regs.ack_err", "u_ring.u_regs.ack_rdata"]
-reason = "read data and status held stable by the core while ack is high"
+reason = "read data and status written only as the core takes a request, after the ring side has seen the previous acknowledge low, and held while ack is high; a core reset changes neither them nor ack"
 
 # ============================================================================
 # Power

@@ -21,25 +21,98 @@ gds   = "build/irc_cluster_eco1/6_final.gds"
 # from the frozen scripts; its DEF stands for the database here. Tiles,
 # macros, pins, outline and the M8 and M9 grid must stay as released, and no
 # released cell may move. The exceptions are the released gates that the
-# change leaves without loads, which the patch removes, and the new registers
-# and the one clock buffer that the clock tree gains.
+# change leaves without loads and the released registers that it drops, which
+# the patch removes, and the new registers and the clock buffers that the
+# clock tree gains.
 [frozen]
 start  = "build/irc_cluster/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-reason = "the release 1.1 ECO removes the released gates of the changed registers' old cones, which nothing else reads, and adds the CYCLES register, the fourth index bit of the ring descriptor and a copy of a leaf clock buffer for them"
+reason = "the ECO removes the released gates of the changed registers' old cones, which nothing else reads, the core handshake's state and fill registers and the buffers on their scan path, and adds the CYCLES register, the fourth index bit of the ring descriptor, the handshake reset synchronizer, the new acknowledge-side registers and copies of leaf clock buffers for them"
 # except list: written by scripts/eco/frozen_except.py from the netlist patch
 except = [
+  "_37015_",
+  "_51597_",
   "_51598_",
   "_51599_",
   "_51602_",
   "_51605_",
+  "_51606_",
+  "_51608_",
   "_51609_",
   "_51622_",
   "_51623_",
   "_51624_",
+  "_52265_",
+  "_52268_",
+  "_52270_",
+  "_52271_",
   "_52273_",
   "_52274_",
+  "_52301_",
+  "_52302_",
+  "_52303_",
+  "_52304_",
+  "_52305_",
+  "_52306_",
+  "_52307_",
+  "_52308_",
+  "_52309_",
+  "_52310_",
+  "_52311_",
+  "_52312_",
+  "_52313_",
+  "_52314_",
+  "_52316_",
+  "_52317_",
+  "_52318_",
+  "_52319_",
+  "_52320_",
+  "_52321_",
+  "_52322_",
+  "_52323_",
+  "_52324_",
+  "_52325_",
+  "_52326_",
+  "_52327_",
+  "_52328_",
+  "_52329_",
+  "_52330_",
+  "_52331_",
+  "_52332_",
+  "_52333_",
+  "_52334_",
+  "_52335_",
+  "_52336_",
+  "_52337_",
+  "_52338_",
+  "_52339_",
+  "_52340_",
+  "_52341_",
+  "_52342_",
+  "_52343_",
+  "_52344_",
+  "_52345_",
+  "_52346_",
+  "_52347_",
+  "_52348_",
+  "_52349_",
+  "_52350_",
+  "_52351_",
+  "_52352_",
+  "_52353_",
+  "_52354_",
+  "_52355_",
+  "_52356_",
+  "_52357_",
+  "_52358_",
+  "_52359_",
+  "_52360_",
+  "_52361_",
+  "_52362_",
+  "_52363_",
+  "_52364_",
+  "_52365_",
   "_53961_",
   "_53962_",
   "_53964_",
@@ -54,11 +127,17 @@ except = [
   "_53982_",
   "_53984_",
   "_53986_",
+  "_53987_",
   "_53989_",
+  "_53990_",
   "_53992_",
+  "_53993_",
   "_53995_",
+  "_53996_",
   "_53998_",
+  "_53999_",
   "_54001_",
+  "_54002_",
   "_54004_",
   "_54006_",
   "_54008_",
@@ -68,33 +147,91 @@ except = [
   "_54016_",
   "_54018_",
   "_54020_",
+  "_54021_",
   "_54023_",
+  "_54024_",
   "_54026_",
+  "_54027_",
   "_54029_",
+  "_54030_",
   "_54032_",
+  "_54033_",
   "_54035_",
+  "_54036_",
   "_54038_",
+  "_55263_",
+  "_55264_",
+  "_55265_",
+  "_55266_",
+  "_55267_",
+  "_55268_",
+  "_55269_",
+  "_55270_",
+  "_55271_",
+  "_55272_",
+  "_55273_",
+  "_55274_",
+  "_55275_",
+  "_55276_",
+  "_58928_",
+  "_59951_",
+  "_59952_",
   "_59953_",
+  "_59954_",
   "_59956_",
   "_59957_",
   "_59958_",
   "_59959_",
   "_59960_",
   "_59961_",
+  "_59962_",
   "_59963_",
   "_59964_",
+  "_59965_",
   "_59966_",
   "_59967_",
   "_59968_",
   "_59969_",
+  "_59970_",
+  "_59971_",
+  "_59972_",
+  "_59973_",
+  "_59974_",
+  "_59975_",
+  "_59976_",
+  "_59977_",
+  "_59978_",
+  "_59979_",
+  "_59980_",
+  "_59981_",
+  "_59982_",
+  "_59983_",
+  "_59984_",
+  "_59985_",
+  "_59986_",
+  "_59987_",
+  "_59988_",
+  "_59989_",
+  "_59990_",
+  "_59991_",
+  "_59992_",
+  "_59993_",
+  "_59994_",
+  "_59995_",
+  "_59996_",
+  "_59997_",
+  "_59998_",
+  "_59999_",
   "_60000_",
   "_60001_",
   "_60002_",
   "_60003_",
   "_60004_",
+  "_60005_",
   "_60006_",
   "_60007_",
   "_60008_",
+  "_60009_",
   "_60010_",
   "_60011_",
   "_60012_",
@@ -103,9 +240,73 @@ except = [
   "_60015_",
   "_60016_",
   "_60017_",
+  "_60018_",
+  "_60019_",
+  "_60020_",
+  "_60021_",
+  "_60022_",
+  "_60023_",
+  "_60024_",
+  "_60025_",
+  "_60026_",
+  "_60027_",
+  "_60028_",
+  "_60029_",
+  "_60030_",
+  "_60031_",
+  "_60032_",
+  "_60033_",
+  "_60034_",
+  "_60035_",
+  "_60036_",
+  "_60037_",
+  "_60038_",
   "_60039_",
   "_60040_",
   "_60041_",
+  "_60042_",
+  "_60043_",
+  "_60044_",
+  "_60045_",
+  "_60046_",
+  "_60047_",
+  "_60048_",
+  "_60049_",
+  "_60050_",
+  "_60051_",
+  "_60052_",
+  "_60053_",
+  "_60054_",
+  "_60055_",
+  "_60056_",
+  "_60057_",
+  "_60058_",
+  "_60059_",
+  "_60060_",
+  "_60061_",
+  "_60062_",
+  "_60063_",
+  "_60064_",
+  "_60065_",
+  "_60066_",
+  "_60067_",
+  "_60068_",
+  "_60069_",
+  "_60070_",
+  "_60071_",
+  "_60072_",
+  "_60073_",
+  "_60074_",
+  "_60075_",
+  "_60076_",
+  "_60077_",
+  "_60078_",
+  "_60079_",
+  "_60080_",
+  "_60081_",
+  "_60082_",
+  "_60083_",
+  "_60084_",
   "_60091_",
   "_60092_",
   "_60093_",
@@ -114,6 +315,8 @@ except = [
   "_60096_",
   "_60097_",
   "_60098_",
+  "_60099_",
+  "_60102_",
   "_60103_",
   "_60104_",
   "_60105_",
@@ -225,38 +428,202 @@ except = [
   "_60211_",
   "_60212_",
   "_60213_",
+  "_60215_",
+  "_60216_",
+  "_60217_",
+  "_60219_",
+  "_60221_",
+  "_60246_",
+  "_60248_",
+  "_60250_",
+  "_60252_",
+  "_60254_",
+  "_60256_",
+  "_60258_",
+  "_60260_",
+  "_60262_",
+  "_60264_",
+  "_60266_",
+  "_60267_",
+  "_60268_",
+  "_60270_",
+  "_60272_",
+  "_60274_",
+  "_60276_",
+  "_60278_",
+  "_60280_",
+  "_60282_",
+  "_60284_",
+  "_60286_",
+  "_60288_",
+  "_60290_",
+  "_60292_",
+  "_60294_",
+  "_60295_",
+  "_60296_",
+  "_60297_",
+  "_60298_",
+  "_60299_",
+  "_60300_",
+  "_60301_",
+  "_60302_",
+  "_60303_",
+  "_60304_",
+  "_60305_",
+  "_60306_",
+  "_60307_",
+  "_60308_",
+  "_60309_",
+  "_60310_",
+  "_60311_",
+  "_60312_",
+  "_60313_",
+  "_60314_",
+  "_60315_",
+  "_60316_",
+  "_60317_",
+  "_60318_",
+  "_60319_",
+  "_60320_",
+  "_60323_",
+  "_60325_",
+  "_60327_",
+  "_60329_",
+  "_60330_",
+  "_60331_",
+  "_60332_",
+  "_60334_",
+  "_60335_",
+  "_60337_",
+  "_60339_",
+  "_60341_",
+  "_60343_",
+  "_60345_",
+  "_60347_",
+  "_60349_",
+  "_60351_",
+  "_60353_",
+  "_60355_",
+  "_60357_",
+  "_60359_",
+  "_60361_",
+  "_60363_",
+  "_60365_",
+  "_60367_",
+  "_60369_",
+  "_60371_",
+  "_60373_",
+  "_60375_",
+  "_60377_",
+  "_60379_",
+  "_60381_",
+  "_60383_",
+  "_60385_",
+  "_60387_",
+  "_60389_",
+  "_60391_",
+  "_60393_",
+  "_60395_",
+  "_60397_",
   "_60489_",
   "_60490_",
   "_60491_",
+  "_60700_",
   "_61835_",
   "_61836_",
   "_61837_",
+  "_61843_",
+  "_61844_",
+  "_61845_",
+  "_61900_",
   "_62777_",
   "_62989_",
   "_62990_",
   "_62991_",
   "_62992_",
+  "_62999_",
+  "_63024_",
+  "_63053_",
+  "_63054_",
   "_63142_",
   "_63143_",
+  "_63145_",
+  "_63146_",
+  "load_slew16061",
+  "load_slew16706",
   "load_slew16707",
+  "load_slew16708",
+  "load_slew16709",
+  "load_slew16710",
+  "load_slew16711",
+  "load_slew16712",
+  "load_slew16713",
+  "load_slew16714",
+  "load_slew16715",
+  "load_slew16716",
+  "load_slew16717",
+  "load_slew16718",
+  "load_slew16719",
+  "load_slew16720",
+  "load_slew16721",
+  "load_slew16722",
+  "load_slew16723",
+  "load_slew16724",
+  "load_slew17295",
+  "load_slew17397",
   "load_slew17399",
+  "load_slew17400",
   "load_slew17494",
   "load_slew17888",
   "load_slew17889",
   "load_slew17891",
   "load_slew17892",
+  "load_slew18559",
+  "load_slew19114",
+  "load_slew19318",
+  "load_slew20732",
+  "load_slew20733",
   "load_slew20743",
+  "load_slew20744",
+  "load_slew20745",
+  "load_slew20746",
+  "load_slew20814",
+  "load_slew20815",
   "load_slew20926",
   "load_slew20927",
   "load_slew20928",
   "load_slew20929",
+  "load_slew21083",
+  "load_slew21174",
+  "load_slew22354",
+  "load_slew22355",
+  "load_slew22356",
+  "load_slew22575",
+  "rebuffer195",
+  "rebuffer3572",
+  "rebuffer3624",
+  "rebuffer3625",
+  "rebuffer3626",
   "rebuffer3811",
   "rebuffer3876",
+  "rebuffer3890",
+  "rebuffer4041",
   "rebuffer4042",
   "rebuffer4043",
   "rebuffer4044",
   "rebuffer4045",
+  "rebuffer4171",
+  "rebuffer4172",
+  "rebuffer4291",
+  "u_ring.u_regs.core_ready$_SDFFE_PP0P_",
+  "u_ring.u_regs.fill_q[0]$_SDFFE_PP0P_",
+  "u_ring.u_regs.fill_q[1]$_SDFFE_PP0P_",
+  "u_ring.u_regs.state_q[0]$_SDFFE_PP0P_",
+  "u_ring.u_regs.state_q[1]$_SDFFE_PP0P_",
+  "u_handshake_reset.stage1_q$_DFF_PP0_",
+  "u_handshake_reset.stage2_q$_DFF_PP0_",
   "u_ring.u_node.req_index[3]$_DFFE_PP_",
+  "u_ring.u_regs.core_ready$_SDFF_PP1_",
   "u_ring.u_regs.cycles[0]$_SDFFE_PP0P_",
   "u_ring.u_regs.cycles[10]$_SDFFE_PP0P_",
   "u_ring.u_regs.cycles[11]$_SDFFE_PP0P_",
@@ -296,11 +663,11 @@ except = [
 # ECO size: bounds derived in the plan, section 8
 [[goal]]
 figure = "cells_added"
-max    = 750
+max    = 1300
 
 [[goal]]
 figure = "cells_removed"
-max    = 300
+max    = 800
 
 [[goal]]
 figure = "cells_moved"
@@ -308,7 +675,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
+max    = 2500
 
 # ============================================================================
 # Modes
@@ -316,11 +683,11 @@ max    = 1500
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/irc_cluster_func.sdc"]
+sdc  = ["constraints/irc_cluster_eco1_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/irc_cluster_shift.sdc"]
+sdc  = ["constraints/irc_cluster_eco1_shift.sdc"]
 
 # ============================================================================
 # Macros
@@ -372,6 +739,12 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly and holds them during shift"
 
+# The core side of the ring handshake takes the ring reset from the ring side's synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset.stage2_q"]
+reason = "the synchronized ring reset asserts asynchronously at the core side's own two-stage synchronizer and is released through it in clk"
+
 # Ring to core handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -392,7 +765,7 @@ reason = "acknowledge level and core reset status from clk into the ring node"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.u_regs.ack_err", "u_ring.u_regs.ack_rdata"]
-reason = "read data and status held stable by the core while ack is high"
+reason = "read data and status written only as the core takes a request, after the ring side has seen the previous acknowledge low, and held while ack is high; a core reset changes neither them nor ack"
 
 # ============================================================================
 # Power
