@@ -25,7 +25,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 $(ECO_SYNTH_DIR)/$(ECO_TOP).stamp: FORCE | $(ECO_SRC).done $(PLATFORM_STAMP)
 	@mkdir -p $(ECO_SYNTH_DIR)
-	@{ sha256sum tools/synth.tcl constraints/$(ECO_TOP)_func.sdc $(ECO_SRC)/rtl/*.sv; echo "$(SYNTH_EFFORT)"; } | sha256sum > $@.new
+	@{ sha256sum tools/synth.tcl constraints/$(ECO_LEVEL)_func.sdc $(ECO_SRC)/rtl/*.sv; echo "$(SYNTH_EFFORT)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SYNTH_DIR)/$(ECO_TOP).v: $(ECO_SYNTH_DIR)/$(ECO_TOP).stamp
@@ -38,13 +38,14 @@ $(ECO_SYNTH_DIR)/$(ECO_TOP).v: $(ECO_SYNTH_DIR)/$(ECO_TOP).stamp
 	cd $(ECO_SRC) && SYNTH_OUT_DIR=$(abspath $(ECO_SYNTH_DIR)) SYNTH_THREADS="$(SYNTH_THREADS)" \
 	  SYNTH_EFFORT="$(SYNTH_EFFORT)" SYNTH_MACROS="$(call design_field,designs/$(ECO_TOP).json,macros)" \
 	  SYNTH_RESETS="$(SYNTH_RESETS_$(ECO_TOP))" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(ECO_TOP))" \
+	  SYNTH_SDC=constraints/$(ECO_LEVEL)_func.sdc \
 	  $(SYNTH) --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) $(ECO_TOP) \
 	  $(abspath $(ECO_SYNTH_DIR))/$(ECO_TOP).files > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 \
 	  || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	scripts/check_no_256x64.sh $@
 	@cat $(ECO_SYNTH_DIR)/cell_counts.txt
 
-$(ECO_SYNTH_DIR)/$(ECO_TOP).sdc: constraints/$(ECO_TOP)_func.sdc
+$(ECO_SYNTH_DIR)/$(ECO_TOP).sdc: constraints/$(ECO_LEVEL)_func.sdc
 	@mkdir -p $(ECO_SYNTH_DIR)
 	cp $< $@
 
@@ -65,7 +66,7 @@ equiv-$(ECO_LEVEL): $(PLATFORM_STAMP)
 	netlist=$(ECO_DIR)/6_final.v; \
 	[ -f $$netlist ] || { echo "EQCHECK $(ECO_LEVEL) FAIL no-netlist"; exit 1; }; \
 	echo "[$(ECO_LEVEL)] eqcheck of $$netlist"; \
-	{ sha256sum tools/synth.tcl constraints/$(ECO_TOP)_func.sdc $(ECO_SRC)/rtl/*.sv; echo "$(SYNTH_EFFORT)"; } | sha256sum \
+	{ sha256sum tools/synth.tcl constraints/$(ECO_LEVEL)_func.sdc $(ECO_SRC)/rtl/*.sv; echo "$(SYNTH_EFFORT)"; } | sha256sum \
 	  | cmp -s - $(ECO_SYNTH_DIR)/$(ECO_TOP).stamp \
 	  || { echo "EQCHECK $(ECO_LEVEL) FAIL stale-netlist: the patched RTL changed since the ECO was made"; exit 1; }; \
 	$(SYNTH) ref --top $(ECO_TOP) $(foreach lib,$(EQ_LIBERTY),--lib $(lib)) \
