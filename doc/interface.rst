@@ -56,8 +56,10 @@ Port                  Dir    Width  Use
 ====================  =====  =====  ==================================================
 
 A beat or flit is a cycle in which the valid signal is high (and, on the two
-streams, the ready signal is high too). Word ``k`` of a bus of ``W``-bit words
-occupies bits ``[W*k+W-1 : W*k]``.
+streams, the ready signal is high too). On the panel stream a beat that has not
+been taken may be withdrawn or changed. A result beat holds ``res_data``,
+``res_keep`` and ``res_last`` until it is taken. Word ``k`` of a bus of
+``W``-bit words occupies bits ``[W*k+W-1 : W*k]``.
 
 2.2 Tile ports
 --------------
@@ -275,8 +277,8 @@ alone therefore leaves the next residual pass unchanged.
 UPDATE uses ``BEATS`` and ``BASE`` of ``LOAD_CFG`` (``TARGET`` is ignored). Beat
 ``n`` carries ``d[BASE + 4n]`` to ``d[BASE + 4n + 3]``, and each word becomes
 ``x[g] = x[g] + d[g]`` in FP64. A free-running two-cycle phase paces the
-operation. A beat is taken only in phase 0, both x macros are read in phase 0
-and written back in phase 1, so reads and write-backs never meet on one macro,
+operation. A beat enters the adders only in phase 0, both x macros are read in
+phase 0 and written back in phase 1, so reads and write-backs never meet on one macro,
 whatever the gaps in the stream. The peak rate is one beat every two cycles. The
 adders' flags are ORed into ``STATUS.flags``.
 
@@ -292,7 +294,10 @@ alone decides where the operation ends.
 ``res_valid`` is low during a core reset and whenever nothing is queued. The
 result FIFO holds 32 entries. Each tile gets 32 credits in PANEL32 (its lane)
 and 8 in RESID (a quarter of the entries), so the credits in flight never exceed
-the FIFO's depth, and a tile stops issuing when its credits run out.
+the FIFO's depth, and a tile stops issuing when its credits run out. In PANEL32
+with more than two panels a tile, the host must take results while it sends
+the stream, because a tile frees a panel buffer only when the panel's passes
+have issued, and issue stops when its result credits run out.
 
 4.6 Shared resources
 --------------------
@@ -416,16 +421,16 @@ request in flight on the ring.
 
 A frame is cut short when a new ``sof`` arrives before its third flit. The node
 drops a cut frame that it was taking (no access is made). Flits of a forwarded
-frame have already gone on, and the next node drops the frame in turn. Flits
-that arrive while the node sends its response are dropped, as is a request for
-this node that arrives while it is still busy. Both set
-``RING_STATUS.overrun``.
+frame have already gone on, and the next node drops the frame in turn. Input
+flits of the two cycles after the response starts are dropped, with the rest
+of their frames, as is a request for this node whose first flit arrives while
+it is still busy. Both set ``RING_STATUS.overrun``.
 
 5.2 Register map
 ----------------
 
-The registers are 32 bits wide. Fields not listed read as zero. The map is
-listed below.
+The registers are 32 bits wide. Fields not listed read as zero and are ignored
+on a write. The map is listed below.
 
 =====  ===============  ======  ======  =================================================
 Addr   Name             Domain  Access  Fields
@@ -442,7 +447,8 @@ Addr   Name             Domain  Access  Fields
                                         [25:16] BASE (bits 17:16 read as zero)
 0x14   ``THRESH_HI``    core    RW      THRESH[63:32]
 0x15   ``THRESH_LO``    core    RW      THRESH[31:0]
-0x16   ``NORM_HI``      core    RO      NORM[63:32] of the last RESID
+0x16   ``NORM_HI``      core    RO      NORM[63:32] of the last RESID that has ended,
+                                        loaded as its busy falls
 0x17   ``NORM_LO``      core    RO      NORM[31:0]
 0x18   ``CYCLES``       core    RO      ``clk`` cycles of the current or last operation
 =====  ===============  ======  ======  =================================================
@@ -473,8 +479,8 @@ count (section 5.3).
 ``CYCLES`` gives the length of an operation in core cycles. It counts every
 ``clk`` cycle in which ``STATUS.busy`` is set, that is every cycle in which a
 read of ``STATUS`` taken by the core would return busy. It is cleared at the
-end of the cycle in which the core accepts an ``OP`` write, and busy is set a
-few cycles later, so the count starts from zero. It is incremented at the end
+end of the cycle in which the core accepts an ``OP`` write, and busy is set two
+cycles later, so the count starts from zero. It is incremented at the end
 of every cycle in which busy is set, up to the limit given at the end of this
 section, and holds its value once busy falls, until the next accepted ``OP``
 write. An ``OP`` write that ends with ERR leaves it unchanged.
@@ -500,8 +506,9 @@ there.
   the first relation by exactly the number of cycles listed below. The first beat is then accepted
   four cycles after the ``OP`` write, busy having been set two cycles after
   it, and busy falls a fixed number of cycles after the final beat. LOAD with
-  target 2 and UPDATE take their first two beats back to back and the later
-  ones every two cycles, so the figure holds for three beats or more.
+  target 2 takes its first three beats back to back and UPDATE its first two
+  or three, as its phase falls, and both take the later ones every two cycles.
+  The figure holds for three beats or more.
 
   ==============================  ======
   Operation                       Excess
@@ -570,7 +577,9 @@ complete normally.
 * any access to a core register while the core is in reset.
 
 Reads have no side effects. ``STATUS.converged``, ``framing`` and ``flags`` are
-cleared when an operation starts. ``busy`` is set from the accepted ``OP`` write
+cleared when an operation starts. While busy is set, framing and flags collect
+as the operation runs and converged reads zero. ``busy`` is set from the
+accepted ``OP`` write
 until the operation has ended, that is, all beats have been taken, all results
 sent (``res_last`` included) and all writes done.
 
@@ -588,10 +597,11 @@ behind it is in reset. The effects are listed below.
 ===============  ==========================================================================
 Reset            Effect
 ===============  ==========================================================================
-``rst_n`` low    ``pnl_ready`` and ``res_valid`` are low. All core state, the configuration
-                 and the tiles return to their reset values, ``CYCLES`` included. A
-                 running operation is lost. Ring accesses to core registers end with ERR
-                 and have no effect.
+``rst_n`` low    ``pnl_ready`` and ``res_valid`` are low. All core registers, the
+                 configuration and the tiles' registers return to their reset values,
+                 ``CYCLES`` included. The x and b stores and the tiles' b copies keep their
+                 contents. A running operation is lost. Ring accesses to core registers
+                 end with ERR and have no effect.
 ``ring_rst_n``   ``ring_out_valid`` is low and the node ignores its input. The core keeps its
 low              configuration and any running operation, and ``CYCLES`` keeps counting it.
 ===============  ==========================================================================
