@@ -176,8 +176,11 @@ A second reading of the plan found four more cases. They are listed below.
      - After a core reset, the core waits for its request synchronizer to fill,
        answers a request that is still high with ERR and no effect, and takes a
        new request only after seeing it low.
-     - ``reset``: a core reset of a few cycles while an ``OP`` write is pending;
-       the access ends with ERR or takes effect once, never twice.
+     - ``pulse_write``: core reset pulses of 300 ps to five ``clk`` periods
+       against ``OP`` and ``THRESH_LO`` writes across the window of interface
+       section 6. ERR must leave the register and the operation untouched,
+       a normal answer must show the effect exactly once, and the outcome
+       must be the one that the window fixes outside it. Fix: H1 below.
 
 3. Changes after the review
 ===========================
@@ -344,3 +347,74 @@ names its test or run and, where it has run, what it gave.
        path-classes-LEVEL-STAGE``), the ``CYCLES`` class before and after
        the fix. The class reads +88.0 ps on the base and +16.8 ps on the fix
        (spare run 1, fix run 1).
+
+5. Reset handshake
+==================
+
+The core reset and the ring handshake were reviewed again after three faults
+were found in simulation of the delivered cluster levels, and the fix was
+worked through the same cases at the ring and core clocks of both grades.
+The findings are listed below. The ``pulse_*`` and ``reset_edge`` runs belong
+to the benches of ``irc_cluster_eco1``, ``irc_cluster_1250`` and
+``irc_cluster_1250_eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - The node raises a request on a view of ``core_ready`` from before a
+       short core reset. The core's three-cycle fill ends before the request
+       arrives, so the core takes the write, while the node sees the reset
+       and answers ERR without waiting for the acknowledge. The write takes
+       effect and the response says ERR.
+     - serious
+     - The core side's handshake no longer has the core reset, so it answers
+       every request, also in reset, and the answer is decided once as it
+       takes the request: ERR with no effect while the core is in reset.
+       The node waits for the acknowledge and never decides on
+       ``core_ready``, which is kept for ``RING_STATUS[1]`` only. No fill
+       count is left, so no clock ratio enters.
+     - ``pulse_write`` (251 points). Before the fix 53 checks fail in it,
+       among them ERR with the written value read back.
+   * - H2
+     - A core reset clears the acknowledge while the node may still copy the
+       response, and the fill then writes an ERR response on top of it. In
+       silicon each of the 33 copying flops can resolve on its own.
+     - serious
+     - The response registers are written only at the edge at which the
+       core takes a request, which follows the ring side's sight of the
+       previous acknowledge low, and a core reset leaves them and the
+       acknowledge as they are.
+     - RTL assertion ``response_stable`` in ``irc_ring``: the response may
+       change only at a ``clk`` edge with ``ack`` and the node's two
+       synchronizer samples of it low. ``pulse_read``: 300 and 1,800 ps
+       core resets at 96 offsets from 3 to 8 ns after a read's third flit.
+       The assertion fires on the design before the fix.
+   * - H3
+     - ``pnl_ready``, ``res_valid`` and ``ring_out_valid`` come from
+       registers with a synchronous clear, so they are still high at the
+       first clock edge after their reset pin falls, and a transfer is made
+       while the logic is in reset.
+     - serious
+     - The three outputs are gated with their domain's synchronized reset,
+       which asserts as the pin falls.
+     - ``reset_edge``: each reset pin falls at five offsets between clock
+       edges while the handshake is high. The outputs must be low 1 ps
+       later and at the next edge, and no beat or flit may pass.
+   * - H4
+     - Worked through the fix: with the core side's handshake reset from
+       the raw ring reset, a ring reset shorter than a ``ring_clk`` cycle
+       could release it before the node clears its request, so the core
+       side would take a request from before the reset a second time.
+     - serious
+     - The core side takes the ring side's synchronized reset through its
+       own two-stage synchronizer, so it leaves reset two to four ``clk``
+       cycles after the node, which has cleared its request by then.
+     - The reasoning of interface section 6 only. No bench run is aimed at
+       a ring reset shorter than a ``ring_clk`` cycle during a core access.

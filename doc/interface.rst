@@ -17,7 +17,8 @@ registers and started by a write of the ``OP`` register.
 
 The core runs on ``clk`` (1.15 GHz, 869.5 ps). The ring runs on ``ring_clk``
 (250 MHz), which is asynchronous to ``clk``. Each domain has its own active-low
-reset.
+reset. The handshake between the two domains holds at any ratio of the two
+clock frequencies, and no rule below depends on one.
 
 2. Ports
 ========
@@ -322,8 +323,10 @@ x update and broadcast reads        Operations run one at a time, so they
                                     phase 0 and write-backs in phase 1.
 vector load and residual pass       Only LOAD with target 2 writes the tiles'
                                     b copies, and it never runs during RESID.
-ring access and core reset          The access ends with ERR and no effect, or
-                                    normally with its effect once (section 6).
+ring access and core reset          The core decides each access once, as it
+                                    takes it. Taken in reset, the access ends
+                                    with ERR and no effect, and otherwise
+                                    normally with its effect (section 6).
 ring write and a running operation  A write to ``OP`` or to a configuration
                                     register ends with ERR and no effect.
 ==================================  ============================================
@@ -453,7 +456,11 @@ Addr   Name             Domain  Access  Fields
 0x18   ``CYCLES``       core    RO      ``clk`` cycles of the current or last operation
 =====  ===============  ======  ======  =================================================
 
-Every register resets to zero, except ``ID``. ``VSRC`` selects the x store (0)
+Every register resets to zero, except ``ID``. ``RING_STATUS[1]`` is the core
+reset as the node last sampled it. It is set within one ``clk`` cycle and three
+``ring_clk`` cycles after ``rst_n`` falls, and cleared within four ``clk``
+cycles and three ``ring_clk`` cycles after ``rst_n`` rises. It is status only,
+and no access outcome depends on it. ``VSRC`` selects the x store (0)
 or the b store (1). Reading ``OP`` returns the last accepted operation code.
 Addresses 0x02 to 0x0F and 0x19 to 0x7F are not in the map.
 
@@ -574,7 +581,8 @@ complete normally.
 * a write to ``OP``, ``PANEL_CFG``, ``LOAD_CFG`` or ``THRESH_*`` while
   ``STATUS.busy`` is set, so the registers are stable during an operation;
 * a write to ``OP`` with an unknown code, or with code 3 while ``TARGET`` is 3;
-* any access to a core register while the core is in reset.
+* any access to a core register that the core takes while it is in reset
+  (section 6).
 
 Reads have no side effects. ``STATUS.converged``, ``framing`` and ``flags`` are
 cleared when an operation starts. While busy is set, framing and flags collect
@@ -586,7 +594,11 @@ sent (``res_last`` included) and all writes done.
 A core register is reached through a four-phase level handshake. The ring side
 holds the access (write, address, data) stable while its request is high, and
 the core holds the read data and status stable while its acknowledge is high.
-Both levels cross through two-flop synchronizers.
+Both levels cross through two-flop synchronizers. The core side answers every
+request, also during a core reset, and writes the read data and status only at
+the edge at which it takes a request, which comes after the ring side has seen
+the previous acknowledge low. Its acknowledge is reset with the ring, not with
+the core.
 
 6. Resets
 =========
@@ -597,34 +609,66 @@ behind it is in reset. The effects are listed below.
 ===============  ==========================================================================
 Reset            Effect
 ===============  ==========================================================================
-``rst_n`` low    ``pnl_ready`` and ``res_valid`` are low. All core registers, the
-                 configuration and the tiles' registers return to their reset values,
-                 ``CYCLES`` included. The x and b stores and the tiles' b copies keep their
-                 contents. A running operation is lost. Ring accesses to core registers
-                 end with ERR and have no effect.
-``ring_rst_n``   ``ring_out_valid`` is low and the node ignores its input. The core keeps its
-low              configuration and any running operation, and ``CYCLES`` keeps counting it.
+``rst_n`` low    ``pnl_ready`` and ``res_valid`` fall as ``rst_n`` falls and stay low. All
+                 core registers, the configuration and the tiles' registers return to their
+                 reset values, ``CYCLES`` included. The x and b stores and the tiles' b
+                 copies keep their contents. A running operation is lost. A ring access to
+                 a core register that the core takes in reset ends with ERR and has no
+                 effect.
+``ring_rst_n``   ``ring_out_valid`` falls as ``ring_rst_n`` falls and stays low, and the node
+low              ignores its input. The core keeps its configuration and any running
+                 operation, and ``CYCLES`` keeps counting it.
 ===============  ==========================================================================
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer, so a domain leaves reset two of its own clock cycles after the pin
-rises. ``test_mode`` bypasses both synchronizers.
+synchronizer, so the first edge at which a domain is out of reset comes two to
+four of its own clock cycles after the pin rises. ``test_mode`` bypasses the
+synchronizers. ``pnl_ready``, ``res_valid`` and ``ring_out_valid`` are gated by
+their domain's synchronized reset, which asserts as the pin falls, so each
+falls through logic alone, without waiting for a clock edge, and no transfer
+is made at the first edge after the pin falls. In silicon the port falls one
+path delay after the pin, so this holds for a pin that falls at least that
+delay and the receiver's setup time before the edge. The delay is not timed
+and is given in the integration notes, section 6.
 
 After a ring reset the node ignores flits until the next ``sof``, so a frame
 already in progress is dropped. A frame that starts while the node is still in
 reset, including the synchronizer's two cycles, is dropped whole. A core access
 in flight when the ring reset asserts takes effect once or not at all, and no
-response is sent. The ring side then waits until the core's acknowledge is low
-before it raises a new request.
+response is sent. The core side of the handshake is reset with the ring and
+leaves reset two to four ``clk`` cycles after the ring side, so it never takes
+a request from before the ring reset.
 
-After a core reset the core side does not trust a request that is already high.
-It waits until its request synchronizer has filled, acknowledges a request that
-is still high with ERR and no effect, and accepts a new request only after it has
-seen the request low. A short core reset that the ring side does not see
-therefore cannot repeat an access that was already carried out. An access that
-begins within a few cycles of ``rst_n`` rising may end either with ERR and no
-effect or normally with its effect. The order between the reset's release and
-the access is free, and these two outcomes are the only ones allowed.
+A core reset leaves the handshake running. The core takes each request once
+and answers it, and the outcome is set at the ``clk`` edge at which it takes
+the request: ERR with no effect while the core is in reset, and the normal
+outcome with its effect otherwise. An access that the core took before
+``rst_n`` fell ends normally, and the reset then clears its effect with the
+rest of the core state. A core reset therefore can neither repeat an access,
+nor end one with ERR after it took effect, nor change a response that the
+ring side is still copying.
+
+The core takes a request at a ``clk`` edge two to four ``clk`` cycles after
+the ``ring_clk`` edge at which the node raises it. Its first edge in reset is
+the first ``clk`` edge after ``rst_n`` falls, and its first edge out of reset
+comes two to four ``clk`` cycles after ``rst_n`` rises. The node raises a
+request at the ``ring_clk`` edge after the one that takes its third flit, or,
+while it still sees the previous access's acknowledge high, at the edge after
+it sees that acknowledge low. The outcomes that follow are listed below, with
+each time taken from the edge that raises the request to the pin's edge.
+
+==================================================  ============================
+Request raised                                      Outcome
+==================================================  ============================
+four or more ``clk`` cycles before ``rst_n`` falls  normal, with its effect
+two or more ``clk`` cycles after ``rst_n`` rises    normal, with its effect
+from two ``clk`` cycles before ``rst_n`` falls to   ERR, no effect
+two ``clk`` cycles before it rises
+within the two windows between                      either of the two, no other
+==================================================  ============================
+
+For a request that does not wait, each window comes one ``ring_clk`` cycle
+earlier when it is measured from the edge that takes the third flit.
 
 7. Scan and test
 ================
