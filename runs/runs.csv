@@ -49,3 +49,7 @@ clock_1,irc_cluster_1250,2026-12-23,checks,,,,,,,,,skew across the spare base tr
 shift_3,irc_cluster_1250,2026-12-23,checks,96.5,0.0,,,,,,,flat shift slack traced: rst_n through the reset bypass to tile 3's reset register; nine buffers along the top band take 450.3 of its 680.2 ps (run 9: six buffers 308.4 ps and the worst end a top register at +146.2 ps); not a scan path and not caused by the spare stitching; meets its 800 ps bound so no change
 handoff_3,all,2026-12-23,handoff,,,,,,,,,release 1.3.1 from a clean clone of 20e9329 with an empty build folder: make 839 s; every level's DEF identical to sign-off run 10; make handoff handoff-check handoff-check-fault 2044 s with 24 of 24 comparisons and 24 of 24 budgets and 5 fault cases caught; checks-grade 21 of 21 and checks-grade-eco2 20 of 20 PASS with the figures of run 10; ir run again alone at all four cluster levels (3.50/4.33% at 1.25 GHz and 3.33/4.12% at 1.15 GHz; rows stay) after a whole irc_tile run (SIGNOFF PASS in 1335 s); a first eco1 try without the tile run passed at 1.07/1.17% with no tile current and is not used; no whole sign-off since no layout changed
 ci_4,all,2026-12-23,ci,,,,,,,,,CI of release 1.3.1 from a clean clone of 452ffef with an empty HOME: 35 of 35 steps PASS in 1602 s of wall time (26 min 42 s with the package step); longest step the fix level's function checks (704 s)
+reset_1,irc_cluster_eco1,2026-12-23,bench,,,,,,,,,reset handshake mend: three bench runs from the interface specification (pulse_write 251 points, reset_edge 10 points, pulse_read 192 points) fail on the RTL before the mend with 53, 35 and 10 errors (the response_stable assertion, added for the purpose, fires 10 times) and pass with it; every earlier run passes in four-state and Verilator
+eco_2,irc_cluster_eco1,2026-12-23,final,0.0,0.0,,,0,175505,73.6,62771,ECO on the release 1.0.1 routed cluster with the release 1.1 and reset handshake patches: 297 changed endpoints; 5 registers and 584 gates and scan-path buffers removed; 813 gates and 36 registers copied; 3 output ports patched; 1000 cells added with repair and 1396 nets rerouted; router DRC 0; flow report setup and hold met; first try -1441 ps on ring_out_valid from the reset bypass with test_mode held at 1, cleared by false-pathing the three reset to port pairs in the flow; equivalence PASS; target checks without top drop PASS (flat func +13.7/+6.1 ps; shift +137.7/+6.1 ps)
+spares_2,irc_cluster_1250,2026-12-23,final,0.0,0.0,,,0,175505,73.7,64249,spare base rebuilt from the mended sources (13 min 41 s with the fix); equivalence PASS; flow report setup and hold met
+eco2_2,irc_cluster_1250_eco2,2026-12-23,final,0.0,0.0,,,0,175505,73.7,64249,metal-only fix on the rebuilt base: 19 spares of 8 groups and 62 nets wired again; the ID select is now an AND2 of an AND3 and the count enable reaches only the carry chain's entry, so the mapping rules were widened and the unloaded second enable gate left out; equivalence PASS
