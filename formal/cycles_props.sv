@@ -10,6 +10,7 @@
 module cycles_props (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        handshake_rst_n,
   input  logic        req,
   input  logic        req_write,
   input  logic [3:0]  req_index,
@@ -37,31 +38,32 @@ module cycles_props (
   logic [63:0] thresh;
 
   `REGS_MODULE u_regs (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .req         (req),
-    .req_write   (req_write),
-    .req_index   (req_index),
-    .req_wdata   (req_wdata),
-    .ack         (ack),
-    .ack_err     (ack_err),
-    .ack_rdata   (ack_rdata),
-    .core_ready  (core_ready),
-    .busy        (busy),
-    .converged   (converged),
-    .framing     (framing),
-    .flags       (flags),
-    .norm        (norm),
-    .op_write    (op_write),
-    .op_code     (op_code),
-    .panels      (panels),
-    .passes      (passes),
-    .vsrc        (vsrc),
-    .vbase       (vbase),
-    .load_target (load_target),
-    .load_beats  (load_beats),
-    .load_base   (load_base),
-    .thresh      (thresh)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .handshake_rst_n (handshake_rst_n),
+    .req             (req),
+    .req_write       (req_write),
+    .req_index       (req_index),
+    .req_wdata       (req_wdata),
+    .ack             (ack),
+    .ack_err         (ack_err),
+    .ack_rdata       (ack_rdata),
+    .core_ready      (core_ready),
+    .busy            (busy),
+    .converged       (converged),
+    .framing         (framing),
+    .flags           (flags),
+    .norm            (norm),
+    .op_write        (op_write),
+    .op_code         (op_code),
+    .panels          (panels),
+    .passes          (passes),
+    .vsrc            (vsrc),
+    .vbase           (vbase),
+    .load_target     (load_target),
+    .load_beats      (load_beats),
+    .load_base       (load_base),
+    .thresh          (thresh)
   );
 
   // The counter has no port of its own, so it is read by name.
@@ -115,14 +117,31 @@ module cycles_props (
   // ==========================================================================
   // Handshake assumptions
   // ==========================================================================
-  // The accept run starts from a core reset, because an arbitrary handshake
-  // state can hold ack high in IDLE and hide a take from the ring side.
+  // The ring side holds its request low through the handshake reset, which
+  // lasts at least the two edges that the request synchronizer needs to
+  // flush, so the run starts with three steps of both resets and no request.
+  logic [1:0] start_steps = 2'd0;
+
+  always_ff @(posedge clk)
+    if (start_steps != 2'd3)
+      start_steps <= start_steps + 2'd1;
+
+  // The accept run starts from a core reset and a handshake reset, because
+  // an arbitrary handshake state can hold ack high and hide a take from the
+  // ring side. The handshake reset then stays high: while it is low a request
+  // that is still seen high can be taken on more than one edge with ack held
+  // low, which repeats a write with its own value and finds a second OP write
+  // locked, so it breaks this rule but not the ring reset's rule.
   // The node never hands a write to 0x18 to the core (cycles_node.sv). The
   // core decodes only index bits 2:0 for writes and would take it as OP.
 `ifdef CHECK_ACCEPT
   always_comb begin
-    if (!past_valid) begin
+    if (start_steps != 2'd3) begin
       assume (!rst_n);
+      assume (!handshake_rst_n);
+      assume (!req);
+    end else begin
+      assume (handshake_rst_n);
     end
 `ifndef FREE_DESCRIPTOR
     if (req || req_seen) begin
