@@ -73,19 +73,19 @@ irc_cluster_eco1,bench_load_b_beats_per_cycle,1
 irc_cluster_eco1,bench_load_b_copy_beats_per_cycle,0.503
 irc_cluster_eco1,bench_load_x_beats_per_cycle,1
 irc_cluster_eco1,bench_update_beats_per_cycle,0.502
-irc_cluster_eco1,cell_area_um2,7167.91
+irc_cluster_eco1,cell_area_um2,7178.48
 irc_cluster_eco1,core_area_um2,175505
 irc_cluster_eco1,die_area_um2,175627
-irc_cluster_eco1,excepted_endpoints,2225
-irc_cluster_eco1,exceptions,12
-irc_cluster_eco1,hold_slack_ns,0.008137
+irc_cluster_eco1,excepted_endpoints,2237
+irc_cluster_eco1,exceptions,14
+irc_cluster_eco1,hold_slack_ns,0.006792
 irc_cluster_eco1,max_delays_ns,0.8695
 irc_cluster_eco1,period_ns,0.8695
-irc_cluster_eco1,power_mw,672.175
-irc_cluster_eco1,setup_slack_ns,0.01917
-irc_cluster_eco1,synth_cells,35588
-irc_cluster_eco1,timed_endpoints,50276
-irc_cluster_eco1,wire_length_um,675937
+irc_cluster_eco1,power_mw,672.2
+irc_cluster_eco1,setup_slack_ns,0.022493
+irc_cluster_eco1,synth_cells,35646
+irc_cluster_eco1,timed_endpoints,50262
+irc_cluster_eco1,wire_length_um,678771
 irc_tile,bench_cycles,4777
 irc_tile,bench_fp32_products_per_cycle,32
 irc_tile,bench_fp64_fmas_per_cycle,2.794
