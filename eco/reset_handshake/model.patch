@@ -18,7 +18,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # Operations
      def configure(self, panels=1, passes=1, vsrc=0, vbase=0):
          self.write(REG_PANEL_CFG, (panels - 1) | ((passes - 1) << 8) | (vsrc << 12) | (vbase << 16))
-@@ -1339,7 +1349,138 @@
+@@ -1339,7 +1349,139 @@
      case.finish()
  
  
@@ -90,7 +90,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    lanes.access(1, REG_OP, OP_PANEL32)
 +    lane_base, count = case.add_lanes(lanes.run(case.beats[fp32_base:fp32_base + 1024]))
 +
-+    for offset, delay in ((40, 0), (220, 150), (435, 300), (650, 450), (830, 600)):
++    # The offsets stay inside a core period of either grade (800 ps at 1.25 GHz)
++    for offset, delay in ((40, 0), (200, 150), (400, 300), (600, 450), (760, 600)):
 +        case.note("rst_n falls %d ps after a clk edge while both streams transfer" % offset)
 +        load(case, 0, vector)
 +        case.configure(panels=1, passes=4)
