@@ -31,6 +31,11 @@ HANDOFF_MODES     := func shift
 HANDOFF_SOURCE_irc_tile    ?= irc_tile
 HANDOFF_SOURCE_irc_cluster ?= irc_cluster_eco1
 HANDOFF_SDC_irc_cluster    ?= irc_cluster_eco1
+
+# The shift constraints make these reset pin to port handshake pairs false
+# paths. The views are written without exceptions, so they hold them as
+# combinational arcs, which the view check leaves out.
+HANDOFF_FALSE_ARCS_shift := rst_n:pnl_ready rst_n:res_valid ring_rst_n:ring_out_valid
 HANDOFF_BLOCK_irc_cluster  ?= irc_tile
 HANDOFF_TARGET_irc_cluster ?= eco
 
@@ -169,7 +174,7 @@ if $(call handoff_env,$(1),$(2)) RESULT_DIR=$$work SYNTH_DIR=$$work HANDOFF_MODE
   python3 scripts/handoff/model_check.py --level $(1) --module $(call handoff_module,$(1)) --corner $(2) \
     --mode $(3) --liberty $(4) --timing $$record --report $(HANDOFF_WORK)/check/$(5).tsv \
     --budget-report $(HANDOFF_WORK)/check/$(5).budget.tsv --tolerance $(HANDOFF_TOLERANCE_PS) \
-    --free-ports $(if $(filter func,$(3)),$(HANDOFF_FREE_PORTS)) > $$result; \
+    --free-ports $(if $(filter func,$(3)),$(HANDOFF_FREE_PORTS)) --false-arcs $(HANDOFF_FALSE_ARCS_$(3)) > $$result; \
 else \
   { echo "MODEL $(1) $(3) $(2) cannot run: the timing session failed (log $$log)"; \
     echo "CHECK handoff_model_$(1)_$(3)_$(2) FAIL cannot-run $(HANDOFF_TOLERANCE_PS)"; \
@@ -477,7 +482,7 @@ handoff-trace:
 	@test -n "$(TRACE_PORT)" || { echo "handoff-trace: give TRACE=level:mode:corner:port"; exit 1; }
 	@for side in view level; do \
 	  work=$(TRACE_DIR)/$$side; rm -rf $$work; mkdir -p $$work; \
-	  cp constraints/$(TRACE_LEVEL)_$(TRACE_MODE).sdc $$work/$(call handoff_module,$(TRACE_LEVEL)).sdc; \
+	  cp $(call handoff_sdc,$(TRACE_LEVEL),$(TRACE_MODE)) $$work/$(call handoff_module,$(TRACE_LEVEL)).sdc; \
 	  $(call handoff_env,$(TRACE_LEVEL),$(TRACE_CORNER)) RESULT_DIR=$$work SYNTH_DIR=$$work TRACE_SIDE=$$side \
 	  $(if $(level_setup_$(call handoff_source,$(TRACE_LEVEL))),LEVEL_SETUP=$(level_setup_$(call handoff_source,$(TRACE_LEVEL)))) \
 	  TRACE_DATABASE=$(BUILD)/$(call handoff_source,$(TRACE_LEVEL))/6_final.odb \

@@ -128,7 +128,7 @@ def level_values(clocks, ports, rows):
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
-def model_values(library_path, module, clocks, ports):
+def model_values(library_path, module, clocks, ports, false_arcs=()):
     library = liberty.read(library_path)
     cells = [cell for cell in library.children("cell") if cell.name == module]
     if len(cells) != 1:
@@ -146,6 +146,7 @@ def model_values(library_path, module, clocks, ports):
     bends = []
     unsupported = []
     skipped = 0
+    excluded = []
     for name, pin in sorted(pins.items()):
         groups = pin.children("timing")
         edges = defaultdict(list)
@@ -169,6 +170,8 @@ def model_values(library_path, module, clocks, ports):
                     found[key] = max(found.get(key, -math.inf), value)
             elif kind in OUTPUT_TYPES:
                 edges[related].append(timing)
+            elif kind == "combinational" and f"{related}:{name}" in false_arcs:
+                excluded.append(f"{related} to {name}")
             else:
                 unsupported.append(f"{name}: {kind} arc from {related}")
         for related, timings in edges.items():
@@ -196,7 +199,7 @@ def model_values(library_path, module, clocks, ports):
                     if values:
                         pick = max if quantity == "output_max" else min
                         found[(name, quantity, related, transition)] = pick(values)
-    return found, unsupported, skipped, max(bends, default=0.0), set(pins)
+    return found, unsupported, skipped, max(bends, default=0.0), set(pins), sorted(set(excluded))
 
 
 # ----------------------------------------------------------------------------
@@ -426,6 +429,9 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="largest mismatch in ps")
     parser.add_argument("--free-ports", nargs="*", default=[],
                         help="ports the view frees from case analysis, left out of the budgets")
+    parser.add_argument("--false-arcs", nargs="*", default=[],
+                        help="FROM:TO port pairs that the mode's constraints make false paths; the view,"
+                             " written without the exceptions, may hold them as combinational arcs")
     arguments = parser.parse_args()
     module = arguments.module or arguments.level
 
@@ -435,7 +441,8 @@ def main():
             if header.get(key) != expected:
                 raise CheckError(f"{arguments.timing} holds {key} {header.get(key, 'none')}, not {expected}")
         level, unknown_ends, unclocked = level_values(clocks, ports, paths)
-        model, unsupported, skipped, bend, pins = model_values(arguments.liberty, module, clocks, ports)
+        model, unsupported, skipped, bend, pins, excluded = model_values(arguments.liberty, module, clocks, ports,
+                                                                         set(arguments.false_arcs))
     except (OSError, ValueError, liberty.LibertyError, CheckError) as error:
         label = f"{arguments.level} {arguments.mode} {arguments.corner}"
         print(f"MODEL {label} cannot run: {error}")
@@ -446,6 +453,8 @@ def main():
         return 1
 
     rows = compare(model, level)
+    for pair in excluded:
+        print(f"  not compared: combinational arc {pair}, a false path of the {arguments.mode} constraints")
     problems = [f"{problem} (unparsed arc)" for problem in unsupported]
     problems += [f"{end} (unparsed path end)" for end in unknown_ends]
     problems += [f"{port}: port without a pin in the model" for port in sorted(set(ports) - pins)]

@@ -141,22 +141,29 @@ proc check_value {end side} {
 }
 
 # ends_by_check: ends that are already kept, every end, side
-# The path_count ends of the largest check value that are not kept yet
+# The path_count ends of the largest check value of each capture clock that
+# are not kept yet
 proc ends_by_check {kept ends side} {
   global path_count
   set names {}
   foreach end $kept {
     lappend names [get_full_name [get_property $end endpoint]]
   }
-  set ranked {}
+  # The view holds one arc for each capture clock, so the ends are ranked
+  # within each clock.
+  set ranked [dict create]
   foreach end $ends {
     if {[get_full_name [get_property $end endpoint]] ni $names} {
-      lappend ranked [list [check_value $end $side] $end]
+      set capture [$end target_clk]
+      set clock [expr {$capture eq "NULL" ? "-" : [get_name $capture]}]
+      dict lappend ranked $clock [list [check_value $end $side] $end]
     }
   }
   set chosen {}
-  foreach pair [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$path_count - 1}]] {
-    lappend chosen [lindex $pair 1]
+  dict for {clock pairs} $ranked {
+    foreach pair [lrange [lsort -real -decreasing -index 0 $pairs] 0 [expr {$path_count - 1}]] {
+      lappend chosen [lindex $pair 1]
+    }
   }
   return $chosen
 }
