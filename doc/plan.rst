@@ -439,8 +439,8 @@ and the other is not zero. Without them the miter finds a counterexample.
 The tile bench puts the leading one of an FMA sum at every position from
 input bit 94 to 254, which is every position that a nonzero sum can reach.
 
-8. Release 1.1 ECO
-==================
+8. Cluster ECO
+==============
 
 8.1 Change
 ----------
@@ -502,39 +502,76 @@ stage. Repair on global-route estimates was tried first and padded about
 8.3 Size bounds
 ---------------
 
-The ECO's own goals bound its size. The bounds and their derivation are listed
-below, with the figures of the sign-off command's frozen check.
+The ECO's own goals bound its size. Release 1.4 makes the patch again from
+the release 1.0.1 database with both changes (section 8.5), so the bounds
+cover both. The bounds, their derivation and the figures of the sign-off
+command's frozen check are listed below.
 
-==================  =======  ==================================================  ========
-Figure              Bound    Derivation                                          Measured
-==================  =======  ==================================================  ========
-``cells_added``     750      498 cells of the patch (464 gates, 33 registers,    512
-                             one clock buffer) and up to half as many again for
-                             hold and slew repair
-``cells_removed``   300      the released gates of the 74 changed registers'     226
-                             cones that nothing else reads, 226, and a third
+==================  =======  ==================================================  ==========  ==========
+Figure              Bound    Derivation                                          1.1         1.4
+==================  =======  ==================================================  ==========  ==========
+``cells_added``     1,300    852 cells of the patch (813 gates, 36 registers,    512         1,000
+                             three clock buffers) and up to half as many again
+                             for hold and slew repair
+``cells_removed``   800      the 589 released cells that the patch removes       226         589
+                             (5 registers, 584 gates and buffers) and a third
                              more for a patch from another synthesis run
-``cells_moved``     0        every released cell is locked                       0
-``nets_rerouted``   1,500    about three signal nets a patch cell, each new or   1,230
+``cells_moved``     0        every released cell is locked                       0           0
+``nets_rerouted``   2,500    about three signal nets a patch cell, each new or   1,230       1,396
                              gaining or losing a pin
-==================  =======  ==================================================  ========
+==================  =======  ==================================================  ==========  ==========
 
 8.4 Scan chains
 ---------------
 
 The chain lengths of both releases are listed below, as the scan shift check
 traced them. The 32 new ``clk`` registers join chain 32 and ``req_index[3]``
-the ring chain, which now inverts because its length is odd. A load of the
-longest chain takes 2,998 shift cycles (29.98 us at 100 MHz).
+the ring chain, which now inverts because its length is odd. Release 1.4 takes
+five registers out of chain 32 and adds one (section 8.5). A load of the
+longest chain takes 2,994 shift cycles (29.94 us at 100 MHz).
 
-=========  ==================  ==============  ============  =============
-Chains     Logic               Release 1.0.1   Release 1.1   Inversion 1.1
-=========  ==================  ==============  ============  =============
-0 to 31    tiles               1,785 or 1,783  unchanged     inverted
-32         top, ``clk``        2,966           2,998         none
-33, 34     top, ``clk``        2,966           2,966         none
-35         top, ``ring_clk``   140             141           inverted
-=========  ==================  ==============  ============  =============
+=========  ==================  ==============  ============  ============  =========
+Chains     Logic               Release 1.0.1   Release 1.1   Release 1.4   Inversion
+=========  ==================  ==============  ============  ============  =========
+0 to 31    tiles               1,785 or 1,783  unchanged     unchanged     inverted
+32         top, ``clk``        2,966           2,998         2,994         none
+33, 34     top, ``clk``        2,966           2,966         2,966         none
+35         top, ``ring_clk``   140             141           141           inverted
+=========  ==================  ==============  ============  ============  =========
+
+8.5 Reset handshake
+-------------------
+
+Release 1.4 carries the reset handshake fix of the interface specification,
+section 6, in the same ECO level, as the patches in ``eco/reset_handshake/``
+applied after those of release 1.1. The core side's acknowledge takes the
+ring side's synchronized reset through ``u_handshake_reset``, the fill state
+and its count go, the node waits for every acknowledge, and the three port
+handshakes are gated at the top with the synchronized resets. The registers
+whose next state changes, beyond those of section 8.1, are listed below, with
+the changed endpoints of the patch made from both changes (ECO run 2).
+
+=====================================================  ==============  ============================================
+Registers or ports                                     Count           Change
+=====================================================  ==============  ============================================
+``u_handshake_reset.stage1_q``, ``stage2_q``           2 new           reset synchronizer in ``clk``, no scan twin
+``u_ring.u_regs.core_ready``                           1 new           status register, now a plain flop
+``u_ring.u_regs.state_q[1:0]``, ``fill_q[1:0]``,       5 removed       handshake state, fill count and the old
+``core_ready``                                                         status register
+``u_ring.u_regs`` configuration, ``op_write``,         208 endpoints   a request is taken only while ``ack`` is
+``cycles``, ``ack``, ``ack_rdata``, ``ack_err``                        low, with ERR while the core is in reset
+``u_ring.u_node`` sequence, descriptor, response       75 endpoints    no decision on ``core_ready``
+``pnl_ready``, ``res_valid``, ``ring_out_valid``       3 ports         gated with the synchronized resets
+=====================================================  ==============  ============================================
+
+The patch tool handles two cases that release 1.1 did not need. A register
+that only the released synthesis has is removed, and its scan chain is closed
+over it, through the buffers of its scan path, which go with it. A changed
+output port keeps its net, whose old driver and other loads move to a net of
+their own. The patch removes 5 registers and 584 gates and scan-path buffers,
+copies 813 gates and adds 36 registers (ECO run 2). The synchronizer's two
+flops take the clock of ``u_ring.u_regs.ack``, which they feed, and stay out
+of the scan chains.
 
 9. Speed grade at 1.25 GHz
 ==========================

@@ -11,7 +11,9 @@ hardened tile placed four times and a hardened cluster around it. Each
 release is named by the commit whose layouts its sign-off run built, and its
 figures come from that run unless another run is named. The levels of the
 releases are listed below. Release 1.3.1 changes no layout: it is named by
-the commit whose build its hand-off run made.
+the commit whose build its hand-off run made. Release 1.4 remakes
+``irc_cluster_eco1``, ``irc_cluster_1250`` and ``irc_cluster_1250_eco2``
+with the reset handshake fix.
 
 ==========================  =========  ========  ======================================
 Level                       Release    Clock     Content
@@ -26,10 +28,102 @@ Level                       Release    Clock     Content
 ``irc_cluster_1250_eco2``   1.3        1.25 GHz  metal-only fix, ``ID`` revision 3
 ==========================  =========  ========  ======================================
 
-1. Release 1.3.1
-================
+1. Release 1.4
+==============
 
 1.1 Change
+----------
+
+Release 1.4 carries the reset handshake fix in both delivered cluster levels
+(interface specification, section 6; design review, section 5). A core reset
+no longer resets the core side of the ring handshake. Its acknowledge takes
+the ring side's synchronized reset through a third synchronizer
+(``u_handshake_reset``), the core decides each access once as it takes it,
+with ERR and no effect while it is in reset, and the response registers are
+written only as a request is taken. The node waits for every acknowledge,
+and ``core_ready`` only feeds ``RING_STATUS[1]``. ``pnl_ready``,
+``res_valid`` and ``ring_out_valid`` are gated with their synchronized
+resets, so they fall as the pin falls. The rules hold at any clock ratio.
+The tiles, the register maps and ``ID`` are unchanged. The release is named
+by commit dda51df, whose layouts sign-off run 11 judged.
+
+The faults that it mends are listed below, with the bench runs that show
+them before the fix and pass after it (reset run 1).
+
+========================================  ===============  =====================
+Fault                                     Bench run        Before the fix
+========================================  ===============  =====================
+a write near a short core reset ends      ``pulse_write``  53 errors
+with ERR and still takes effect
+the response is rewritten while the       ``pulse_read``   10 errors; the
+ring side may be copying it                                assertion fires
+the port handshakes are high at the       ``reset_edge``   35 errors
+first edge after their reset pin falls
+========================================  ===============  =====================
+
+1.2 Build
+---------
+
+The fix is a set of patches in ``eco/reset_handshake/`` (RTL, bench and
+model), applied after the release 1.1 patches. ``irc_cluster_eco1`` is made
+again as the ECO on the routed cluster of release 1.0.1 with both changes:
+1,000 cells added, 589 removed, none moved, 1,396 nets rerouted, within the
+goals of the cluster plan, section 8.3. The patch tool now removes registers
+and closes their scan chains over them, and patches changed output ports. The
+grade's base ``irc_cluster_1250`` builds from the same sources and was built
+again, and ``irc_cluster_1250_eco2`` is the metal-only fix on it, with 19
+spares of 8 groups and 62 nets wired on M1 to M4. The ECO level has
+constraints of its own, whose shift mode false-paths the three reset to port
+pairs, as the grade's shift constraints do. The released ``irc_cluster`` and
+the tiles keep their files, and their DEF files equal sign-off runs 8 and 10
+(c2360035, 55ebf2d3, 49cf2c85).
+
+1.3 Figures
+-----------
+
+The figures of both products are listed below, from sign-off run 11 and its
+target checks unless another run is named.
+
+=====================================  ==========================  ==========================
+Figure                                 ``irc_cluster_eco1``        ``irc_cluster_1250_eco2``
+=====================================  ==========================  ==========================
+sign-off verdict                       OPEN, drop tool item only   FAIL on port clock skew; drop open
+setup, func, SS / hold, FF             +22.5 / +6.8 ps             +11.9 / +7.4 ps
+flat timing, func SS / FF              +13.7 / +6.1 ps             -2.8 (open) / +6.1 ps
+flat timing, shift SS / FF             +137.7 / +6.1 ps            +111.4 / +6.1 ps
+skew across, ``clk``                   70.2 ps                     100.9 ps
+power, workload at TT                  672.2 mW                    707.3 mW
+static drop, own check                 1.21% VDD, 1.36% VSS        1.46% VDD, 1.37% VSS
+coverage, lines / branches             99.93% / 99.83%             99.93% / 99.83%
+mutants, all / control                 29 of 30 / 18 of 20         29 of 30 / 18 of 20
+longest scan chain / ring chain        2,994 / 141                 3,013 / 145
+reset pin to gated ports, SS           412.1, 489.5, 759.3 ps      419.5, 479.3, 680.3 ps
+=====================================  ==========================  ==========================
+
+1.4 Status
+----------
+
+Neither cluster is signed off. The whole run of ``irc_cluster_eco1`` ends in
+SIGNOFF OPEN on the drop tool item, which reads as in earlier releases. That
+of ``irc_cluster_1250_eco2`` ends in SIGNOFF FAIL: besides the drop, two port
+registers of the rebuilt base (``u_update.g_adder[0].u_add.c3_total[48]`` at
+411 ps) are clocked 44.1 ps before the mean of 455.1 ps against the 40 ps
+allowed at 800 ps. Only a new base can move them, so the miss now stands in
+``signoff/pending``. The grade's flat timing
+at SS misses by 2.8 ps from ``pnl_valid`` to ``u_pnl_in.entry_q[0][0]`` on
+the rebuilt base, where the flat mean arrival that the input budget counts
+from lies 81 ps after the capture register's clock; the level timing of the
+sign-off command passes, and the miss stands in ``signoff/pending``. The
+skew across the grade's cluster reads 100.9 ps within its 120 ps limit. A new
+mutant survives in the ECO level's draw, the test bypass of
+``u_handshake_reset``, which is believed equivalent: the bench never sets
+``test_mode``, and with the handshake reset held off ``ack`` still falls with
+the request after the ring side's reset. The hand-off delivered every view, and after the view check was fixed for the new reset arcs every comparison and budget that was run again passes (hand-off run 4, recorded in sign-off run 11); the grade cluster at TT and FF, the delivered SDC check and the fault cases were not run again.
+
+2. Release 1.3.1
+================
+
+2.1 Change
 ----------
 
 Release 1.3.1 delivers the layouts of release 1.3 unchanged with a hand-off
@@ -54,7 +148,7 @@ by commit 20e9329, whose clean build hand-off run 3 made.
 * ``make handoff-trace`` lists every end of one input port in both the
   view's and the check's timing.
 
-1.2 Traced figures
+2.2 Traced figures
 ------------------
 
 Three figures that the spares moved in release 1.3 were traced on the
@@ -77,11 +171,11 @@ flat shift setup, SS   +146.2 ps     +96.5 ps      the same ``rst_n`` path to ti
                                                    stitching (shift run 3)
 =====================  ============  ============  ==========================================
 
-1.3 Status
+2.3 Status
 ----------
 
 Release 1.3.1 is not signed off, for the reason given for release 1.3
-(section 2.6): both cluster levels end in SIGNOFF OPEN on the drop tool
+(section 3.6): both cluster levels end in SIGNOFF OPEN on the drop tool
 item. That item was run again at every cluster level (``--only ir``) and
 reads as before, 3.50% (VDD) and 4.33% (VSS) inside tile 0 at 1.25 GHz and
 3.33% and 4.12% at 1.15 GHz, so its rows stay. The released tile's whole
@@ -93,10 +187,10 @@ checks pass on the base and the fix (hand-off run 3). The skew across the
 grade's cluster stands as an open item within its limit (integration notes,
 section 13).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.3 brings the grade's cluster to revision 3 of the register map.
@@ -109,9 +203,9 @@ M4 (cluster plan, section 10). The 1.15 GHz product (``irc_cluster_eco1``)
 keeps revision 2, and the grade's tile ``irc_tile_1250`` is not changed.
 The release is named by commit b5288e3, whose layouts sign-off run 10
 built. It is not signed off, because both cluster levels end in SIGNOFF
-OPEN on the drop tool item (section 2.6).
+OPEN on the drop tool item (section 3.6).
 
-2.2 Build
+3.2 Build
 ---------
 
 The fix's RTL is a patch applied after the release 1.1 patches, and the
@@ -136,7 +230,7 @@ level in 657 s, with the DEF files of release 1.1 and of the grade's tile
 identical to sign-off runs 8 and 9, and those of the base and the fix
 identical to the build of fix run 1.
 
-2.3 Spare cells
+3.3 Spare cells
 ---------------
 
 The base holds 117 spare groups of 14 LVT cells on a 20 um grid over the
@@ -163,7 +257,7 @@ The spare groups are highlighted on the rebuilt base below.
 
    ``irc_cluster_1250`` with its 117 spare groups highlighted (spare run 1)
 
-2.4 Fix level
+3.4 Fix level
 -------------
 
 The fix takes 21 spares in 8 groups. Seven NOR4 gates read 28 count bits on
@@ -206,7 +300,7 @@ nets it routes highlighted.
    ``irc_cluster_1250_eco2`` around the fix, its spares and rerouted nets
    highlighted (fix run 1)
 
-2.5 Figures
+3.5 Figures
 -----------
 
 The figures of release 1.3 are listed below beside release 1.2. The
@@ -294,7 +388,7 @@ saturation, so the saturating hold is reached only by the directed run. CI's
 gate of the fix (``make ci-eco2-gate``) passes with the placement legal, no
 open net and no router DRC violation.
 
-2.6 Status
+3.6 Status
 ----------
 
 Release 1.3 is not signed off. In sign-off run 10 the grade's tile ends in
@@ -314,10 +408,10 @@ agrees within 0.79 ps. The hand-off's fault cases, run alone after that
 failure, caught all four faults (sign-off run 10). The open items are listed in the integration
 notes, section 13.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 (commit cffef20, sign-off run 9) adds a 1.25 GHz speed grade for
@@ -329,7 +423,7 @@ order and bumps, so it drops into the same site. The release also delivers
 timing views of each mode for every delivered level. The levels of release
 1.1 are unchanged.
 
-3.2 Build
+4.2 Build
 ---------
 
 The grade is built from the released RTL, model and bench and the ECO's
@@ -342,7 +436,7 @@ insertion, skew, macro clocks, SLVT share, the withdrawn macro, the
 four-state reset, scan shift through all 36 chains, flat timing in both
 modes, the top's drop and the ``CYCLES`` proof. ``make handoff`` delivers the
 grade's views in ``build/handoff/irc_tile_1250/`` and
-``build/handoff/irc_cluster_1250/``, named as in release 1.1 (section 4.4),
+``build/handoff/irc_cluster_1250/``, named as in release 1.1 (section 5.4),
 and the manifest names each file's build level and grade.
 
 Sign-off run 9 judged the grade's levels on a clean clone of commit 6682879
@@ -353,9 +447,9 @@ and hand-off checks pass on these layouts.
 
 ``irc_tile_1250`` ends in SIGNOFF PASS. ``irc_cluster_1250`` ends in SIGNOFF
 OPEN with every check passed but the static drop, the tool item of release
-1.1 at the grade's power (section 4.5).
+1.1 at the grade's power (section 5.5).
 
-3.3 Timing
+4.3 Timing
 ----------
 
 Each path class of the grade against 800 ps is listed in the cluster plan
@@ -375,7 +469,7 @@ The placed layouts of the grade are shown below.
 
    ``irc_tile_1250`` as placed
 
-3.4 Power
+4.4 Power
 ---------
 
 At 1.25 GHz the tile draws 160.0 mW in the sign-off command's workload
@@ -385,7 +479,7 @@ it draws 160.0 - 130.5 + 20 x 3 = 89.5 mW. The cluster draws 706.4 mW in
 sign-off and 410.4 mW on the specification's figures (sign-off run 9, cluster
 plan, section 9.6).
 
-3.5 Closed items
+4.5 Closed items
 ----------------
 
 The optimistic reset arcs through the cluster's view in shift mode, an open
@@ -399,10 +493,10 @@ as it must on a counter with its carry cut at bit 20 and on seven other
 faults. It covers the register file's counter and its read, not the ring's
 response path, and takes the busy signal as given.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 (commit 2e046bf, sign-off run 8) adds the read-only ``CYCLES``
@@ -411,7 +505,7 @@ and reads ``ID`` as revision 2 (0x49524302). The change is an ECO on the
 routed cluster of release 1.0.1, as the level ``irc_cluster_eco1`` (cluster
 plan, section 8). The tile is unchanged.
 
-4.2 Build
+5.2 Build
 ---------
 
 The release contains the frozen RTL, its testbenches and reference model, the
@@ -434,7 +528,7 @@ Sign-off run 8 judged a build from an empty build folder whose inputs equal
 those of commit 2e046bf, and the CI run of that commit from a clean checkout
 built identical DEF files. Later commits change only documents and run
 records. The tile ends in SIGNOFF PASS, and the released cluster and the ECO
-level end in SIGNOFF OPEN on the static drop alone (section 4.5).
+level end in SIGNOFF OPEN on the static drop alone (section 5.5).
 
 The ECO's cells are highlighted on the finished cluster below. All of them
 lie in the band west of the stores, beside the register file.
@@ -444,11 +538,11 @@ lie in the band west of the stores, beside the register file.
 
    ``irc_cluster_eco1`` with the ECO's cells highlighted
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The ECO level changes the cluster's figures as listed below. The tile keeps
-its release 1.0.1 figures (section 5.2).
+its release 1.0.1 figures (section 6.2).
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +624,7 @@ its release 1.0.1 figures (section 5.2).
      - ECO netlist against the patched RTL, 10 s
      - ``make equiv-irc_cluster_eco1``
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 The delivered views of each level are listed below.
@@ -571,7 +665,7 @@ as the level does, where its func view gives +767.80 ps (views run 2). The
 integration notes give the pins, the clock contract, the budgets, resets,
 scan, power and the register map.
 
-4.5 Static drop
+5.5 Static drop
 ---------------
 
 The static drop at the cluster stands in ``signoff/pending`` as a tool item
@@ -587,10 +681,10 @@ arrays under the cluster's M7 straps take it. It reads 1.21% and 1.36% at
 1.15 GHz and 1.40% and 1.46% at 1.25 GHz against the top's 2% share, and
 with the pins left whole it gives the command's figures.
 
-5. Release 1.0.1
+6. Release 1.0.1
 ================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.0.1 (commit e12684d, sign-off run 6) delivers SDC files that stand
@@ -606,7 +700,7 @@ fault script, so e12684d builds the same layouts and is the first commit
 whose hand-off checks and fault run pass on them. The documents and run
 records of later commits describe these layouts.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The targets of the specification and the measured results of release 1.0.1
@@ -699,7 +793,7 @@ are listed below. Release 1.1 keeps the tile figures.
    * - Power
      - (estimate)
      - 672.4 mW in the workload, tiles 152.3 mW each; 400.8 mW on the
-       specification's SRAM figures alone (section 5.3)
+       specification's SRAM figures alone (section 6.3)
      - sign-off run 6
    * - Macros
      - 84, no 256x64
@@ -722,7 +816,7 @@ are listed below. Release 1.1 keeps the tile figures.
      - tile 29/30, 20/20; cluster 28/30, 19/20
      - sign-off run 6
 
-5.3 Power
+6.3 Power
 ---------
 
 The sign-off command's power and drop figures are conservative. Its power
@@ -734,7 +828,7 @@ specification's figures alone a tile draws 152.3 - 124.7 + 20 x 3 = 87.6 mW,
 and the cluster 672.4 - 4 x 152.3 - 40.9 + 4 x 87.6 + 4 x 7 = 400.8 mW
 (sign-off run 6, cluster plan, section 6).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 (commit 7772b08, sign-off run 5) is the first release. Both

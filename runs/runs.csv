@@ -53,3 +53,5 @@ reset_1,irc_cluster_eco1,2026-12-23,bench,,,,,,,,,reset handshake mend: three be
 eco_2,irc_cluster_eco1,2026-12-23,final,0.0,0.0,,,0,175505,73.6,62771,ECO on the release 1.0.1 routed cluster with the release 1.1 and reset handshake patches: 297 changed endpoints; 5 registers and 584 gates and scan-path buffers removed; 813 gates and 36 registers copied; 3 output ports patched; 1000 cells added with repair and 1396 nets rerouted; router DRC 0; flow report setup and hold met; first try -1441 ps on ring_out_valid from the reset bypass with test_mode held at 1, cleared by false-pathing the three reset to port pairs in the flow; equivalence PASS; target checks without top drop PASS (flat func +13.7/+6.1 ps; shift +137.7/+6.1 ps)
 spares_2,irc_cluster_1250,2026-12-23,final,0.0,0.0,,,0,175505,73.7,64249,spare base rebuilt from the mended sources (13 min 41 s with the fix); equivalence PASS; flow report setup and hold met
 eco2_2,irc_cluster_1250_eco2,2026-12-23,final,0.0,0.0,,,0,175505,73.7,64249,metal-only fix on the rebuilt base: 19 spares of 8 groups and 62 nets wired again; the ID select is now an AND2 of an AND3 and the count enable reaches only the carry chain's entry, so the mapping rules were widened and the unloaded second enable gate left out; equivalence PASS
+signoff_11,all,2026-12-24,signoff,22.5/11.9,0.0,6.8/7.4,0,0,175627/175627,73.6/73.7,62771/64249,release 1.4 on the build of this machine (make from an empty build folder in 24 min 28 s): irc_tile and irc_tile_1250 SIGNOFF PASS; irc_cluster_eco1 SIGNOFF OPEN on the ir tool item alone (3.33/4.12%; own check 1.21/1.36%) 672.2 mW goals 6 of 6 frozen 9 of 9; irc_cluster_1250_eco2 SIGNOFF FAIL on clocks (port register skew 44.1 ps against 40 ps; now pending) with ir open (3.50/4.33%; own check 1.46/1.37%) 707.3 mW goals 7 of 7 frozen 13 of 13 after two stopped starts (reset_edge offset 830 ps outside the 800 ps period; V4 to M6 changed at one via stack of the counter's enable); checks-eco all pass; checks-grade-eco2 all but flat func SS -2.8 ps (pending)
+handoff_4,all,2026-12-24,handoff,,,,,,,,,hand-off of release 1.4: views delivered; view check failed 6 of 24 comparisons and budgets in the cluster shift views on ring_rst_n (ends ranked over all capture clocks missed ack/D at -170.80 ps; combinational reset to port arcs unread); check fixed; 20 comparisons and budgets run again all pass (largest 1.25 ps); grade cluster TT and FF, delivered SDC check and fault cases not run again
