@@ -184,6 +184,15 @@ proc register_arrivals {clock corner} {
   return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
 }
 
+# Mean arrival at a list of clock pins
+proc pin_arrival_mean {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 # ----------------------------------------------------------------------------
 # Band and port geometry
 # ----------------------------------------------------------------------------

@@ -126,6 +126,70 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Delay line of the clock gates
+# ----------------------------------------------------------------------------
+# A level that names gate_delay_buffer gives each clock gate a delay line at
+# its clock pin, until the mean arrival at the gate's registers meets that at
+# the ungated top registers. The gate takes its clock one buffer ahead of the
+# tap's tree, and its own tree, built alone, comes out shorter still: at the
+# 1.25 GHz grade its registers clocked about 42 ps before the rest, while the
+# sign-off holds registers on port paths within 40 ps of the mean.
+if {[info exists gate_delay_buffer]} {
+  set corner [lindex $flow_corners 0]
+  foreach pin $gate_pins {
+    set gate [$pin getInst]
+    set gate_name [$gate getName]
+    set gated {}
+    foreach sink [get_fanout -from [get_pins $gate_name/GCLK] -endpoints_only -flat] {
+      if {![get_property $sink is_port] && ![get_property [$sink instance] is_macro]
+          && [string match */CLK [get_full_name $sink]]} {
+        lappend gated [get_full_name $sink]
+      }
+    }
+    if {[llength $gated] == 0} {
+      error "no registers behind the clock gate $gate_name"
+    }
+    lassign [register_arrivals clk $corner] all_mean
+    set gated_mean [pin_arrival_mean $gated $corner]
+    set count [llength $gated]
+    set free_count [expr {[lindex [register_arrivals clk $corner] 3] - $count}]
+    set free_mean [expr {($all_mean * ($count + $free_count) - $gated_mean * $count) / $free_count}]
+    set shortfall [expr {$free_mean - $gated_mean}]
+    puts [format "Clock: %s drives %d registers at %.1f ps, the other top registers are at %.1f ps" \
+      $gate_name $count $gated_mean $free_mean]
+    lassign [iterm_location $pin] gate_x gate_y
+    set start $gated_mean
+    set gained 0.0
+    set step 25.0
+    set added 0
+    while {$added < 8 && $shortfall - $gained > $step / 2} {
+      insert_buffer -buffer_cell $gate_delay_buffer -load_pins [list $gate_name/CLK] \
+        -location [list $gate_x $gate_y] -buffer_name clk_gate_delay -net_name clk_gate_delay_net
+      incr added
+      estimate_parasitics -placement
+      set now [expr {[pin_arrival_mean $gated $corner] - $start}]
+      set step [expr {$now - $gained}]
+      set gained $now
+    }
+    puts [format "Clock: %d delay buffers at %s, its registers %.1f ps later" $added $gate_name $gained]
+  }
+  # The buffers and the nets on both sides stay as built: timing repair
+  # takes a net into a buffer's data input for a signal and buffers it.
+  foreach inst [$block getInsts] {
+    if {[string match clk_gate_delay* [$inst getName]]} {
+      set_dont_touch [list [$inst getName]]
+      foreach side {A Y} {
+        set net [[$inst findITerm $side] getNet]
+        $net setSigType CLOCK
+        set_dont_touch [list [$net getName]]
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Delay line of the top's tap
 # ----------------------------------------------------------------------------
 # Top registers that drive tile pins must clock within 40 ps of the tiles'
@@ -160,7 +224,14 @@ puts [format "Clock: %d top registers at %.1f ps (%.1f to %.1f), tile registers 
 set tap_input clk_top_0/A
 set shortfall [expr {$target - $mean}]
 unset_dont_touch [list [$centre_net getName]]
-set start [clock_arrival $tap_input $corner]
+# The gain of each buffer is read at the tap's input, or, where the level
+# sets tap_delay_by_registers, at the registers: a buffer ahead of the tap
+# sharpens the slew at its input, so the registers gain less than the input.
+if {[info exists tap_delay_by_registers] && $tap_delay_by_registers} {
+  set start $mean
+} else {
+  set start [clock_arrival $tap_input $corner]
+}
 set gained 0.0
 set step 25.0
 set added 0
@@ -169,7 +240,11 @@ while {$added < 16 && $shortfall - $gained > $step / 2} {
     -location $centre -buffer_name clk_delay -net_name clk_delay_net
   incr added
   estimate_parasitics -placement
-  set now [expr {[clock_arrival $tap_input $corner] - $start}]
+  if {[info exists tap_delay_by_registers] && $tap_delay_by_registers} {
+    set now [expr {[lindex [register_arrivals clk $corner] 0] - $start}]
+  } else {
+    set now [expr {[clock_arrival $tap_input $corner] - $start}]
+  }
   set step [expr {$now - $gained}]
   set gained $now
 }

@@ -41,6 +41,15 @@ set spare_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# The clock gate of the update adders gets a delay line at its clock pin, so
+# that its registers clock with the rest of the top, and the tap's delay line
+# is stepped by the gain read at the registers.
+set gate_delay_buffer      BUFx4_ASAP7_75t_L
+set tap_delay_by_registers 1
+
+# ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
 # The port handshakes are gated with the resets, whose bypass paths reach
