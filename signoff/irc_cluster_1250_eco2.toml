@@ -19,15 +19,13 @@ gds   = "build/irc_cluster_1250_eco2/6_final.gds"
 # ============================================================================
 # The fix starts from the routed base of the grade, which make rebuilds from
 # the frozen scripts; its DEF stands for the database here. The base layers
-# stay as built, fill included, and V6 and every layer above it keep their
-# wires and vias. The changed nets are routed again on M2 to M4; one of them,
-# the counter's enable, ran up to M6 in the base of release 1.4 and loses a
-# via stack there, so M1 to M6 and V1 to V5 change (eleven masks).
+# stay as built, fill included, and V4 and every layer above it keep their
+# wires and vias, so only M1 to M4 and V1 to V3 change (seven masks).
 [frozen]
 start  = "build/irc_cluster_1250/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only fix: spare cells of the base are wired on M1 to M4, no cell changes, and the one changed net that the base routes above M4, the counter's enable, loses its V4 to M6 via stack"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only fix: spare cells of the base are wired on M1 to M4, and no cell or upper-layer wire changes"
 
 # Fix size: no cell is added, removed, moved or resized, and only the nets
 # that the fix connects or cuts are routed again (plan, section 10)

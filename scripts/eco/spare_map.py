@@ -86,7 +86,8 @@ def net_driver_cell(net):
 # ----------------------------------------------------------------------------
 # The all-ones detect taps each count register where its wiring may change:
 # the QN net if it lies on the fix's layers, else the output of an inverter
-# on QN (Q polarity). Q taps go to one four-input NAND, QN taps to NOR4s.
+# on QN (Q polarity). Q taps go to four-input NANDs (one or two, four taps
+# each), QN taps to NOR4s.
 counter = "u_ring.u_regs.cycles[%d]$_SDFFE_PP0P_"
 taps = []
 for bit in range(32):
@@ -107,14 +108,16 @@ positive = [tap for tap in taps if not tap["qn_ok"]]
 for tap in positive:
     if tap["q"] is None:
         fail("bit %d has neither QN nor an inverter output on M1 to M%d" % (tap["bit"], args.top_layer))
-if len(positive) > 4:
-    fail("%d count bits need Q taps, one NAND4 takes four" % len(positive))
+if len(positive) > 8:
+    fail("%d count bits need Q taps, two NAND4s take eight" % len(positive))
 if positive:
-    # Fill the NAND4 with the Q taps nearest to those that need it
+    # Fill the NAND4s with the Q taps nearest to those that need them
     anchor = centre([tap["q_cell"] for tap in positive])
     spare_q = sorted([tap for tap in taps if tap["qn_ok"] and tap["q"]],
                      key=lambda tap: math.dist(place_of(tap["q_cell"]), anchor))
-    while len(positive) < 4:
+    while len(positive) % 4:
+        if not spare_q:
+            fail("too few inverter outputs on M1 to M%d to fill the Q taps" % args.top_layer)
         positive.append(spare_q.pop(0))
 positive_bits = {tap["bit"] for tap in positive}
 negative = [tap for tap in taps if tap["bit"] not in positive_bits]
@@ -237,9 +240,9 @@ def move(cell, pin, old, new):
 # tree of three levels that ends in an AO21 beside the chain's entry (the
 # hub): busy_n' = busy_n | (ones_a & ones_b). The first level is a NOR4 of
 # four QN taps in each group around the counter (high when those bits are
-# ones) and a NAND4 of the Q taps (low when they are ones). The hub's NOR4
-# joins the Q term and three first-level terms, inverted by INVx4 cells that
-# also drive the wires to the hub. A NAND4 in a neighbouring group joins the
+# ones) and a NAND4 of each four Q taps (low when they are ones). The hub's
+# NOR4 joins the Q terms and, to make four, first-level terms inverted by
+# INVx4 cells that also drive the wires to the hub. A NAND4 in a neighbouring group joins the
 # other four, and its INVx4 drives the hub. The weak four-input gates so
 # never drive a long wire.
 lines.append("# ---- all-ones detect of CYCLES")
@@ -282,18 +285,29 @@ for index, group in enumerate(sorted(first_level, key=lambda g: -math.dist(place
 if open_taps:
     fail("%d QN taps left over" % len(open_taps))
 
+# Q taps in quads: the tap farthest from the others takes the three nearest
+# to it, and the rest make the second quad
 low_terms = []
-if positive:
-    cell = take("nand4", centre([tap["q_cell"] for tap in positive]))
-    for pin, tap in zip("ABCD", positive):
+open_q = list(positive)
+quads = []
+while open_q:
+    middle = centre([tap["q_cell"] for tap in open_q])
+    far = max(open_q, key=lambda tap: math.dist(place_of(tap["q_cell"]), middle))
+    open_q.sort(key=lambda tap: math.dist(place_of(tap["q_cell"]), place_of(far["q_cell"])))
+    quads.append(open_q[:4])
+    open_q = open_q[4:]
+for index, quad in enumerate(quads):
+    cell = take("nand4", centre([tap["q_cell"] for tap in quad]))
+    for pin, tap in zip("ABCD", quad):
         connect(cell, pin, tap["q"], "Q of bit %d" % tap["bit"])
-    output(cell, "eco2_ones_q_n")
-    low_terms.append(("eco2_ones_q_n", group_of(cell)))
-    report.append("%s  NAND4 of Q bits %s" % (cell, " ".join(str(tap["bit"]) for tap in positive)))
+    net = "eco2_ones_q_n" if index == 0 else "eco2_ones_q%d_n" % index
+    output(cell, net)
+    low_terms.append((net, group_of(cell)))
+    report.append("%s  NAND4 of Q bits %s" % (cell, " ".join(str(tap["bit"]) for tap in quad)))
 if len(high_terms) + len(low_terms) != 8:
     fail("the detect has %d first-level terms, it takes eight" % (len(high_terms) + len(low_terms)))
-if len(low_terms) > 1:
-    fail("more than one Q term")
+if len(low_terms) > 2:
+    fail("more than two Q terms")
 
 # Second level: the neighbour is the first-level group with the three other
 # terms nearest to it; those four go to its NAND4, the rest to the hub
@@ -328,6 +342,8 @@ for net, group in to_hub:
     output(inverter, net + "_n")
     hub_inputs.append(net + "_n")
     report.append("%s  INVx4 of %s to the hub" % (inverter, net))
+if len(hub_inputs) != 4:
+    fail("the hub takes four terms, the detect gives it %d" % len(hub_inputs))
 for pin, net in zip("ABCD", hub_inputs):
     connect(hub_nor, pin, net)
 output(hub_nor, "eco2_ones_a")
