@@ -55,3 +55,9 @@ spares_2,irc_cluster_1250,2026-12-23,final,0.0,0.0,,,0,175505,73.7,64249,spare b
 eco2_2,irc_cluster_1250_eco2,2026-12-23,final,0.0,0.0,,,0,175505,73.7,64249,metal-only fix on the rebuilt base: 19 spares of 8 groups and 62 nets wired again; the ID select is now an AND2 of an AND3 and the count enable reaches only the carry chain's entry, so the mapping rules were widened and the unloaded second enable gate left out; equivalence PASS
 signoff_11,all,2026-12-24,signoff,22.5/11.9,0.0,6.8/7.4,0,0,175627/175627,73.6/73.7,62771/64249,release 1.4 on the build of this machine (make from an empty build folder in 24 min 28 s): irc_tile and irc_tile_1250 SIGNOFF PASS; irc_cluster_eco1 SIGNOFF OPEN on the ir tool item alone (3.33/4.12%; own check 1.21/1.36%) 672.2 mW goals 6 of 6 frozen 9 of 9; irc_cluster_1250_eco2 SIGNOFF FAIL on clocks (port register skew 44.1 ps against 40 ps; now pending) with ir open (3.50/4.33%; own check 1.46/1.37%) 707.3 mW goals 7 of 7 frozen 13 of 13 after two stopped starts (reset_edge offset 830 ps outside the 800 ps period; V4 to M6 changed at one via stack of the counter's enable); checks-eco all pass; checks-grade-eco2 all but flat func SS -2.8 ps (pending)
 handoff_4,all,2026-12-24,handoff,,,,,,,,,hand-off of release 1.4: views delivered; view check failed 6 of 24 comparisons and budgets in the cluster shift views on ring_rst_n (ends ranked over all capture clocks missed ack/D at -170.80 ps; combinational reset to port arcs unread); check fixed; 20 comparisons and budgets run again all pass (largest 1.25 ps); grade cluster TT and FF, delivered SDC check and fault cases not run again
+clock_2,irc_cluster_1250,2026-12-24,cts,,,,,,,,,grade base clock traced (make clock-arrivals-LEVEL): the update adders' 1218 gated registers clocked about 44 ps before the other top registers and the tap's delay line stopped at one buffer (gain read at the tap's input); grade flow given a delay line at the clock gate (two BUFx4; nets held as clock nets after a first run whose repair buffered the gate's clock as a signal and missed setup by 73.5 ps) and the tap's line stepped at the registers (two BUFx12f); port registers within 10.7 ps of the mean (was -46.9 ps) on the flow's extracted SS parasitics
+spares_3,irc_cluster_1250,2026-12-24,final,17.7,0.0,7.6,,0,,,,spare base rebuilt with the grade's clock balance (5 min 12 s at 8 threads); flow report setup +17.7 ps hold +7.6 ps; equivalence PASS (12 s); released irc_cluster rebuilt by the same scripts with its DEF unchanged (c2360035)
+eco2_3,irc_cluster_1250_eco2,2026-12-24,final,,,,,0,,,,metal-only fix on the base of spares_3: 18 spares of 7 groups and 60 nets wired again; eight count taps on Q in two NAND4s (five QN nets above M4); no changed net above M4 so V4 and above frozen again (signoff --only frozen 17 of 17); equivalence PASS (14 s); flat timing func SS +17.7 ps (was -2.8 ps) FF hold +6.1 ps shift SS +100.8 ps; reset to port delays 433.2 / 478.0 / 664.7 ps
+handoff_5,all,2026-12-24,handoff,,,,,,,,,hand-off of release 1.4.1 (make handoff-check then make handoff-check-fault): 24 of 24 view comparisons PASS (largest 1.18 ps at irc_cluster SS) and 24 of 24 budgets PASS (least +4.46 ps at irc_tile_1250 SS; grade cluster +29.31 / +16.88 / +9.06 ps at SS / TT / FF); delivered SDC check PASS at every level mode and corner (largest 0.0000 ps); every fault case fails as it must; 69 min 43 s and 56 min 57 s
+ci_5,all,2026-12-24,ci,,,,,,,,,CI of release 1.4.1 from a clean clone of eb70a26 with an empty HOME on this machine: 35 of 35 steps PASS in 3111 s of wall time (51 min 51 s); longest steps the ECO level's and fix level's function checks (1158 and 1138 s); it ran beside a whole sign-off run, which the system stopped for want of memory
+signoff_12,irc_cluster_1250_eco2,2026-12-24,signoff,26.5,0.0,7.4,0,0,175627,73.7,52308,release 1.4.1: whole run of the fix level on the clock-balanced base SIGNOFF OPEN on the ir tool item alone (3.50/4.33%; own check 1.41/1.38%) in 127 min 48 s; port register clock 11.5 ps from the mean (44.1 ps in run 11); 707.3 mW; coverage 99.93/99.83%; mutants 29/30 and 18/20; frozen 17 of 17; goals 7 of 7 (60 nets); checks-grade-eco2 20 of 20 PASS (flat func SS +17.7 ps; skew across 58.5 ps); two earlier starts stopped (stale pending row; out of memory beside CI)

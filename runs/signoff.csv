@@ -51,19 +51,19 @@ irc_cluster_1250_eco2,bench_load_b_beats_per_cycle,1
 irc_cluster_1250_eco2,bench_load_b_copy_beats_per_cycle,0.503
 irc_cluster_1250_eco2,bench_load_x_beats_per_cycle,1
 irc_cluster_1250_eco2,bench_update_beats_per_cycle,0.503
-irc_cluster_1250_eco2,cell_area_um2,7336.86
+irc_cluster_1250_eco2,cell_area_um2,7373.91
 irc_cluster_1250_eco2,core_area_um2,175505
 irc_cluster_1250_eco2,die_area_um2,175627
 irc_cluster_1250_eco2,excepted_endpoints,2233
 irc_cluster_1250_eco2,exceptions,14
-irc_cluster_1250_eco2,hold_slack_ns,0.007437
+irc_cluster_1250_eco2,hold_slack_ns,0.00745
 irc_cluster_1250_eco2,max_delays_ns,0.8
 irc_cluster_1250_eco2,period_ns,0.8
-irc_cluster_1250_eco2,power_mw,707.322
-irc_cluster_1250_eco2,setup_slack_ns,0.011867
+irc_cluster_1250_eco2,power_mw,707.307
+irc_cluster_1250_eco2,setup_slack_ns,0.026503
 irc_cluster_1250_eco2,synth_cells,35872
 irc_cluster_1250_eco2,timed_endpoints,50611
-irc_cluster_1250_eco2,wire_length_um,683847
+irc_cluster_1250_eco2,wire_length_um,683008
 irc_cluster_eco1,bench_cycles,11661
 irc_cluster_eco1,bench_fp32_products_per_cycle,32
 irc_cluster_eco1,bench_fp32_products_per_cycle_from_cycles,32
