@@ -354,6 +354,9 @@ names its test or run and, where it has run, what it gave.
 The core reset and the ring handshake were reviewed again after three faults
 were found in simulation of the delivered cluster levels, and the fix was
 worked through the same cases at the ring and core clocks of both grades.
+After a fourth fault (H5), the ring reset's side of the handshake was worked
+through once more, at clock ratios from a ``clk`` ten times slower than
+``ring_clk`` to one much faster, with the two resets in every order.
 The findings are listed below. The ``pulse_*`` and ``reset_edge`` runs belong
 to the benches of ``irc_cluster_eco1``, ``irc_cluster_1250`` and
 ``irc_cluster_1250_eco2``.
@@ -418,3 +421,53 @@ to the benches of ``irc_cluster_eco1``, ``irc_cluster_1250`` and
        cycles after the node, which has cleared its request by then.
      - The reasoning of interface section 6 only. No bench run is aimed at
        a ring reset shorter than a ``ring_clk`` cycle during a core access.
+   * - H5
+     - The ring reset clears the core side's acknowledge, while the request
+       that the core has taken is still seen high for up to one
+       ``ring_clk`` cycle and two ``clk`` cycles. The core takes it again at
+       every ``clk`` edge of that time, and an ``OP`` write of a LOAD that
+       ends within it is accepted a second time, so a second LOAD takes the
+       beats of the host's next operation.
+     - serious
+     - The ring reset sets the acknowledge, and it falls only once the core,
+       out of that reset, sees the request low. The core can take a request
+       at its first edge in the ring reset, once, and at no later edge.
+     - The bench's ring reset sweep over ``OP`` writes of LOADs of one and
+       two beats, which fails on the design before the fix. The ``once``
+       and ``accept`` proofs of ``make formal-cycles`` with the handshake
+       reset free, and the two-clock proof ``make formal-handshake``, each
+       with a fault run on the earlier acknowledge.
+   * - H6
+     - Worked through the fix at a ``clk`` slower than ``ring_clk``: the edge
+       that sets the acknowledge can come after the node has left its
+       reset, and the node's synchronizer can still show a low from before
+       the reset. The node then raises its next request, takes the core's
+       reset acknowledge for that request's acknowledge and answers it with
+       the old response, and the request is never taken.
+     - serious
+     - The acknowledge that the node sees is also raised by the core side's
+       handshake reset itself, which asserts as the ring reset pin falls.
+       After its own reset the node raises no request until it has seen
+       the acknowledge high and then low.
+     - The node proof of ``make formal-cycles`` (``wait_ack``, with the
+       ``node_no_wait`` fault run). The two-clock proof models ideal
+       synchronizers, so the raised acknowledge rests on the reasoning of
+       interface section 6 alone.
+   * - H7
+     - With ``test_mode`` high the synchronizers are bypassed, so a ring
+       reset pulse that spans a ``clk`` edge but no ``ring_clk`` edge sets
+       the acknowledge without resetting the node, which takes it for the
+       acknowledge of a waiting request.
+     - moderate
+     - None in the logic, because ``test_mode`` serves the tester alone. The
+       interface specification states that section 6 holds with
+       ``test_mode`` low.
+     - None.
+   * - H8
+     - A response that the node has started when the ring reset asserts is
+       cut after one or two flits, although section 6 said that no response
+       is sent.
+     - minor
+     - The specification states that a started response can be cut and that
+       the next node drops it as a cut frame.
+     - The cut-frame runs of the bench (``ring``).

@@ -592,13 +592,14 @@ until the operation has ended, that is, all beats have been taken, all results
 sent (``res_last`` included) and all writes done.
 
 A core register is reached through a four-phase level handshake. The ring side
-holds the access (write, address, data) stable while its request is high, and
-the core holds the read data and status stable while its acknowledge is high.
-Both levels cross through two-flop synchronizers. The core side answers every
-request, also during a core reset, and writes the read data and status only at
-the edge at which it takes a request, which comes after the ring side has seen
-the previous acknowledge low. Its acknowledge is reset with the ring, not with
-the core.
+loads the access (write, address, data) at the edge at which it raises its
+request and holds it until it raises the next one. The core holds the read
+data and status stable while its acknowledge is high. Both levels cross
+through two-flop synchronizers, which have no reset. The core side takes
+every request that it sees once, also during a core reset, and writes the
+read data and status only at the edge at which it takes a request, which
+comes after the ring side has seen the previous acknowledge low. The ring
+reset sets its acknowledge, and a core reset leaves it alone.
 
 6. Resets
 =========
@@ -635,9 +636,21 @@ After a ring reset the node ignores flits until the next ``sof``, so a frame
 already in progress is dropped. A frame that starts while the node is still in
 reset, including the synchronizer's two cycles, is dropped whole. A core access
 in flight when the ring reset asserts takes effect once or not at all, and no
-response is sent. The core side of the handshake is reset with the ring and
-leaves reset two to four ``clk`` cycles after the ring side, so it never takes
-a request from before the ring reset.
+response is sent (a response that has started can be cut, and the next node
+then drops it as a cut frame). The node clears its request at its first
+``ring_clk`` edge in reset. The core side of the handshake takes the ring
+reset through a synchronizer of its own and leaves it two to four ``clk``
+cycles after the ring side. The acknowledge that the node sees is high from
+the moment the ring reset asserts until the core, out of that reset, sees the
+request low. The core can still take a request at its first ``clk`` edge in
+the ring reset (the first edge after ``ring_rst_n`` falls, or the second if
+the pin falls within a setup time of it), once, and takes none after it until
+it has left the reset and seen the request low. A request seen high across a
+ring reset is therefore taken at most once, and never after that first edge.
+After its own reset the node raises no request until it has seen the
+acknowledge high and then low. These rules hold at any ratio of the two
+clocks, with ``test_mode`` low, for reset pulses that meet the minimum pulse
+width of the synchronizers' clear pins.
 
 A core reset leaves the handshake running. The core takes each request once
 and answers it, and the outcome is set at the ``clk`` edge at which it takes
@@ -653,9 +666,10 @@ the ``ring_clk`` edge at which the node raises it. Its first edge in reset is
 the first ``clk`` edge after ``rst_n`` falls, and its first edge out of reset
 comes two to four ``clk`` cycles after ``rst_n`` rises. The node raises a
 request at the ``ring_clk`` edge after the one that takes its third flit, or,
-while it still sees the previous access's acknowledge high, at the edge after
-it sees that acknowledge low. The outcomes that follow are listed below, with
-each time taken from the edge that raises the request to the pin's edge.
+while it still sees the previous access's acknowledge high, or has not seen
+the acknowledge high since its reset, at the edge after it sees the
+acknowledge low following a high. The outcomes that follow are listed below,
+with each time taken from the edge that raises the request to the pin's edge.
 
 ==================================================  ============================
 Request raised                                      Outcome

@@ -12,7 +12,7 @@ diff -ruN a/rtl/irc_pkg.sv b/rtl/irc_pkg.sv
 diff -ruN a/rtl/irc_regs.sv b/rtl/irc_regs.sv
 --- a/rtl/irc_regs.sv
 +++ b/rtl/irc_regs.sv
-@@ -91,6 +91,7 @@
+@@ -97,6 +97,7 @@
    logic        op_accept;
    logic [31:0] read_value;
    logic [31:0] cycles;
@@ -20,7 +20,7 @@ diff -ruN a/rtl/irc_regs.sv b/rtl/irc_regs.sv
  
    assign locked   = busy || op_write;
    assign op_known = (req_wdata[2:0] == OP_PANEL32) || (req_wdata[2:0] == OP_RESID) ||
-@@ -137,12 +138,16 @@
+@@ -143,12 +144,16 @@
    // --------------------------------------------------------------------------
    // Operation cycle count
    // --------------------------------------------------------------------------

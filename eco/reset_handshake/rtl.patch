@@ -13,8 +13,8 @@ diff -ruN a/rtl/irc_cluster.sv b/rtl/irc_cluster.sv
      .sync_rst_n (ring_sync_rst_n)
    );
  
-+  // The core side of the ring handshake takes the ring reset once the ring
-+  // side has released it, so the ring node has cleared its request first.
++  // The core side of the ring handshake takes the ring reset in clk and
++  // leaves it two to four clk cycles after the ring side.
 +  irc_reset_sync u_handshake_reset (
 +    .clk        (clk),
 +    .rst_n      (ring_sync_rst_n),
@@ -126,7 +126,7 @@ diff -ruN a/rtl/irc_regs.sv b/rtl/irc_regs.sv
  
    // Handshake from the ring node, descriptor stable while req is high
    input  logic        req,
-@@ -40,16 +41,8 @@
+@@ -40,16 +41,9 @@
    // --------------------------------------------------------------------------
    // Handshake
    // --------------------------------------------------------------------------
@@ -141,20 +141,22 @@ diff -ruN a/rtl/irc_regs.sv b/rtl/irc_regs.sv
 -  logic       req_sync;
 -  logic       access;
 +  logic req_sync;
++  logic ack_q;
 +  logic access;
  
    irc_sync #(.WIDTH(1)) u_req_sync (
      .clk      (clk),
-@@ -57,45 +50,26 @@
+@@ -57,45 +51,31 @@
      .data_out (req_sync)
    );
  
 -  // After reset the synchronizer is trusted only once it has filled. A req
 -  // found high then is from before the reset, so it is answered with ERR.
-+  // The acknowledge follows the synchronized request. It has the ring side's
-+  // reset, released after the ring node's, so a core reset neither drops an
-+  // acknowledge that the node may still be sampling nor lets the core see a
-+  // request twice. A request taken while the core is in reset ends with ERR.
++  // The acknowledge follows the synchronized request, and a core reset leaves
++  // it alone. The ring reset sets it and holds it until the core, out of that
++  // reset, sees the request low, so a request still seen high from before the
++  // ring reset is never taken again. A request taken while the core is in
++  // reset ends with ERR.
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
 -      state_q    <= FILL;
@@ -188,17 +190,21 @@ diff -ruN a/rtl/irc_regs.sv b/rtl/irc_regs.sv
 -          end
 -        end
 -      endcase
-+    if (!handshake_rst_n) begin
-+      ack <= 1'b0;
-+    end else if (access) begin
-+      ack <= 1'b1;
++    if (!handshake_rst_n || access) begin
++      ack_q <= 1'b1;
 +    end else if (!req_sync) begin
-+      ack <= 1'b0;
++      ack_q <= 1'b0;
      end
    end
  
 -  assign access = (state_q == IDLE) && req_sync;
-+  assign access = req_sync && !ack;
++  assign access = req_sync && !ack_q;
++
++  // The ring side sees the acknowledge high as soon as the ring reset
++  // asserts, ahead of the first clk edge that sets ack_q, which a slow clk
++  // can put after the node has left its reset. A low from before the reset
++  // therefore never ends the node's wait after it.
++  assign ack = ack_q || !handshake_rst_n;
 +
 +  // Core reset status for RING_STATUS
 +  always_ff @(posedge clk) begin
@@ -207,7 +213,7 @@ diff -ruN a/rtl/irc_regs.sv b/rtl/irc_regs.sv
  
    // --------------------------------------------------------------------------
    // Decode
-@@ -152,15 +126,11 @@
+@@ -152,15 +132,11 @@
      endcase
    end
  
@@ -315,7 +321,37 @@ diff -ruN a/rtl/irc_ring.sv b/rtl/irc_ring.sv
 diff -ruN a/rtl/irc_ring_node.sv b/rtl/irc_ring_node.sv
 --- a/rtl/irc_ring_node.sv
 +++ b/rtl/irc_ring_node.sv
-@@ -170,9 +170,10 @@
+@@ -149,6 +149,8 @@
+   logic [31:0] response_data_q;
+   logic        core_register;
+   logic        start_response;
++  logic        ack_seen_q;
++  logic        raise;
+ 
+   // CYCLES is read-only, so a write to it ends with ERR here and the core
+   // decodes the fourth index bit for reads alone.
+@@ -158,6 +160,20 @@
+   assign overrun_clear  = (node_q == NODE_ACCESS) && (command_addr_q == REG_RING_STATUS) &&
+                           command_write_q && command_data_q[0];
+ 
++  // The ring reset raises the core's acknowledge until the core side has
++  // left that reset and seen the request low. The synchronizer can still
++  // hold a low from before the reset, so the first request after a reset
++  // waits until the acknowledge has been seen high and then low.
++  always_ff @(posedge ring_clk) begin
++    if (!ring_rst_n) begin
++      ack_seen_q <= 1'b0;
++    end else if (ack_sync) begin
++      ack_seen_q <= 1'b1;
++    end
++  end
++
++  assign raise = (node_q == NODE_ACCESS) && core_register && ack_seen_q && !ack_sync;
++
+   always_ff @(posedge ring_clk) begin
+     if (!ring_rst_n) begin
+       node_q <= NODE_IDLE;
+@@ -170,17 +186,18 @@
            end
          end
          NODE_ACCESS: begin
@@ -327,9 +363,10 @@ diff -ruN a/rtl/irc_ring_node.sv b/rtl/irc_ring_node.sv
 +          // reset, so the outcome is always the core's.
 +          if (!core_register) begin
              node_q <= NODE_RESP;
-           end else if (!ack_sync) begin
+-          end else if (!ack_sync) begin
++          end else if (raise) begin
              req    <= 1'b1;
-@@ -180,7 +181,7 @@
+             node_q <= NODE_REQ;
            end
          end
          NODE_REQ: begin
@@ -338,16 +375,16 @@ diff -ruN a/rtl/irc_ring_node.sv b/rtl/irc_ring_node.sv
              req    <= 1'b0;
              node_q <= NODE_RESP;
            end
-@@ -198,7 +199,7 @@
+@@ -198,7 +215,7 @@
  
    // Descriptor, held while req is high and never reset
    always_ff @(posedge ring_clk) begin
 -    if (node_q == NODE_ACCESS && core_register && ready_sync && !ack_sync) begin
-+    if (node_q == NODE_ACCESS && core_register && !ack_sync) begin
++    if (raise) begin
        req_write <= command_write_q;
        req_index <= command_addr_q[3:0];
        req_wdata <= command_data_q;
-@@ -220,16 +221,12 @@
+@@ -220,16 +237,12 @@
            response_data_q <= {30'd0, !ready_sync, overrun_q};
          end
        end else begin
