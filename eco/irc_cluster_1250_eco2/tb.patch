@@ -238,7 +238,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
      $display("[%0d] race access %h: %s", cycle, args[0][15:0],
               race_outcome == 0 ? "no response" : race_outcome == 1 ? "completed" : "error");
    endtask
-@@ -1069,7 +1235,9 @@
+@@ -1216,7 +1382,9 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -249,7 +249,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
      if (fd == 0) begin
        $display("cannot open the script of %s", test_name);
        $display("BENCH FAIL");
-@@ -1169,6 +1337,11 @@
+@@ -1316,6 +1484,11 @@
          stream_abort <= 1'b0;
          expect_abort <= 1'b0;
          race_access(args, 1);
@@ -261,7 +261,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
        end else if (command == "rchk" || command == "reither") begin
          ring_read(args[0][6:0], data);
          if (command == "rchk" && (data & args[3]) !== ((race_outcome == 1 ? args[1] : args[2]) & args[3]))
-@@ -1178,6 +1351,12 @@
+@@ -1325,6 +1498,12 @@
              (data & args[3]) !== (args[2] & args[3]))
            fail($sformatf("line %0d: register %h reads %h, expected %h or %h", lineno, args[0][6:0], data,
                           args[1], args[2]));
@@ -274,7 +274,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
        end else if (command == "race_op_tail") begin
          race_op_tail(args[0]);
        end else if (command == "pulse_acc") begin
-@@ -1188,6 +1367,12 @@
+@@ -1335,6 +1514,12 @@
          pulse_operation(args[0]);
        end else if (command == "cyc") begin
          count_read(args[0], args[1], args[2]);

@@ -18,7 +18,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # Operations
      def configure(self, panels=1, passes=1, vsrc=0, vbase=0):
          self.write(REG_PANEL_CFG, (panels - 1) | ((passes - 1) << 8) | (vsrc << 12) | (vbase << 16))
-@@ -1339,7 +1349,139 @@
+@@ -1339,7 +1349,208 @@
      case.finish()
  
  
@@ -26,6 +26,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +# Bench clock periods in ps
 +CLK_PS = 869.5
 +RING_PS = 4014
++
++# Passes of the PANEL32 that reads back the ring pulse loads
++PULSE_PASSES = 16
++PANEL_ROWS = 256
 +
 +
 +def pulse_write():
@@ -77,7 +81,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +def reset_edge():
 +    """No stream or ring transfer at the first edge after a reset pin falls."""
 +    rng = random.Random(1111)
-+    case = Case("reset_edge", 60000)
++    case = Case("reset_edge", 250000)
 +    model = case.model
 +    probe_base = case.add_beats([pack([rand64(rng) for _ in range(4)], 64) for _ in range(4)])
 +    fp32_base = case.add_beats(fp32_panels(rng, 4))
@@ -136,7 +140,72 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +    case.note("a short operation after the ring resets")
 +    load(case, 1, [rand64(rng) for _ in range(16)], base=0x40)
++    ring_pulse_loads(case, rng)
 +    case.finish()
++
++
++def ring_pulse_loads(case, rng):
++    """OP writes of short LOADs met by ring reset pulses, from before the core
++    takes the write to after the node has seen the acknowledge."""
++    model = case.model
++    identity = case.add_beats(fp32_panels(rng, 4, identity_row))
++    old = [rand64(rng) for _ in range(8)]
++    new = [rand64(rng) for _ in range(8)]
++    later = [rand64(rng) for _ in range(8)]
++    old_beats = case.add_beats(vector_beats(old))
++
++    # Falls in ps after the ring edge that takes the third flit. The request
++    # is raised one ring cycle later and the core takes it two to four core
++    # cycles after that. The response was seen to start some 24 ns after the
++    # third flit, so the last fall comes after the node has seen the
++    # acknowledge. Steps are shorter than a core cycle of either grade.
++    falls = [3000, 4600] + list(range(5400, 24000, 650)) + [26000]
++    widths = {2: (600, 6000), 1: (2500, 12000)}
++    vbase = 0x200
++
++    # Pass q of the readback returns the 8 words at vbase + 8q through
++    # identity panels. A pass holds the words of two one-beat loads, and
++    # a block of its results is kept for each set of them that ran.
++    def readback(words):
++        copy_model = copy.deepcopy(model)
++        copy_model.x[0:8] = words
++        copy_model.panel_cfg = 0
++        copy_model.access(1, REG_OP, OP_PANEL32)
++        return case.add_lanes(copy_model.run(case.beats[identity:identity + 4 * PANEL_ROWS]))[0]
++
++    for beats in (2, 1):
++        share = 2 // beats
++        offered = case.add_beats(vector_beats(new[:4 * beats] + later))
++        blocks = []
++        for select in range(1, 1 << share):
++            words = []
++            for i in range(share):
++                words += new[:4 * beats] if select >> i & 1 else old[4 * beats * i:4 * beats * (i + 1)]
++            blocks.append(readback(words))
++        points = [(fall, width) for width in widths[beats] for fall in falls]
++        for first in range(0, len(points), share * PULSE_PASSES):
++            batch = points[first:first + share * PULSE_PASSES]
++            passes = (len(batch) + share - 1) // share
++            case.note("LOAD OP writes of %d beats against ring reset pulses, %d to %d of %d" %
++                      (beats, first + 1, first + len(batch), len(points)))
++            case.configure(panels=1, passes=passes, vbase=vbase)
++            for q, (fall, width) in enumerate(batch):
++                case.load_cfg(0, beats, vbase + 4 * beats * q)
++                case.emit("rpulse_op", fall, width, beats, offered, beats + len(later) // 4,
++                          old_beats + beats * (q % share))
++                for n in range(4 * beats):
++                    model.x[vbase + 4 * beats * q + n] = old[4 * beats * (q % share) + n]
++
++            # The model keeps the old words, and the bench puts in the block
++            # for the loads that ran in each pass
++            model.access(1, REG_OP, OP_PANEL32)
++            lanes = model.run(case.beats[identity:identity + 4 * PANEL_ROWS])
++            lane_base, count = case.add_lanes(lanes)
++            case.emit("rpulse_expect", lane_base, blocks[0], len(batch), share, PANEL_ROWS)
++            case.emit("stream", identity, 4 * PANEL_ROWS, 4 * PANEL_ROWS - 1)
++            case.emit("acc", header(0, 1, 0, 0, REG_OP), 0, OP_PANEL32, header(1, 1, 0, 0, REG_OP), 0, OP_PANEL32,
++                      0xFFFF, 0xFFFF, 0)
++            case.complete(40 * 4 * PANEL_ROWS + 4 * count + 4000, excess=4)
 +
 +
 +def pulse_read():

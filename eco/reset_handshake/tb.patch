@@ -25,7 +25,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
          end
          RING_RESET_ON:  ring_rst_n <= 1'b0;
          RING_RESET_OFF: ring_rst_n <= 1'b1;
-@@ -779,6 +786,270 @@
+@@ -779,6 +786,417 @@
    endtask
  
    // ==========================================================================
@@ -221,6 +221,153 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
 +      fail("an operation runs after the probe, so the OP write took effect twice");
 +  endtask
 +
++  // ==========================================================================
++  // Ring resets during an OP write
++  // ==========================================================================
++
++  // Outcome of every ring pulse load since the last readback, set where the
++  // load ran
++  logic ring_pulse_ran [$];
++
++  // LOAD of the old words by a normal OP write, then an OP write of the same
++  // LOAD with a ring reset pulse of width_ps that falls fall_ps after the
++  // ring edge that takes the third flit. The stream offers the load's beats
++  // and then those of a later operation, so a load started twice takes more
++  // beats than it has. The outcome is read from the beats taken. The core
++  // takes the request two to four core cycles after the ring edge that
++  // raises it, so the load must run if the pulse falls after that window,
++  // and must not run if it falls before the request.
++  task automatic ring_pulse_load(input int fall_ps, input int width_ps, input logic [31:0] beats,
++                                 input logic [31:0] base, input logic [31:0] offered, input logic [31:0] old_base);
++    real         ring_period;
++    real         third;
++    real         request;
++    real         fall;
++    real         rise;
++    int          frames;
++    int          flits;
++    logic        found;
++    logic [15:0] head;
++    logic [31:0] earlier;
++    logic [31:0] status;
++    logic [31:0] value;
++    logic [31:0] accepted;
++    logic [63:0] window;
++    logic        ran;
++    logic        must_run;
++    logic        must_not;
++    string       outcome;
++
++    // Old words, with the stream offered early so that CYCLES is the window
++    // plus 8
++    stream_run(old_base, beats, beats - 1, 1'b0);
++    ring_access(16'h4010, {29'h0, OP_LOAD}, 0, found, head, value);
++    if (!found || head !== 16'hC010 || value !== {29'h0, OP_LOAD})
++      fail($sformatf("OP write of the old words: response %b %h %h", found, head, value));
++    stream_wait(200);
++    earlier     = stream_final - stream_first + 1 + 8;
++    count_state = COUNT_OPEN;
++
++    // Idle ring cycles first, so the previous acknowledge is low and the
++    // request does not wait for it
++    ring_period = 2.0 * RING_HALF_NS;
++    stream_run(base, offered, beats - 1, 1'b0);
++    ring_idle(8);
++    frames = frame_count;
++    operation_write(16'h4010);
++    ring_push(RING_FLIT, 1'b1, 16'h4010);
++    ring_push(RING_FLIT, 1'b0, 16'h0);
++    ring_push(RING_FLIT, 1'b0, {13'h0, OP_LOAD});
++    ring_push(RING_IDLE, 1'b0, 16'h0);
++    wait (frame_count != frames);
++
++    third   = frame_start_ns + 3.0 * ring_period;
++    request = third + ring_period;
++    fall    = third + fall_ps / 1000.0;
++    rise    = fall + width_ps / 1000.0;
++    #(fall - $realtime);
++    fall       = $realtime;
++    ring_rst_n = 1'b0;
++    #(rise - $realtime);
++    rise       = $realtime;
++    ring_rst_n = 1'b1;
++    must_run = (fall > request + 4.0 * clk_period_ns + 0.02);
++    must_not = (fall < request - 0.02);
++
++    // Flits of a response that started before the fall are cut with it. The
++    // first frame after the reset is taken at the fifth ring edge after the
++    // rise, the first edge at which the node is sure to be out of reset.
++    @(posedge ring_clk);
++    #0.01;
++    flits = ring_out_queue.size();
++    ring_out_queue.delete();
++    ring_push(RING_IDLE, 1'b0, 16'h0);
++    ring_push(RING_IDLE, 1'b0, 16'h0);
++    ring_read(REG_STATUS, status);
++
++    // Beats taken, then the later operation's beats withdrawn
++    accepted = stream_accepted;
++    window   = stream_final - stream_first + 1;
++    ran      = (accepted == beats);
++    stream_abort <= 1'b1;
++    clk_wait(2);
++    stream_abort <= 1'b0;
++    ring_read(REG_CYCLES, value);
++    ring_pulse_ran.push_back(ran);
++
++    outcome = ran ? "ran" : accepted == 0 ? "did not run" : $sformatf("took %0d beats", accepted);
++    if (flits != 0)
++      outcome = {outcome, ", response had begun"};
++    $display("[%0d] ring pulse load: %0d ps from %0d ps after the third flit, %0d ps after the request: %0s, CYCLES %0d",
++             cycle, $rtoi(1000.0 * (rise - fall) + 0.5), $rtoi(1000.0 * (fall - third) + 0.5),
++             $rtoi(1000.0 * (fall - request) + 0.5), outcome, value);
++    if (accepted != 0 && accepted != beats)
++      fail($sformatf("ring pulse load took %0d stream beats, the load has %0d", accepted, beats));
++    if (accepted != 0 && must_not)
++      fail($sformatf("ring pulse load ran, but the ring reset fell %0d ps before the request was raised",
++                     $rtoi(1000.0 * (request - fall))));
++    if (accepted == 0 && must_run)
++      fail($sformatf("ring pulse load did not run, but the ring reset fell %0d ps after the request was raised",
++                     $rtoi(1000.0 * (fall - request))));
++    if (status !== 32'd0)
++      fail($sformatf("STATUS reads %h after the ring pulse load", status));
++    if (ran && value !== window + 8)
++      fail($sformatf("CYCLES %0d after the ring pulse load, expected window %0d plus 8", value, window));
++    if (!ran && value !== earlier)
++      fail($sformatf("CYCLES %0d after a ring pulse load that did not run, %0d before it", value, earlier));
++  endtask
++
++  // Results of the readback after a run of ring pulse loads. Pass q reads
++  // the words of loads share * q to share * q + share - 1. Its block of the
++  // expected lanes holds the old words, and is replaced by block select - 1
++  // of those at ran_base, where bit i of select is set if load
++  // share * q + i ran.
++  task automatic ring_pulse_expect(input logic [31:0] base, input logic [31:0] ran_base, input logic [31:0] loads,
++                                   input logic [31:0] share, input logic [31:0] block);
++    int select;
++
++    if (ring_pulse_ran.size() != loads)
++      fail($sformatf("readback of %0d ring pulse loads after %0d", loads, ring_pulse_ran.size()));
++    for (int q = 0; q * share < loads; q++) begin
++      select = 0;
++      for (int i = 0; i < share; i++)
++        if (share * q + i < ring_pulse_ran.size() && ring_pulse_ran[share * q + i])
++          select += 1 << i;
++      if (select != 0)
++        for (int r = 0; r < block; r++)
++          u_results.expected[base + block * q + r] = u_results.expected[ran_base + block * (select - 1) + r];
++    end
++    ring_pulse_ran.delete();
++    @(posedge clk);
++    expect_base  <= base;
++    expect_count <= block * ((loads + share - 1) / share);
++    expect_wide  <= 1'b0;
++    expect_arm   <= 1'b1;
++    @(posedge clk);
++    expect_arm   <= 1'b0;
++    @(posedge clk);
++  endtask
++
 +  // Core reset dropped offset_ps after a core edge, in a cycle in which both
 +  // streams would transfer at the next edge
 +  task automatic core_reset_drop(input int offset_ps);
@@ -296,7 +443,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
    // Script interpreter
    // ==========================================================================
  
-@@ -909,6 +1180,12 @@
+@@ -909,6 +1327,12 @@
                           args[1], args[2]));
        end else if (command == "race_op_tail") begin
          race_op_tail(args[0]);
@@ -309,7 +456,7 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
        end else if (command == "cyc") begin
          count_read(args[0], args[1], args[2]);
  
-@@ -938,6 +1215,10 @@
+@@ -938,6 +1362,14 @@
          @(posedge clk);
          if (args[1] != 0)
            stream_wait(args[1] + 10);
@@ -317,6 +464,10 @@ diff -ruN a/tb/irc_tb.sv b/tb/irc_tb.sv
 +        core_reset_drop(args[0]);
 +      end else if (command == "rrst_drop") begin
 +        ring_reset_drop(args[0], args[1]);
++      end else if (command == "rpulse_op") begin
++        ring_pulse_load($signed(args[0]), args[1], args[2], args[3], args[4], args[5]);
++      end else if (command == "rpulse_expect") begin
++        ring_pulse_expect(args[0], args[1], args[2], args[3], args[4]);
        end else if (command == "cwait") begin
          clk_wait(args[0]);
        end else if (command == "cstop") begin
