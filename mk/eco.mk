@@ -56,7 +56,8 @@ ECO_PATCH_INPUTS = scripts/eco/netlist_patch.py $(BUILD)/irc_cluster/synth/irc_c
 
 eco-patch: $(ECO_DIR)/patch.tcl
 
-$(ECO_DIR)/patch.stamp: FORCE | $(ECO_PATCH_INPUTS)
+# The routed netlist comes with the released database, which has the rule.
+$(ECO_DIR)/patch.stamp: FORCE | $(ECO_PATCH_INPUTS) $(ECO_START)
 	$(call write_stamp,$@,$(ECO_PATCH_INPUTS),)
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.stamp

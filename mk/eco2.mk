@@ -56,7 +56,9 @@ ECO2_MAP_INPUTS = scripts/eco/spare_map.py $(BUILD)/$(ECO2_BASE)/6_final.def $(B
 
 eco2-map: $(ECO2_MAP)
 
-$(ECO2_DIR)/spare_map.stamp: FORCE | $(ECO2_MAP_INPUTS)
+# The base's DEF and netlist come with its database, which has the rule, so
+# the stamp waits for that database.
+$(ECO2_DIR)/spare_map.stamp: FORCE | $(ECO2_MAP_INPUTS) $(ECO2_START)
 	$(call write_stamp,$@,$(ECO2_MAP_INPUTS),)
 
 $(ECO2_MAP) $(ECO2_NETS) &: $(ECO2_DIR)/spare_map.stamp

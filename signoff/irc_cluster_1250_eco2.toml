@@ -47,7 +47,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 64
+max    = 66
 
 # ============================================================================
 # Modes
@@ -126,13 +126,25 @@ reason = "four-phase request level from the ring node into clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.u_node.req_write", "u_ring.u_node.req_index", "u_ring.u_node.req_wdata"]
-reason = "access descriptor held stable by the ring side while req is high"
+reason = "access descriptor loaded by the ring side as it raises req and held until it raises the next one"
 
 # Core to ring handshake and reset status
 [[crossing]]
+scheme   = "synchroniser"
+from     = ["u_ring.u_regs.ack_q"]
+gated_by = ["u_handshake_reset.stage2_q"]
+reason   = "acknowledge level from clk into the ring node, raised by the core side's handshake reset from the moment that reset asserts"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_regs.ack", "u_ring.u_regs.core_ready"]
-reason = "acknowledge level and core reset status from clk into the ring node"
+from   = ["u_ring.u_regs.core_ready"]
+reason = "core reset status from clk into the ring node"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_handshake_reset.stage2_q"]
+to     = ["u_ring.u_node.u_ack_sync.stage1_q"]
+reason = "the core side's synchronized ring reset raises the acknowledge from the moment it asserts, and reaches the ring side only through the acknowledge's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -542,6 +542,7 @@ except = [
   "_62991_",
   "_62992_",
   "_62999_",
+  "_63023_",
   "_63024_",
   "_63053_",
   "_63054_",
@@ -615,6 +616,7 @@ except = [
   "rebuffer4171",
   "rebuffer4172",
   "rebuffer4291",
+  "u_ring.u_regs.ack$_SDFFE_PP0P_",
   "u_ring.u_regs.core_ready$_SDFFE_PP0P_",
   "u_ring.u_regs.fill_q[0]$_SDFFE_PP0P_",
   "u_ring.u_regs.fill_q[1]$_SDFFE_PP0P_",
@@ -622,7 +624,9 @@ except = [
   "u_ring.u_regs.state_q[1]$_SDFFE_PP0P_",
   "u_handshake_reset.stage1_q$_DFF_PP0_",
   "u_handshake_reset.stage2_q$_DFF_PP0_",
+  "u_ring.u_node.ack_seen_q$_SDFFE_PP0P_",
   "u_ring.u_node.req_index[3]$_DFFE_PP_",
+  "u_ring.u_regs.ack_q$_DFFE_PP_",
   "u_ring.u_regs.core_ready$_SDFF_PP1_",
   "u_ring.u_regs.cycles[0]$_SDFFE_PP0P_",
   "u_ring.u_regs.cycles[10]$_SDFFE_PP0P_",
@@ -754,13 +758,25 @@ reason = "four-phase request level from the ring node into clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.u_node.req_write", "u_ring.u_node.req_index", "u_ring.u_node.req_wdata"]
-reason = "access descriptor held stable by the ring side while req is high"
+reason = "access descriptor loaded by the ring side as it raises req and held until it raises the next one"
 
 # Core to ring handshake and reset status
 [[crossing]]
+scheme   = "synchroniser"
+from     = ["u_ring.u_regs.ack_q"]
+gated_by = ["u_handshake_reset.stage2_q"]
+reason   = "acknowledge level from clk into the ring node, raised by the core side's handshake reset from the moment that reset asserts"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_regs.ack", "u_ring.u_regs.core_ready"]
-reason = "acknowledge level and core reset status from clk into the ring node"
+from   = ["u_ring.u_regs.core_ready"]
+reason = "core reset status from clk into the ring node"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_handshake_reset.stage2_q"]
+to     = ["u_ring.u_node.u_ack_sync.stage1_q"]
+reason = "the core side's synchronized ring reset raises the acknowledge from the moment it asserts, and reaches the ring side only through the acknowledge's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

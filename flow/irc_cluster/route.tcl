@@ -23,6 +23,24 @@ foreach net [[ord::get_db_block] getNets] {
 keep_nets_on_layers $trunk_layers $trunk_nets
 keep_nets_on_layers $long_net_layers $port_chain_nets
 
+# Nets that a metal-only fix taps stay on the layers that it may change
+if {[info exists fix_tap_layers]} {
+  set tap_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $fix_tap_registers [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm QN]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend tap_nets [[$iterm getNet] getName]
+    }
+  }
+  if {[llength $tap_nets] != 32} {
+    error "found [llength $tap_nets] count register QN nets, expected 32"
+  }
+  keep_nets_on_layers $fix_tap_layers $tap_nets
+}
+
 # ----------------------------------------------------------------------------
 # Global routing and repair
 # ----------------------------------------------------------------------------

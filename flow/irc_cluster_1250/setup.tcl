@@ -41,6 +41,15 @@ set spare_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Nets of the metal-only fix
+# ----------------------------------------------------------------------------
+# The fix taps the QN nets of the CYCLES count registers, and every net that
+# it changes must lie below V4, which stays frozen with the layers above. The
+# base therefore routes those QN nets on M2 to M4 alone.
+set fix_tap_layers    M2-M4
+set fix_tap_registers {^u_ring\.u_regs\.cycles\\?\[[0-9]+\\?\]}
+
+# ----------------------------------------------------------------------------
 # Clock balance
 # ----------------------------------------------------------------------------
 # The clock gate of the update adders gets a delay line at its clock pin, so
@@ -62,4 +71,26 @@ proc set_test_ports {} {
   set_released_test_ports
   set_false_path -from [get_ports rst_n] -to [get_ports {pnl_ready res_valid}]
   set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+  if {[info exists ::fix_reserve]} {
+    reserve_fix_paths
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Room for the metal-only fix
+# ----------------------------------------------------------------------------
+# The fix puts its detect of an all-ones count (about 140 ps at SS) in front
+# of the counter's carry input, where busy enters in the base. The base's
+# repair therefore meets the paths from busy into the count registers with
+# fix_reserve more in hand. The fix stage drops the reserve, and sign-off and
+# the views time these paths to the period.
+set fix_reserve 160
+
+proc reserve_fix_paths {} {
+  set busy [get_cells {u_ctrl.busy*}]
+  set count [get_pins {u_ring.u_regs.cycles*/D}]
+  if {[llength $busy] != 1 || [llength $count] != 32} {
+    error "fix reserve: [llength $busy] busy registers and [llength $count] count inputs"
+  }
+  set_max_delay [expr {[get_property [get_clocks clk] period] - $::fix_reserve}] -from $busy -to $count
 }

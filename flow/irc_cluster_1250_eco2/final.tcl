@@ -3,6 +3,7 @@
 # ============================================================================
 set flow_corners {ss tt ff}
 source [file join [file dirname [info script]] .. irc_cluster setup.tcl]
+unset -nocomplain fix_reserve
 
 read_libraries
 read_physical

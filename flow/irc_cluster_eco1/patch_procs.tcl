@@ -286,6 +286,25 @@ proc seed_new_cell_locations {} {
     $inst setPlacementStatus PLACED
     dict set placed [$inst getName] 1
   }
+  # A gate that drives a port starts at the port, so the port's path keeps
+  # its straight route and the wire to it is the gate's own.
+  set core [[ord::get_db_block] getCoreArea]
+  foreach inst $::eco_new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] == 0} {
+        continue
+      }
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
   set pending [lmap inst $::eco_new_insts {
     expr {[dict exists $placed [$inst getName]] ? [continue] : $inst}}]
   while {[llength $pending] > 0} {
