@@ -72,6 +72,29 @@ module cycles_node (
   end
 
   // ==========================================================================
+  // First request after a reset
+  // ==========================================================================
+  // A low ack seen first after a ring reset can be from before it, so the
+  // node must see ack high and then low before it raises a request. The
+  // check on the node's own wait flag lets the proof close by induction.
+  logic ack_high_seen = 1'b0;
+  logic raise_allowed_q;
+  logic req_q;
+
+  always_ff @(posedge ring_clk) begin
+    ack_high_seen   <= ring_rst_n && (ack_high_seen || u_node.ack_sync);
+    raise_allowed_q <= ring_rst_n && ack_high_seen && !u_node.ack_sync;
+    req_q           <= req;
+  end
+
+  always_comb begin
+    if (!first_q) begin
+      wait_flag: assert (!u_node.ack_seen_q || ack_high_seen);
+      wait_ack: assert (!(req && !req_q) || raise_allowed_q);
+    end
+  end
+
+  // ==========================================================================
   // ID read response
   // ==========================================================================
   // The node's own response frame is found from its internal start of

@@ -81,22 +81,30 @@ module cycles_props (
   // ==========================================================================
   logic        past_valid = 1'b0;
   logic        rst_n_q;
+  logic        handshake_q;
+  logic        handshake_qq;
   logic        busy_q;
   logic        ack_q;
+  logic        req_q;
+  logic        req_qq;
   logic        req_seen;
   logic        req_write_q;
   logic [3:0]  req_index_q;
   logic [31:0] count_q;
 
   always_ff @(posedge clk) begin
-    past_valid  <= 1'b1;
-    rst_n_q     <= rst_n;
-    busy_q      <= busy;
-    ack_q       <= ack;
-    req_seen    <= req || req_seen;
-    req_write_q <= req_write;
-    req_index_q <= req_index;
-    count_q     <= count;
+    past_valid   <= 1'b1;
+    rst_n_q      <= rst_n;
+    handshake_q  <= handshake_rst_n;
+    handshake_qq <= handshake_q;
+    busy_q       <= busy;
+    ack_q        <= ack;
+    req_q        <= req;
+    req_qq       <= req_q;
+    req_seen     <= req || req_seen;
+    req_write_q  <= req_write;
+    req_index_q  <= req_index;
+    count_q      <= count;
   end
 
   // ==========================================================================
@@ -106,13 +114,44 @@ module cycles_props (
   localparam logic [6:0] ADDR_OP     = 7'h10;
   localparam logic [6:0] ADDR_CYCLES = 7'h18;
 
+  // The ring reset forces ack high and sets its register, and the node, in
+  // reset or waiting for ack to go high and then low, never reads that as a
+  // take. A take is therefore a rise of the register at an edge out of the
+  // ring reset, which the port shows unless the reset has asserted since.
   logic taken;
   logic op_accepted;
   logic cycles_read;
 
-  assign taken       = ack && !ack_q;
+  assign taken       = u_regs.ack_q && !ack_q && handshake_q;
   assign op_accepted = taken && !ack_err && req_write_q && (req_index_q == ADDR_OP[3:0]);
   assign cycles_read = taken && !ack_err && !req_write_q && (req_index_q == ADDR_CYCLES[3:0]);
+
+  // The ring reset asserts just before a clk edge, at which the core can
+  // still take a request with its ack register low. The node is in reset by
+  // then and never sees that take, and no response is sent, so such an OP
+  // write is counted apart as lost. At every later edge of the reset the
+  // register is already set.
+  logic lost_q;
+  logic op_lost;
+
+  always_ff @(posedge clk)
+    lost_q <= u_regs.access && !handshake_rst_n && handshake_q;
+
+  assign op_lost = lost_q && !ack_err && req_write_q && (req_index_q == ADDR_OP[3:0]);
+
+  // ==========================================================================
+  // Takes by the core
+  // ==========================================================================
+  // Armed once the core, out of the ring reset, has seen the request low
+  // since its last take. The state before the run is unknown, so the first
+  // take is allowed.
+  logic take;
+  logic armed = 1'b1;
+
+  assign take = u_regs.access;
+
+  always_ff @(posedge clk)
+    armed <= handshake_rst_n && !take && (armed || !u_regs.req_sync);
 
   // ==========================================================================
   // Handshake assumptions
@@ -126,12 +165,33 @@ module cycles_props (
     if (start_steps != 2'd3)
       start_steps <= start_steps + 2'd1;
 
+  // Ring side after a ring reset
+  logic reset_start;
+  logic ring_high = 1'b0;
+  logic ring_wait = 1'b1;
+  logic ring_free;
+
+  assign reset_start = !handshake_rst_n && handshake_q;
+  assign ring_free   = !ring_wait || (ring_high && !ack);
+
+  always_ff @(posedge clk) begin
+    ring_high <= ack || (ring_high && !reset_start);
+    ring_wait <= reset_start || !ring_free;
+  end
+
   // The accept run starts from a core reset and a handshake reset, because
   // an arbitrary handshake state can hold ack high and hide a take from the
-  // ring side. The handshake reset then stays high: while it is low a request
-  // that is still seen high can be taken on more than one edge with ack held
-  // low, which repeats a write with its own value and finds a second OP write
-  // locked, so it breaks this rule but not the ring reset's rule.
+  // ring side. Both resets are then free, and req is held to what the node
+  // does around a ring reset, at any ratio of the two clocks.
+  //   The handshake reset is sampled low at least at the two clk edges after
+  //   the ring side leaves reset, and the node clears req at or before that
+  //   release, so req is low at those two edges and at the first one out.
+  //   From the ring reset on, the node raises no request until it has seen
+  //   ack high and then low. Its clock can be fast, so a high in the first
+  //   step of the reset still counts, and req may rise in the step in which
+  //   ack is first seen low.
+  //   The first step of a ring reset leaves req free, because the reset
+  //   asserts asynchronously and req can have risen just before it.
   // The node never hands a write to 0x18 to the core (cycles_node.sv). The
   // core decodes only index bits 2:0 for writes and would take it as OP.
 `ifdef CHECK_ACCEPT
@@ -141,7 +201,13 @@ module cycles_props (
       assume (!handshake_rst_n);
       assume (!req);
     end else begin
-      assume (handshake_rst_n);
+      if (handshake_rst_n && !handshake_q) begin
+        assume (!handshake_qq);
+        assume (!req_q && !req_qq);
+      end
+      if (!reset_start && !ring_free && !req_q) begin
+        assume (!req);
+      end
     end
 `ifndef FREE_DESCRIPTOR
     if (req || req_seen) begin
@@ -150,6 +216,12 @@ module cycles_props (
 `endif
   end
 `endif
+
+  // Ring reset after the start, for the cover run
+  logic ring_reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    ring_reset_seen <= ring_reset_seen || (start_steps == 2'd3 && handshake_q && !handshake_rst_n);
 
   // ==========================================================================
   // Counter rule
@@ -188,8 +260,14 @@ module cycles_props (
       read: assert (!cycles_read || ack_rdata == count_q);
 `endif
 `ifdef CHECK_ACCEPT
-      accept: assert (op_write == op_accepted);
+      accept: assert (op_write == (op_accepted || op_lost));
       accept_seen: cover (op_accepted);
+      accept_lost: cover (op_lost);
+      accept_after_reset: cover (op_accepted && ring_reset_seen);
+`endif
+`ifdef CHECK_ONCE
+      once_request: assert (!take || armed);
+      once_reset: assert (handshake_rst_n || handshake_q || !take);
 `endif
 `ifdef CHECK_REACH
       reach_hold: cover (counting && !busy_q && count[31]);

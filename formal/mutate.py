@@ -8,7 +8,8 @@ import re
 import sys
 
 # Each change is an exact text match in the source, so a changed RTL line
-# stops the run instead of silently proving something else.
+# stops the run instead of silently proving something else. A mutant that
+# changes several lines gives its matches and replacements as tuples.
 LZC_PAIR = "group_zero[group] = group_zero[2*group+1] & group_zero[2*group];"
 LZC_INPUT = "group_zero[bit_index]  = ~value[bit_index];"
 NORM_MAX = "max_norm  <= (pair_q[1] > pair_q[0]) ? pair_q[1] : pair_q[0];"
@@ -22,6 +23,9 @@ CYCLES_BUSY = "end else if (busy) begin\n      cycles <= cycles + 32'd1;"
 CYCLES_NODE = "((command_addr_q == REG_CYCLES) && !command_write_q);"
 CYCLES_FULL = "assign cycles_full = &cycles;"
 CYCLES_GATE = "end else if (busy && !cycles_full) begin"
+HANDSHAKE_SET = "if (!handshake_rst_n || access) begin\n      ack_q <= 1'b1;"
+HANDSHAKE_ACK = "assign ack = ack_q || !handshake_rst_n;"
+NODE_RAISE = "core_register && ack_seen_q && !ack_sync;"
 ID_REV2 = "ID_VALUE = 32'h4952_4302;"
 ID_REV3 = "ID_VALUE = 32'h4952_4303;"
 
@@ -68,6 +72,15 @@ MUTANTS = {
                       "INDEX_CYCLES:            read_value = {15'd0, cycles[16:0]};"),
     # Ring node hands CYCLES writes to the core
     "cycles_node_write": ("irc_ring_node.sv", CYCLES_NODE, "(command_addr_q == REG_CYCLES);"),
+    # Ring reset clears ack instead of setting it
+    "handshake_ack_clear": ("irc_regs.sv", (HANDSHAKE_SET, HANDSHAKE_ACK),
+                            ("if (!handshake_rst_n) begin\n      ack_q <= 1'b0;\n"
+                             "    end else if (access) begin\n      ack_q <= 1'b1;",
+                             "assign ack = ack_q;")),
+    # Ring reset leaves ack to ack_q, which a slow clk sets late
+    "handshake_ack_unforced": ("irc_regs.sv", HANDSHAKE_ACK, "assign ack = ack_q;"),
+    # Node raises its first request after a reset without waiting for ack
+    "node_no_wait": ("irc_ring_node.sv", NODE_RAISE, "core_register && !ack_sync;"),
     # ID left at revision 1
     "id_rev1": ("irc_pkg.sv", ID_REV2, "ID_VALUE = 32'h4952_4301;"),
     # The next mutants take the patched RTL of the fix level.
@@ -123,9 +136,12 @@ def main():
 
     unit = (rtl / unit_file).read_text()
     if original is not None:
-        if unit.count(original) != 1:
-            sys.exit("mutate.py: %s: expected one match of '%s'" % (unit_file, original))
-        unit = unit.replace(original, replacement)
+        if isinstance(original, str):
+            original, replacement = (original,), (replacement,)
+        for old, new in zip(original, replacement):
+            if unit.count(old) != 1:
+                sys.exit("mutate.py: %s: expected one match of '%s'" % (unit_file, old))
+            unit = unit.replace(old, new)
     # The package keeps its name, so the unchanged units import the copy.
     if unit_file == "irc_pkg.sv":
         if not re.search(r"^package irc_pkg\b", unit, re.M):
