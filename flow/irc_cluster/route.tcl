@@ -23,22 +23,62 @@ foreach net [[ord::get_db_block] getNets] {
 keep_nets_on_layers $trunk_layers $trunk_nets
 keep_nets_on_layers $long_net_layers $port_chain_nets
 
-# Nets that a metal-only fix taps stay on the layers that it may change
+# Nets that a metal-only fix rewires stay on the layers that it may change:
+# the QN nets of the count registers, the busy register's tree, and the
+# inputs of the two gate levels before the response registers, which hold
+# the ID value and its select.
 if {[info exists fix_tap_layers]} {
-  set tap_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp $fix_tap_registers [$inst getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm QN]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend tap_nets [[$iterm getNet] getName]
+  set block [ord::get_db_block]
+  set tap_nets [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $fix_tap_registers [$inst getName]]} {
+      dict set tap_nets [[[$inst findITerm QN] getNet] getName] 1
+      incr count
     }
   }
-  if {[llength $tap_nets] != 32} {
-    error "found [llength $tap_nets] count register QN nets, expected 32"
+  if {$count != 32} {
+    error "found $count count registers, expected 32"
   }
-  keep_nets_on_layers $fix_tap_layers $tap_nets
+  set tree [list [[[$block findInst $fix_busy_register] findITerm QN] getNet]]
+  while {[llength $tree] > 0} {
+    set net [lindex $tree 0]
+    set tree [lrange $tree 1 end]
+    dict set tap_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend tree [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set level {}
+  foreach inst [$block getInsts] {
+    if {[regexp $fix_response_registers [$inst getName]]} {
+      lappend level [[$inst findITerm D] getNet]
+    }
+  }
+  foreach step {1 2} {
+    set inputs {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          set source [$input getNet]
+          if {[$input isInputSignal] && $source ne "NULL" && [$source getSigType] eq "SIGNAL" &&
+              [llength [$source getITerms]] <= $fix_fanout_limit} {
+            dict set tap_nets [$source getName] 1
+            lappend inputs $source
+          }
+        }
+      }
+    }
+    set level $inputs
+  }
+  puts "fix nets on $fix_tap_layers: [dict size $tap_nets]"
+  keep_nets_on_layers $fix_tap_layers [dict keys $tap_nets]
 }
 
 # ----------------------------------------------------------------------------

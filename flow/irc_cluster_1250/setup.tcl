@@ -43,11 +43,15 @@ set spare_cells {
 # ----------------------------------------------------------------------------
 # Nets of the metal-only fix
 # ----------------------------------------------------------------------------
-# The fix taps the QN nets of the CYCLES count registers, and every net that
-# it changes must lie below V4, which stays frozen with the layers above. The
-# base therefore routes those QN nets on M2 to M4 alone.
-set fix_tap_layers    M2-M4
-set fix_tap_registers {^u_ring\.u_regs\.cycles\\?\[[0-9]+\\?\]}
+# The fix taps the QN nets of the CYCLES count registers, gates the busy
+# register's enable of the counter and adds the ID bit before the response
+# registers. Every net that it changes must lie below V4, which stays frozen
+# with the layers above, so the base routes those nets on M2 to M4 alone.
+set fix_tap_layers         M2-M4
+set fix_tap_registers      {^u_ring\.u_regs\.cycles\\?\[[0-9]+\\?\]}
+set fix_busy_register      {u_ctrl.busy$_SDFFE_PP0P_}
+set fix_response_registers {^u_ring\.u_node\.response_data_q\\?\[[0-9]+\\?\]}
+set fix_fanout_limit       16
 
 # ----------------------------------------------------------------------------
 # Clock balance
