@@ -37,6 +37,7 @@ global_route -start_incremental
 # registers.
 source $::env(ECO_PATCH)
 remove_empty_nets
+buffer_split_ports
 
 # New registers take the clock of a released register beside them. Where
 # several share one leaf, a copy of that leaf's buffer drives them, so the

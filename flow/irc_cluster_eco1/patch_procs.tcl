@@ -13,6 +13,9 @@ set eco_touched        [dict create]
 set eco_rerouted       [dict create]
 set eco_clock_share    4
 set eco_seed_fanout    16
+set eco_split_ports    {}
+set eco_port_buffers   [dict create]
+set eco_port_buffer    BUFx2_ASAP7_75t_R
 
 proc eco_touch {net} {
   if {$net ne "NULL"} {
@@ -78,6 +81,28 @@ proc eco_split_port {name} {
   }
   eco_touch $net
   eco_touch $inner
+  lappend ::eco_split_ports $name
+}
+
+# The patch removes a changed port's released buffer with the rest of its
+# old cone, so the patched gate would drive the port directly. Each such port
+# gets a new buffer between them.
+proc buffer_split_ports {} {
+  set block [ord::get_db_block]
+  foreach name $::eco_split_ports {
+    set net [[$block findBTerm $name] getNet]
+    set driven [odb::dbNet_create $block "eco1_[string map {[ _ ] _} $name]_driven"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    set buffer [eco_cell "eco1_[string map {[ _ ] _} $name]_buffer" $::eco_port_buffer]
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm Y] connect $net
+    dict set ::eco_port_buffers [$driven getName] $buffer
+    eco_touch $net
+    eco_touch $driven
+  }
 }
 
 proc eco_cell {name master} {
@@ -286,23 +311,32 @@ proc seed_new_cell_locations {} {
     $inst setPlacementStatus PLACED
     dict set placed [$inst getName] 1
   }
-  # A gate that drives a port starts at the port, so the port's path keeps
-  # its straight route and the wire to it is the gate's own.
+  # A port's new buffer starts at the port, and the gate that drives it
+  # beside it, so the port's path keeps its straight route and the wire to
+  # it is the gate's own.
   set core [[ord::get_db_block] getCoreArea]
-  foreach inst $::eco_new_insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] == 0} {
-        continue
+  foreach pass {port buffer} {
+    foreach inst $::eco_new_insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        if {$pass eq "port" && [llength [$net getBTerms]] > 0} {
+          set box [[lindex [$net getBTerms] 0] getBBox]
+          set x [$box xMin]
+          set y [$box yMin]
+        } elseif {$pass eq "buffer" && [dict exists $::eco_port_buffers [$net getName]]} {
+          lassign [[dict get $::eco_port_buffers [$net getName]] getLocation] x y
+        } else {
+          continue
+        }
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
       }
-      set box [[lindex [$net getBTerms] 0] getBBox]
-      set width [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
-      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] 1
     }
   }
   set pending [lmap inst $::eco_new_insts {
