@@ -419,8 +419,9 @@ to the benches of ``irc_cluster_eco1``, ``irc_cluster_1250`` and
      - The core side takes the ring side's synchronized reset through its
        own two-stage synchronizer, so it leaves reset two to four ``clk``
        cycles after the node, which has cleared its request by then.
-     - The reasoning of interface section 6 only. No bench run is aimed at
-       a ring reset shorter than a ``ring_clk`` cycle during a core access.
+     - The ``reset_edge`` run's ring reset sweep, whose pulses of 600 and
+       2,500 ps are shorter than a ``clk`` and a ``ring_clk`` cycle, during
+       ``OP`` writes that the core takes.
    * - H5
      - The ring reset clears the core side's acknowledge, while the request
        that the core has taken is still seen high for up to one

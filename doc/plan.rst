@@ -502,24 +502,29 @@ stage. Repair on global-route estimates was tried first and padded about
 8.3 Size bounds
 ---------------
 
-The ECO's own goals bound its size. Release 1.4 makes the patch again from
-the release 1.0.1 database with both changes (section 8.5), so the bounds
-cover both. The bounds, their derivation and the figures of the sign-off
-command's frozen check are listed below.
+The ECO's own goals bound its size. Releases 1.4 and 1.5 make the patch
+again from the release 1.0.1 database with both changes (section 8.5), so the
+bounds cover both. The bounds, their derivation and the figures of the
+sign-off command's frozen check are listed below.
 
-==================  =======  ==================================================  ==========  ==========
-Figure              Bound    Derivation                                          1.1         1.4
-==================  =======  ==================================================  ==========  ==========
-``cells_added``     1,300    852 cells of the patch (813 gates, 36 registers,    512         1,000
+==================  =======  ==================================================  ========  ========  ========
+Figure              Bound    Derivation                                          1.1       1.4       1.5
+==================  =======  ==================================================  ========  ========  ========
+``cells_added``     1,300    852 cells of the patch (813 gates, 36 registers,    512       1,000     1,046
                              three clock buffers) and up to half as many again
                              for hold and slew repair
-``cells_removed``   800      the 589 released cells that the patch removes       226         589
+``cells_removed``   800      the 589 released cells that the patch removes       226       589       591
                              (5 registers, 584 gates and buffers) and a third
                              more for a patch from another synthesis run
-``cells_moved``     0        every released cell is locked                       0           0
-``nets_rerouted``   2,500    about three signal nets a patch cell, each new or   1,230       1,396
+``cells_moved``     0        every released cell is locked                       0         0         0
+``nets_rerouted``   2,500    about three signal nets a patch cell, each new or   1,230     1,396     2,302
                              gaining or losing a pin
-==================  =======  ==================================================  ==========  ==========
+==================  =======  ==================================================  ========  ========  ========
+
+The patch of release 1.5 holds 825 gates, 38 registers and three port
+buffers, and removes 6 registers and 585 gates and buffers, within the same
+bounds. Its 2,302 rerouted nets are the sign-off command's count, and the
+ECO stage's own report counts 1,412 nets that it routed again.
 
 8.4 Scan chains
 ---------------
@@ -542,25 +547,31 @@ Chains     Logic               Release 1.0.1   Release 1.1   Release 1.4   Inver
 8.5 Reset handshake
 -------------------
 
-Release 1.4 carries the reset handshake fix of the interface specification,
-section 6, in the same ECO level, as the patches in ``eco/reset_handshake/``
-applied after those of release 1.1. The core side's acknowledge takes the
-ring side's synchronized reset through ``u_handshake_reset``, the fill state
-and its count go, the node waits for every acknowledge, and the three port
-handshakes are gated at the top with the synchronized resets. The registers
-whose next state changes, beyond those of section 8.1, are listed below, with
-the changed endpoints of the patch made from both changes (ECO run 2).
+Releases 1.4 and 1.5 carry the reset handshake fix of the interface
+specification, section 6, in the same ECO level, as the patches in
+``eco/reset_handshake/`` applied after those of release 1.1. The core side's
+acknowledge register ``ack_q`` takes the ring side's synchronized reset
+through ``u_handshake_reset``, which sets it, and the acknowledge that the
+node sees is also raised by that reset as it asserts. The fill state and its
+count go, the node waits for every acknowledge and, after its own reset, for
+an acknowledge seen high and then low, and the three port handshakes are
+gated at the top with the synchronized resets. The registers whose next
+state changes, beyond those of section 8.1, are listed below, with the
+changed endpoints of the patch made from both changes (ECO run 3).
 
 =====================================================  ==============  ============================================
 Registers or ports                                     Count           Change
 =====================================================  ==============  ============================================
 ``u_handshake_reset.stage1_q``, ``stage2_q``           2 new           reset synchronizer in ``clk``, no scan twin
-``u_ring.u_regs.core_ready``                           1 new           status register, now a plain flop
-``u_ring.u_regs.state_q[1:0]``, ``fill_q[1:0]``,       5 removed       handshake state, fill count and the old
-``core_ready``                                                         status register
-``u_ring.u_regs`` configuration, ``op_write``,         208 endpoints   a request is taken only while ``ack`` is
-``cycles``, ``ack``, ``ack_rdata``, ``ack_err``                        low, with ERR while the core is in reset
-``u_ring.u_node`` sequence, descriptor, response       75 endpoints    no decision on ``core_ready``
+``u_ring.u_regs.core_ready``, ``ack_q``                2 new           status register, now a plain flop, and the
+                                                                       acknowledge, set by the ring reset
+``u_ring.u_node.ack_seen_q``                           1 new           the node's wait after its reset
+``u_ring.u_regs.state_q[1:0]``, ``fill_q[1:0]``,       6 removed       handshake state, fill count, the old
+``core_ready``, ``ack``                                                status register and acknowledge
+``u_ring.u_regs`` configuration, ``op_write``,         212 endpoints   a request is taken only while ``ack_q`` is
+``cycles``, ``ack_q``, ``ack_rdata``, ``ack_err``                      low, with ERR while the core is in reset
+``u_ring.u_node`` sequence, descriptor, response       78 endpoints    no decision on ``core_ready``, the wait
+                                                                       after a reset
 ``pnl_ready``, ``res_valid``, ``ring_out_valid``       3 ports         gated with the synchronized resets
 =====================================================  ==============  ============================================
 
@@ -568,10 +579,13 @@ The patch tool handles two cases that release 1.1 did not need. A register
 that only the released synthesis has is removed, and its scan chain is closed
 over it, through the buffers of its scan path, which go with it. A changed
 output port keeps its net, whose old driver and other loads move to a net of
-their own. The patch removes 5 registers and 584 gates and scan-path buffers,
-copies 813 gates and adds 36 registers (ECO run 2). The synchronizer's two
-flops take the clock of ``u_ring.u_regs.ack``, which they feed, and stay out
-of the scan chains.
+their own, and it gets a new buffer, placed at the port with its gate beside
+it, because the patch removes the released port buffer with the port's old
+cone. The patch removes 6 registers and 585 gates and scan-path buffers,
+copies 825 gates and adds 38 registers, and the ECO adds 1,046 cells with
+repair and reroutes 1,412 nets (ECO run 3). The synchronizer's two flops
+take the clock of the acknowledge register, which they feed, and stay out of
+the scan chains.
 
 9. Speed grade at 1.25 GHz
 ==========================
@@ -888,7 +902,8 @@ layout, which is checked and timed as the fix's final stage.
 ---------------------
 
 The fix's own goals bound its size. They are listed below with their
-derivation and the figures of the two final DEF files compared (fix run 1).
+derivation and the figures of the two final DEF files compared (fix run 1,
+and reset run 2 for this base).
 The sign-off command's goals read the same five figures, and its frozen
 check finds 0 changes in all 17 of its items (sign-off run 10).
 
@@ -899,8 +914,8 @@ Figure              Bound  Derivation                                           
 ``cells_removed``   0      unused spares stay in place                            0
 ``cells_moved``     0      the placement is held                                  0
 ``cells_resized``   0      a size change alters the base layers                   0
-``nets_rerouted``   64     32 count taps, busy_n, the ``ID`` value and select     64
-                           nets, the tie nets of the 8 groups and 21 new nets
+``nets_rerouted``   66     32 count taps, busy_n, the ``ID`` value and select     66
+                           nets, the tie nets of the 9 groups and 22 new nets
 ==================  =====  =====================================================  ========
 
 10.8 Timing budget of the detect
@@ -923,6 +938,14 @@ NOR4xp25 alone took 238 ps into a long wire, which is why every four-input
 gate drives only a buffer or an inverter in its own group. The kept mapping
 takes 200 ps from QN to the entry, and the ``CYCLES`` class reads +16.8 ps
 at SS against +88.0 ps on the base (fix run 1).
+
+Since release 1.5 the base is built for the fix. Its repair meets the paths
+from busy into the count registers with 160 ps more in hand, the detect's
+room, and it routes the nets that the fix rewires on M2 to M4, below the
+frozen V4: the count registers' QN nets, the busy register's buffer tree and
+the inputs of the two gate levels before the response registers (210 nets).
+A base built without them made a fix that missed setup by 27.9 ps and
+changed a V4 via (reset run 2).
 
 10.9 Size
 ---------

@@ -15,7 +15,8 @@ the commit whose build its hand-off run made. Release 1.4 remakes
 ``irc_cluster_eco1``, ``irc_cluster_1250`` and ``irc_cluster_1250_eco2``
 with the reset handshake fix. Release 1.4.1 builds the grade's base again
 with its clock balanced and makes the fix on it again; the other levels are
-those of release 1.4.
+those of release 1.4. Release 1.5 remakes ``irc_cluster_eco1``,
+``irc_cluster_1250`` and ``irc_cluster_1250_eco2`` with the ring reset fix.
 
 ==========================  =========  ========  ======================================
 Level                       Release    Clock     Content
@@ -26,15 +27,105 @@ Level                       Release    Clock     Content
 ``irc_cluster_eco1``        1.1        1.15 GHz  ECO with ``CYCLES``, ``ID`` revision 2
 ``irc_tile_1250``           1.2        1.25 GHz  the grade's tile
 ``irc_cluster_1250``        1.2        1.25 GHz  the grade's cluster, rebuilt with spare
-                                                 cells in release 1.3, again in 1.4
-                                                 and 1.4.1
+                                                 cells in release 1.3, again in 1.4,
+                                                 1.4.1 and 1.5
 ``irc_cluster_1250_eco2``   1.3        1.25 GHz  metal-only fix, ``ID`` revision 3
 ==========================  =========  ========  ======================================
 
-1. Release 1.4.1
-================
+1. Release 1.5
+==============
 
 1.1 Change
+----------
+
+Release 1.5 mends the ring reset's side of the reset handshake in both
+delivered cluster levels (interface specification, section 6; design review,
+H5 to H8). The ring reset had cleared the core side's acknowledge while the
+request that the core had taken was still seen high, so the core took it
+again at every ``clk`` edge until the synchronized request fell, and an
+``OP`` write of a LOAD of one or two beats that ended in that time started a
+second LOAD, which took the beats of the host's next operation. The ring
+reset now sets the acknowledge, which falls only once the core, out of that
+reset, sees the request low. The acknowledge that the node sees is also
+raised by the handshake reset from the moment it asserts, so a ``clk`` slower
+than ``ring_clk`` cannot let the node take a stale acknowledge for a new
+request, and after its own reset the node raises no request until it has
+seen the acknowledge high and then low. The rules hold at any clock ratio
+with ``test_mode`` low. The tiles, the register maps and ``ID`` are
+unchanged. The release is named by commit dfde3c8, whose layouts sign-off
+run 13 judged.
+
+The fault and its checks are listed below (reset run 2).
+
+==========================================  ==========================  ====================
+Check                                       Before the fix              With it
+==========================================  ==========================  ====================
+bench ``reset_edge``, 128 ring reset        FAIL at both clocks, 26     PASS at both clocks
+pulses over ``OP`` writes of short LOADs    loads taken twice
+``make formal-cycles``, ``once`` and        fail at steps 1 and 6       50 of 50 right
+``accept`` with the handshake reset free
+``make formal-handshake``, two free         fails at step 17            8 of 8 right
+clocks, synchronizers settling late
+==========================================  ==========================  ====================
+
+1.2 Build
+---------
+
+The fix is in the patches of ``eco/reset_handshake/``. ``irc_cluster_eco1``
+is made again as the ECO on the routed cluster of release 1.0.1 with both
+changes: 1,046 cells added, 591 removed, none moved, 1,412 nets rerouted,
+within the goals. Each gated output port now gets a buffer of its own at the
+port, because the patch removes the released port buffer with the port's old
+cone. The grade's base ``irc_cluster_1250`` is built again from the fixed
+sources, for the fix: its repair keeps 160 ps in hand on the paths from busy
+into the count registers, and it routes the 210 nets that the fix rewires on
+M2 to M4. The fix takes 22 spares of 9 groups and wires 66 nets on M1 to M4,
+so seven masks change, as in release 1.4.1. The released ``irc_cluster`` and
+the tiles keep their files and DEF files (c2360035, 55ebf2d3, 49cf2c85).
+
+1.3 Figures
+-----------
+
+The figures of both products are listed below, from sign-off run 13 and its
+target checks unless another run is named.
+
+=====================================  ==========================  ==========================
+Figure                                 ``irc_cluster_eco1``        ``irc_cluster_1250_eco2``
+=====================================  ==========================  ==========================
+sign-off verdict                       OPEN, drop tool item only   OPEN, drop tool item only
+setup, func, SS / hold, FF             +22.5 / +6.1 ps             +21.6 / +6.1 ps
+flat timing, func SS / FF              +13.7 / +6.1 ps             +2.0 / +6.0 ps
+flat timing, shift SS / FF             +124.0 / +6.1 ps            +134.5 / +6.0 ps
+insertion delay and skew, ``clk``      534.4 ps, 69.9 ps           524.3 ps, 59.9 ps
+power, workload at TT                  672.2 mW                    707.0 mW
+static drop, own check                 1.21% VDD, 1.36% VSS        1.40% VDD, 1.44% VSS
+coverage, lines / branches             99.93% / 99.83%             99.93% / 99.83%
+mutants, all / control                 29 of 30 / 19 of 20         29 of 30 / 19 of 20
+longest scan chain / ring chain        2,994 / 142                 3,013 / 146
+reset pin to gated ports, SS           437.3, 467.4, 652.7 ps      434.5, 486.5, 721.5 ps
+hand-off views, largest mismatch       1.10 ps                     0.86 ps
+port budgets, least margin             +13.67 ps (FF)              +14.11 ps (FF)
+=====================================  ==========================  ==========================
+
+1.4 Status
+----------
+
+Neither cluster is signed off. The whole runs of ``irc_cluster_eco1`` and
+``irc_cluster_1250_eco2`` (sign-off run 13) end in SIGNOFF OPEN with 29
+checks passed and only the drop tool item open, which reads as in earlier
+releases (3.33% and 4.12% at 1.15 GHz, 3.50% and 4.33% at 1.25 GHz; the own
+check passes). ``make checks-eco`` and ``make checks-grade-eco2`` pass every
+check; the grade's flat func timing at SS keeps only 2.0 ps in hand (17.7 ps
+in release 1.4.1). The mutant of the handshake reset's test bypass, which
+survived in release 1.4, is caught now, and the survivors are the two of
+earlier releases. The hand-off passes every comparison, budget and SDC check,
+and every fault case fails as it must (hand-off run 6). The tiles keep the
+results of sign-off run 11.
+
+2. Release 1.4.1
+================
+
+2.1 Change
 ----------
 
 Release 1.4.1 delivers the grade's cluster from a base built again with its
@@ -60,7 +151,7 @@ because the new base routes five count bits' QN nets above M4. The fix
 takes 18 spares of 7 groups and wires 60 nets on M1 to M4; no changed net
 runs above M4, so seven masks change, as in release 1.3.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of the grade's cluster are listed below beside release 1.4, from
@@ -85,7 +176,7 @@ hand-off views, largest mismatch       1.25 ps (20 of 24 run)      1.18 ps, 24 o
                                                                    (hand-off run 5)
 =====================================  ==========================  ==========================
 
-1.3 Status
+2.3 Status
 ----------
 
 The whole run of ``irc_cluster_1250_eco2`` (sign-off run 12, 128 min)
@@ -101,10 +192,10 @@ figures there were made with the ``reset_edge`` offsets before they were
 fitted to the grade's period, and only its bench ran again with the
 committed offsets. The mutant survivors are those of release 1.4.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 carries the reset handshake fix in both delivered cluster levels
@@ -134,7 +225,7 @@ the port handshakes are high at the       ``reset_edge``   35 errors
 first edge after their reset pin falls
 ========================================  ===============  =====================
 
-2.2 Build
+3.2 Build
 ---------
 
 The fix is a set of patches in ``eco/reset_handshake/`` (RTL, bench and
@@ -151,7 +242,7 @@ pairs, as the grade's shift constraints do. The released ``irc_cluster`` and
 the tiles keep their files, and their DEF files equal sign-off runs 8 and 10
 (c2360035, 55ebf2d3, 49cf2c85).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of both products are listed below, from sign-off run 11 and its
@@ -173,7 +264,7 @@ longest scan chain / ring chain        2,994 / 141                 3,013 / 145
 reset pin to gated ports, SS           412.1, 489.5, 759.3 ps      419.5, 479.3, 680.3 ps
 =====================================  ==========================  ==========================
 
-2.4 Status
+3.4 Status
 ----------
 
 Neither cluster is signed off. The whole run of ``irc_cluster_eco1`` ends in
@@ -182,7 +273,7 @@ of ``irc_cluster_1250_eco2`` ends in SIGNOFF FAIL: besides the drop, two port
 registers of the rebuilt base (``u_update.g_adder[0].u_add.c3_total[48]`` at
 411 ps) are clocked 44.1 ps before the mean of 455.1 ps against the 40 ps
 allowed at 800 ps. Only a new base can move them, and release 1.4.1 builds
-one (section 1). The grade's flat timing
+one (section 2). The grade's flat timing
 at SS misses by 2.8 ps from ``pnl_valid`` to ``u_pnl_in.entry_q[0][0]`` on
 the rebuilt base, where the flat mean arrival that the input budget counts
 from lies 81 ps after the capture register's clock; the level timing of the
@@ -193,10 +284,10 @@ mutant survives in the ECO level's draw, the test bypass of
 ``test_mode``, and with the handshake reset held off ``ack`` still falls with
 the request after the ring side's reset. The hand-off delivered every view, and after the view check was fixed for the new reset arcs every comparison and budget that was run again passes (hand-off run 4, recorded in sign-off run 11); the grade cluster at TT and FF, the delivered SDC check and the fault cases were not run again.
 
-3. Release 1.3.1
+4. Release 1.3.1
 ================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3.1 delivers the layouts of release 1.3 unchanged with a hand-off
@@ -221,7 +312,7 @@ by commit 20e9329, whose clean build hand-off run 3 made.
 * ``make handoff-trace`` lists every end of one input port in both the
   view's and the check's timing.
 
-3.2 Traced figures
+4.2 Traced figures
 ------------------
 
 Three figures that the spares moved in release 1.3 were traced on the
@@ -244,11 +335,11 @@ flat shift setup, SS   +146.2 ps     +96.5 ps      the same ``rst_n`` path to ti
                                                    stitching (shift run 3)
 =====================  ============  ============  ==========================================
 
-3.3 Status
+4.3 Status
 ----------
 
 Release 1.3.1 is not signed off, for the reason given for release 1.3
-(section 4.6): both cluster levels end in SIGNOFF OPEN on the drop tool
+(section 5.6): both cluster levels end in SIGNOFF OPEN on the drop tool
 item. That item was run again at every cluster level (``--only ir``) and
 reads as before, 3.50% (VDD) and 4.33% (VSS) inside tile 0 at 1.25 GHz and
 3.33% and 4.12% at 1.15 GHz, so its rows stay. The released tile's whole
@@ -260,10 +351,10 @@ checks pass on the base and the fix (hand-off run 3). The skew across the
 grade's cluster stands as an open item within its limit (integration notes,
 section 13).
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 brings the grade's cluster to revision 3 of the register map.
@@ -276,9 +367,9 @@ M4 (cluster plan, section 10). The 1.15 GHz product (``irc_cluster_eco1``)
 keeps revision 2, and the grade's tile ``irc_tile_1250`` is not changed.
 The release is named by commit b5288e3, whose layouts sign-off run 10
 built. It is not signed off, because both cluster levels end in SIGNOFF
-OPEN on the drop tool item (section 4.6).
+OPEN on the drop tool item (section 5.6).
 
-4.2 Build
+5.2 Build
 ---------
 
 The fix's RTL is a patch applied after the release 1.1 patches, and the
@@ -303,7 +394,7 @@ level in 657 s, with the DEF files of release 1.1 and of the grade's tile
 identical to sign-off runs 8 and 9, and those of the base and the fix
 identical to the build of fix run 1.
 
-4.3 Spare cells
+5.3 Spare cells
 ---------------
 
 The base holds 117 spare groups of 14 LVT cells on a 20 um grid over the
@@ -330,7 +421,7 @@ The spare groups are highlighted on the rebuilt base below.
 
    ``irc_cluster_1250`` with its 117 spare groups highlighted (spare run 1)
 
-4.4 Fix level
+5.4 Fix level
 -------------
 
 The fix takes 21 spares in 8 groups. Seven NOR4 gates read 28 count bits on
@@ -373,7 +464,7 @@ nets it routes highlighted.
    ``irc_cluster_1250_eco2`` around the fix, its spares and rerouted nets
    highlighted (fix run 1)
 
-4.5 Figures
+5.5 Figures
 -----------
 
 The figures of release 1.3 are listed below beside release 1.2. The
@@ -461,7 +552,7 @@ saturation, so the saturating hold is reached only by the directed run. CI's
 gate of the fix (``make ci-eco2-gate``) passes with the placement legal, no
 open net and no router DRC violation.
 
-4.6 Status
+5.6 Status
 ----------
 
 Release 1.3 is not signed off. In sign-off run 10 the grade's tile ends in
@@ -481,10 +572,10 @@ agrees within 0.79 ps. The hand-off's fault cases, run alone after that
 failure, caught all four faults (sign-off run 10). The open items are listed in the integration
 notes, section 13.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 (commit cffef20, sign-off run 9) adds a 1.25 GHz speed grade for
@@ -496,7 +587,7 @@ order and bumps, so it drops into the same site. The release also delivers
 timing views of each mode for every delivered level. The levels of release
 1.1 are unchanged.
 
-5.2 Build
+6.2 Build
 ---------
 
 The grade is built from the released RTL, model and bench and the ECO's
@@ -509,7 +600,7 @@ insertion, skew, macro clocks, SLVT share, the withdrawn macro, the
 four-state reset, scan shift through all 36 chains, flat timing in both
 modes, the top's drop and the ``CYCLES`` proof. ``make handoff`` delivers the
 grade's views in ``build/handoff/irc_tile_1250/`` and
-``build/handoff/irc_cluster_1250/``, named as in release 1.1 (section 6.4),
+``build/handoff/irc_cluster_1250/``, named as in release 1.1 (section 7.4),
 and the manifest names each file's build level and grade.
 
 Sign-off run 9 judged the grade's levels on a clean clone of commit 6682879
@@ -520,9 +611,9 @@ and hand-off checks pass on these layouts.
 
 ``irc_tile_1250`` ends in SIGNOFF PASS. ``irc_cluster_1250`` ends in SIGNOFF
 OPEN with every check passed but the static drop, the tool item of release
-1.1 at the grade's power (section 6.5).
+1.1 at the grade's power (section 7.5).
 
-5.3 Timing
+6.3 Timing
 ----------
 
 Each path class of the grade against 800 ps is listed in the cluster plan
@@ -542,7 +633,7 @@ The placed layouts of the grade are shown below.
 
    ``irc_tile_1250`` as placed
 
-5.4 Power
+6.4 Power
 ---------
 
 At 1.25 GHz the tile draws 160.0 mW in the sign-off command's workload
@@ -552,7 +643,7 @@ it draws 160.0 - 130.5 + 20 x 3 = 89.5 mW. The cluster draws 706.4 mW in
 sign-off and 410.4 mW on the specification's figures (sign-off run 9, cluster
 plan, section 9.6).
 
-5.5 Closed items
+6.5 Closed items
 ----------------
 
 The optimistic reset arcs through the cluster's view in shift mode, an open
@@ -566,10 +657,10 @@ as it must on a counter with its carry cut at bit 20 and on seven other
 faults. It covers the register file's counter and its read, not the ring's
 response path, and takes the busy signal as given.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 (commit 2e046bf, sign-off run 8) adds the read-only ``CYCLES``
@@ -578,7 +669,7 @@ and reads ``ID`` as revision 2 (0x49524302). The change is an ECO on the
 routed cluster of release 1.0.1, as the level ``irc_cluster_eco1`` (cluster
 plan, section 8). The tile is unchanged.
 
-6.2 Build
+7.2 Build
 ---------
 
 The release contains the frozen RTL, its testbenches and reference model, the
@@ -601,7 +692,7 @@ Sign-off run 8 judged a build from an empty build folder whose inputs equal
 those of commit 2e046bf, and the CI run of that commit from a clean checkout
 built identical DEF files. Later commits change only documents and run
 records. The tile ends in SIGNOFF PASS, and the released cluster and the ECO
-level end in SIGNOFF OPEN on the static drop alone (section 6.5).
+level end in SIGNOFF OPEN on the static drop alone (section 7.5).
 
 The ECO's cells are highlighted on the finished cluster below. All of them
 lie in the band west of the stores, beside the register file.
@@ -611,11 +702,11 @@ lie in the band west of the stores, beside the register file.
 
    ``irc_cluster_eco1`` with the ECO's cells highlighted
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The ECO level changes the cluster's figures as listed below. The tile keeps
-its release 1.0.1 figures (section 7.2).
+its release 1.0.1 figures (section 8.2).
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +788,7 @@ its release 1.0.1 figures (section 7.2).
      - ECO netlist against the patched RTL, 10 s
      - ``make equiv-irc_cluster_eco1``
 
-6.4 Hand-off views
+7.4 Hand-off views
 ------------------
 
 The delivered views of each level are listed below.
@@ -738,7 +829,7 @@ as the level does, where its func view gives +767.80 ps (views run 2). The
 integration notes give the pins, the clock contract, the budgets, resets,
 scan, power and the register map.
 
-6.5 Static drop
+7.5 Static drop
 ---------------
 
 The static drop at the cluster stands in ``signoff/pending`` as a tool item
@@ -754,10 +845,10 @@ arrays under the cluster's M7 straps take it. It reads 1.21% and 1.36% at
 1.15 GHz and 1.40% and 1.46% at 1.25 GHz against the top's 2% share, and
 with the pins left whole it gives the command's figures.
 
-7. Release 1.0.1
+8. Release 1.0.1
 ================
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.0.1 (commit e12684d, sign-off run 6) delivers SDC files that stand
@@ -773,7 +864,7 @@ fault script, so e12684d builds the same layouts and is the first commit
 whose hand-off checks and fault run pass on them. The documents and run
 records of later commits describe these layouts.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The targets of the specification and the measured results of release 1.0.1
@@ -866,7 +957,7 @@ are listed below. Release 1.1 keeps the tile figures.
    * - Power
      - (estimate)
      - 672.4 mW in the workload, tiles 152.3 mW each; 400.8 mW on the
-       specification's SRAM figures alone (section 7.3)
+       specification's SRAM figures alone (section 8.3)
      - sign-off run 6
    * - Macros
      - 84, no 256x64
@@ -889,7 +980,7 @@ are listed below. Release 1.1 keeps the tile figures.
      - tile 29/30, 20/20; cluster 28/30, 19/20
      - sign-off run 6
 
-7.3 Power
+8.3 Power
 ---------
 
 The sign-off command's power and drop figures are conservative. Its power
@@ -901,7 +992,7 @@ specification's figures alone a tile draws 152.3 - 124.7 + 20 x 3 = 87.6 mW,
 and the cluster 672.4 - 4 x 152.3 - 40.9 + 4 x 87.6 + 4 x 7 = 400.8 mW
 (sign-off run 6, cluster plan, section 6).
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 (commit 7772b08, sign-off run 5) is the first release. Both

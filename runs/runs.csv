@@ -61,3 +61,9 @@ eco2_3,irc_cluster_1250_eco2,2026-12-24,final,,,,,0,,,,metal-only fix on the bas
 handoff_5,all,2026-12-24,handoff,,,,,,,,,hand-off of release 1.4.1 (make handoff-check then make handoff-check-fault): 24 of 24 view comparisons PASS (largest 1.18 ps at irc_cluster SS) and 24 of 24 budgets PASS (least +4.46 ps at irc_tile_1250 SS; grade cluster +29.31 / +16.88 / +9.06 ps at SS / TT / FF); delivered SDC check PASS at every level mode and corner (largest 0.0000 ps); every fault case fails as it must; 69 min 43 s and 56 min 57 s
 ci_5,all,2026-12-24,ci,,,,,,,,,CI of release 1.4.1 from a clean clone of eb70a26 with an empty HOME on this machine: 35 of 35 steps PASS in 3111 s of wall time (51 min 51 s); longest steps the ECO level's and fix level's function checks (1158 and 1138 s); it ran beside a whole sign-off run, which the system stopped for want of memory
 signoff_12,irc_cluster_1250_eco2,2026-12-24,signoff,26.5,0.0,7.4,0,0,175627,73.7,52308,release 1.4.1: whole run of the fix level on the clock-balanced base SIGNOFF OPEN on the ir tool item alone (3.50/4.33%; own check 1.41/1.38%) in 127 min 48 s; port register clock 11.5 ps from the mean (44.1 ps in run 11); 707.3 mW; coverage 99.93/99.83%; mutants 29/30 and 18/20; frozen 17 of 17; goals 7 of 7 (60 nets); checks-grade-eco2 20 of 20 PASS (flat func SS +17.7 ps; skew across 58.5 ps); two earlier starts stopped (stale pending row; out of memory beside CI)
+reset_2,irc_cluster_eco1,2026-12-24,bench,,,,,,,,,ring reset mend: the reset_edge run gains 128 ring reset pulses (600 ps to 12 ns) over OP writes of one- and two-beat LOADs; before the mend it fails at both clocks (26 of 128 loads taken twice; 61 errors at the bench's limit) and with it all twelve runs pass (31.4 s at 869.5 ps and 32.5 s at 800 ps); make formal-cycles 50 of 50 right and make formal-handshake 8 of 8 right (two free clocks with late-settling synchronizers; fault runs on the acknowledge before the mend and on an acknowledge not raised by the handshake reset fail at steps 17 and 24)
+eco_3,irc_cluster_eco1,2026-12-24,final,13.7,0.0,6.4,,0,175505,73.6,62815,ECO on the release 1.0.1 routed cluster with the release 1.1 and both reset handshake patches: 301 changed endpoints; 6 registers and 585 gates removed; 825 gates and 38 registers copied; first try -113.4 ps on res_valid (gate seeded between far loads) then port_buffers failed on pnl_ready and ring_out_valid (the patch removes the released port buffers); gates seeded at their ports and a new buffer at each gated port; 1046 cells added with repair; flow report setup +13.7 ps hold +6.4 ps; router DRC 0; equivalence PASS (14 s)
+spares_4,irc_cluster_1250,2026-12-24,final,2.6,0.0,6.0,,0,175505,73.6,63279,spare base rebuilt from the mended sources (5 min at 8 threads) in three tries: bit 14's QN net above M4 (count QN nets now on M2 to M4), the fix -27.9 ps on the detect into the carry chain (base repair now keeps 160 ps in hand on busy into the count registers), a V4 via of the busy net changed by the fix (busy tree and the response gates' inputs now on M2 to M4 too, 210 nets); flow report setup +2.6 ps hold +6.0 ps; equivalence PASS (14 s); released irc_cluster rebuilt by the changed scripts with its DEF unchanged (c2360035)
+eco2_4,irc_cluster_1250_eco2,2026-12-24,final,21.6,0.0,6.1,,0,175505,73.6,63279,metal-only fix on the base of spares_4: 22 spares of 9 groups and 66 nets wired again (the enable reaches the carry entry and three other counter pins, so a second AO21 and a ninth group's tie net); trial sign-off frozen 17 of 17, electrical 13 of 13, slack 42 of 42 (+21.6 / +6.1 ps), clocks 16 of 16; equivalence PASS (13 s); reset to port delays 434.5 / 486.5 / 721.5 ps
+signoff_13,irc_cluster_eco1/irc_cluster_1250_eco2,2026-12-24,signoff,22.5/21.6,0.0,6.1/6.1,0,0,175627/175627,73.6/73.6,62815/63279,release 1.5 (ring reset fix): whole runs of the ECO level (101 min 54 s) and the fix level (102 min 18 s) at -j 6 one after the other; both SIGNOFF OPEN on the ir tool item alone (3.33/4.12% and 3.50/4.33%; own checks 1.21/1.36% and 1.40/1.44%); 672.2 and 707.0 mW; coverage 99.93/99.83%; mutants 29/30 and 19/20 at both (the handshake reset bypass mutant now caught); port register clock 38.4 and 26.0 ps from the mean; goals 6 of 6 (1046 added, 591 removed, 2302 nets) and 7 of 7 (66 nets); checks-eco and checks-grade-eco2 all PASS (grade flat func SS +2.0 ps); a first ECO-level start on the layout without port buffers stopped after electrical failed port_buffers
+handoff_6,all,2026-12-24,handoff,,,,,,,,,hand-off of release 1.5 (make handoff handoff-check 73 min then make handoff-check-fault 47 min, beside the whole runs): 24 of 24 view comparisons PASS (largest 1.10 ps at irc_cluster SS) and 24 of 24 budgets PASS (least +4.46 ps at irc_tile_1250 SS; ECO level +13.67 / +24.16 / +31.39 ps and grade cluster +14.11 / +20.05 / +30.21 ps at FF / TT / SS); delivered SDC check PASS; all five fault cases fail as they must

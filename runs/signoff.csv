@@ -51,19 +51,19 @@ irc_cluster_1250_eco2,bench_load_b_beats_per_cycle,1
 irc_cluster_1250_eco2,bench_load_b_copy_beats_per_cycle,0.503
 irc_cluster_1250_eco2,bench_load_x_beats_per_cycle,1
 irc_cluster_1250_eco2,bench_update_beats_per_cycle,0.503
-irc_cluster_1250_eco2,cell_area_um2,7373.91
+irc_cluster_1250_eco2,cell_area_um2,7266.18
 irc_cluster_1250_eco2,core_area_um2,175505
 irc_cluster_1250_eco2,die_area_um2,175627
-irc_cluster_1250_eco2,excepted_endpoints,2233
+irc_cluster_1250_eco2,excepted_endpoints,2237
 irc_cluster_1250_eco2,exceptions,14
-irc_cluster_1250_eco2,hold_slack_ns,0.00745
+irc_cluster_1250_eco2,hold_slack_ns,0.006148
 irc_cluster_1250_eco2,max_delays_ns,0.8
 irc_cluster_1250_eco2,period_ns,0.8
-irc_cluster_1250_eco2,power_mw,707.307
-irc_cluster_1250_eco2,setup_slack_ns,0.026503
-irc_cluster_1250_eco2,synth_cells,35872
-irc_cluster_1250_eco2,timed_endpoints,50611
-irc_cluster_1250_eco2,wire_length_um,683008
+irc_cluster_1250_eco2,power_mw,707.022
+irc_cluster_1250_eco2,setup_slack_ns,0.021638
+irc_cluster_1250_eco2,synth_cells,36381
+irc_cluster_1250_eco2,timed_endpoints,50616
+irc_cluster_1250_eco2,wire_length_um,675156
 irc_cluster_eco1,bench_cycles,11661
 irc_cluster_eco1,bench_fp32_products_per_cycle,32
 irc_cluster_eco1,bench_fp32_products_per_cycle_from_cycles,32
@@ -73,19 +73,19 @@ irc_cluster_eco1,bench_load_b_beats_per_cycle,1
 irc_cluster_eco1,bench_load_b_copy_beats_per_cycle,0.503
 irc_cluster_eco1,bench_load_x_beats_per_cycle,1
 irc_cluster_eco1,bench_update_beats_per_cycle,0.502
-irc_cluster_eco1,cell_area_um2,7178.48
+irc_cluster_eco1,cell_area_um2,7184.89
 irc_cluster_eco1,core_area_um2,175505
 irc_cluster_eco1,die_area_um2,175627
-irc_cluster_eco1,excepted_endpoints,2237
+irc_cluster_eco1,excepted_endpoints,2241
 irc_cluster_eco1,exceptions,14
-irc_cluster_eco1,hold_slack_ns,0.006792
+irc_cluster_eco1,hold_slack_ns,0.006079
 irc_cluster_eco1,max_delays_ns,0.8695
 irc_cluster_eco1,period_ns,0.8695
-irc_cluster_eco1,power_mw,672.2
+irc_cluster_eco1,power_mw,672.201
 irc_cluster_eco1,setup_slack_ns,0.022493
-irc_cluster_eco1,synth_cells,35646
-irc_cluster_eco1,timed_endpoints,50262
-irc_cluster_eco1,wire_length_um,678771
+irc_cluster_eco1,synth_cells,36520
+irc_cluster_eco1,timed_endpoints,50267
+irc_cluster_eco1,wire_length_um,681294
 irc_tile,bench_cycles,4777
 irc_tile,bench_fp32_products_per_cycle,32
 irc_tile,bench_fp64_fmas_per_cycle,2.794
